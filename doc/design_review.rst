@@ -1,0 +1,172 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it and recomputing its budgets. Only faults that could be shown with a
+failing case were kept. The first review gave fifteen findings in three groups
+(ordinary operation OP, limits, errors and mode changes LM, budgets BU). A
+second review of the revised plan gave six more (S). Every one is fixed in the
+specification. The last column names the testbench run or flow run that
+covers it.
+
+Ordinary operation
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - OP1
+     - Patterns were not clipped to the region. A 1000 x 1000 region with 16-pixel cells at ng = 62 (x = 992) wrote columns 1000 to 1007 and lines below the region.
+     - serious
+     - The grid generator clips rows to the region and the half-band, and each lane applies a column mask built from the region's columns.
+     - ``bench run cases`` (region edges off the cell grid, cells partly and wholly outside)
+   * - OP2
+     - Every cell was drawn 16 x 16. An 8 x 8 dictionary after a 16 x 16 one combined rows 8 to 15 of the old patterns, and XNOR inverted the neighbour through the empty columns.
+     - serious
+     - Pattern fetch stops after HDPH rows and the lane masks each row to HDPW columns.
+     - ``bench run cases`` (16 x 16, 8 x 8 and 5 x 3 patterns, all five operators)
+   * - OP3
+     - Gray bits above GSBPP kept the previous region's values. After a region with 256 patterns, one with 65 saw bit 7 and used wrong contexts and patterns.
+     - serious
+     - The first plane writes whole bytes with zeros outside its bit, and the context former takes bit j + 1 as 0 on the first plane.
+     - ``bench run cases`` (GRAYMAX 255 followed by 64)
+   * - OP4
+     - HDEFPIXEL was ignored. HDEFPIXEL = 1 with XOR on a blank page printed the inverse of the T.88 result.
+     - moderate
+     - The lanes fill the region's rectangle in each half-band before its cells. The external operator is defined against the page default.
+     - ``bench run cases`` (HDEFPIXEL 1 with each operator)
+   * - OP5
+     - Cells straddling half-band edges cost five pattern fetches on average, so a cell took about 40 cycles instead of 32.
+     - moderate
+     - Each lane has a row queue fed ahead by pattern fetch and handles only its own rows, 16 accesses a cell however it is split.
+     - ``bench run workload`` (cell_cycles, cells at every y mod 12)
+
+Limits, errors and mode changes
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LM1
+     - The SPI frame logic was released by SCLK edges. After RSTn the first frame lost two command bits and the port took a transfer while in reset.
+     - serious
+     - CSn high resets the frame logic asynchronously, and RSTn sets a flag that clears only while CSn is high.
+     - ``bench run resets`` (SPI access as the first frame after each reset)
+   * - LM2
+     - The band memories were not cleared after a reset. The first page's lines 0 to 23 were composed onto power-up contents, and after a soft reset onto an old half-band.
+     - serious
+     - After RSTn and after soft reset every band word is cleared, with HREADY low and BUSY high until the clear ends.
+     - ``bench run resets`` (page after RSTn and after a mid-page soft reset, from a random start), four-state simulation
+   * - LM3
+     - BIST could start under traffic. Write-backs were dropped, VDO carried March data, and a BIST_EN edge between an early A_CLK and A_BIST_CLK gave the array a second edge.
+     - serious
+     - A start is accepted only with the core idle, else refused with BIST_REFUSED. The datapath is held in reset with VDO and LVALID low. Both macro clock pins share one net and BIST_EN changes only while MEN and BIST_MEN are low.
+     - ``bench run bist`` (refused while busy, accepted when idle, page decoded after the run), clock tree report
+   * - LM4
+     - A half-band that was not ready was printed anyway (regions side by side, stacked regions without decode time, a grid too dense for the drain).
+     - serious
+     - Each half-band has a closed flag. On a miss the drain prints what is there, the half-band is abandoned and UNDERRUN is set. The plan states the lead time and the densest grid.
+     - ``bench run cases`` (grid too dense, late region, both flagged)
+   * - LM5
+     - Skipping by length did not contain errors. An unknown data length swallowed the page, a skipped dictionary left stale patterns, and a gray value above GRAYMAX fetched an old pattern.
+     - moderate
+     - Unknown length is fatal with HREADY low until soft reset. A region without a valid dictionary is skipped. Gray values are clamped to HNUMPATS - 1 with CLAMPED.
+     - ``bench run malformed``
+   * - LM6
+     - HREADY fell mid-cycle on a soft reset, inside the host's sampling window.
+     - moderate
+     - The soft reset reaches the HCLK domain through a synchronizer, and HREADY falls on an HCLK edge before the write pointer is reset.
+     - ``bench run resets`` (soft reset in each cycle of a host burst)
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BU1
+     - No kit output pad allows 10 pF at the slow corner (max_capacitance about 2.2 pF).
+     - serious
+     - The board load stays 10 pF. Each output pad's PAD pin is listed as a macro pin with its reason and timed from the pad's tables, which reach 15 pF.
+     - ``timing, func mode`` (electrical and port budgets at 10 pF)
+   * - BU2
+     - VDO launched by CLK against the forwarded DOTCLK with multicycle 0 paired the launch at 26.04 ns with the capture at 0, a false miss of 24 ns.
+     - serious
+     - VDO and LVALID registers run on the divided clock, a generated clock on a buffer after the divider, forwarded as DOTCLK, so the window check pairs like edges.
+     - ``timing, func mode`` and ``timing, bist mode`` (VDO and LVALID window)
+   * - BU3
+     - Two lanes did not fit in a 180 um channel (about 0.137 mm2 needed against 0.141 mm2).
+     - serious
+     - Lane bodies sit in the spine and the east region. The channels hold only capture and write registers, hold buffers and collars, and their widths are set from the first placement at 60% local density or less.
+     - ``floorplan check``, first placement density and congestion maps
+   * - BU4
+     - EM and IR were judged at the workload only. BIST draws about 6.5 mA a macro, up to 120 times the workload's at a gray bank.
+     - moderate
+     - EM and IR are also run with the BIST activity, and each macro's Metal5 straps and vias are sized for 8.4 mA.
+     - ``power grid check, workload`` and ``power grid check, bist``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With one region per half-band, a full-width picture made of side-by-side strips, or stacked regions meeting inside a half-band, could not be printed.
+     - serious
+     - A half-band closes only when a region starts in a later half-band, the region being composed moves below it, an end of stripe passes it or the page ends. Any number of regions can be composed into the open half-band.
+     - ``bench run cases`` (side-by-side and stacked regions in one half-band)
+   * - S2
+     - BIST never tested write port B of the context memory, which the decoder uses for every write-back.
+     - serious
+     - A full March C- also runs on port B after the one on port A, within the same 5,120 cycles.
+     - ``bench run bist`` (fault on port B flagged in the ctx pass bit)
+   * - S3
+     - The band was cleared to the page default before the page information had given it.
+     - serious
+     - Every word of a half-band is cleared to the current page default when the half-band opens.
+     - ``bench run cases`` (pages with default pixel 0 and 1)
+   * - S4
+     - Host bytes were accepted and lost when BIST or soft reset started.
+     - serious
+     - A hold handshake stops HREADY before the datapath reset is asserted. A BIST start then rechecks idle and is refused if a byte arrived.
+     - ``bench run bist`` and ``bench run resets`` (start in each cycle of a host burst)
+   * - S5
+     - Scan capture was untimed, so hold races between the clock domains merged in test mode signed off clean.
+     - serious
+     - Shift mode is timed with SE left free and every domain on CLK at 40 ns, with no functional crossing exceptions.
+     - ``timing, shift mode``
+   * - S6
+     - The region's external combination operator was ignored.
+     - serious
+     - The operator is parsed and applied over the page default, as copy, invert or constant.
+     - ``bench run cases`` (each operator with default pixel 0 and 1)
+
+Recomputed and found to close: the context memory loop, decoding bandwidth at a
+pattern width of 1, the HSYNC latency, the BIST cycle count, the host port
+timing and the core size. The figures are derived in the plan.

@@ -1,0 +1,828 @@
+==========================
+JBD halftone decoder: plan
+==========================
+
+The JBD chip decodes JBIG2 pattern dictionaries and halftone regions and
+prints them as a 600 dpi raster for a 50 ppm laser engine. It is one flat level
+(``jbd_chip``) in IHP SG13G2: a ring of 48 kit pads around the core
+``jbd_core``, which holds about 31,000 standard cells (estimate) and eleven kit
+SRAM macros and runs at 115.2 MHz. Data enters at the west pads, is decoded in
+the northwest, is stored in pattern and gray memories along the north and west
+edges, is composed by four lanes into band memories along the east edge and
+leaves at the east pads.
+
+What the chip does at its pins and registers is specified in JBD halftone
+decoder: ports and registers. This note gives the structure, the floorplan,
+the clocking and the budgets behind it. We do not harden partitions, because
+at this size the chip routes flat in one run and a partition would only add
+abstracts and budgets.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 12 50
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - host FIFO
+     - ``jbd_host_fifo``
+     - HCLK, CLK
+     - 16 bytes, Gray-coded pointers, drives HREADY
+   * - segment parser
+     - ``jbd_parser``
+     - CLK
+     - segment headers and fixed fields, skips unsupported segments by length, issues render commands
+   * - arithmetic decoder
+     - ``jbd_mq_decoder``
+     - CLK
+     - MQ decoder with the Qe table as logic, context memory read and write-back
+   * - context former
+     - ``jbd_context``
+     - CLK
+     - 10-bit contexts for templates 2 and 3, previous-row windows, HENABLESKIP
+   * - pattern writer
+     - ``jbd_pattern_writer``
+     - CLK
+     - collective bitmap rows into pattern memory
+   * - Gray accumulator
+     - ``jbd_gray_accum``
+     - CLK
+     - Gray decoding of each plane into gray memory by read-modify-write
+   * - grid generator
+     - ``jbd_grid``
+     - CLK
+     - walks (mg, ng), computes cell positions, clips to the region and the open half-band, reads and clamps the gray value
+   * - pattern fetch
+     - ``jbd_pattern_fetch``
+     - CLK
+     - reads one pattern word (four rows) a request and hands each row to the lane of its line
+   * - composition lane
+     - ``jbd_lane``, four
+     - CLK
+     - masks and shifts its row, read-modify-write on its own band bank, forwards in-flight writes, region fill
+   * - half-band sequencer
+     - ``jbd_band_ctrl``
+     - CLK
+     - opens, clears and closes half-bands, band clear after reset
+   * - raster drain
+     - ``jbd_drain``
+     - CLK, DOTCLK_DIV
+     - DOTCLK divider, HSYNC and TOP synchronizers, line and page counts, margins, serializer, VDO and LVALID registers
+   * - SPI slave
+     - ``jbd_spi``
+     - SCLK
+     - mode 0 frames, request and acknowledge toggles to the register file
+   * - register file
+     - ``jbd_regs``
+     - CLK
+     - control, status, events, margins, BIST results, soft reset and the host hold handshake
+   * - BIST
+     - ``jbd_bist``, ``jbd_bist_collar`` (eleven)
+     - CLK
+     - March C- on all macros in parallel through their BIST ports
+
+The decode group (``jbd_decode``) and the render group (``jbd_render``) meet at
+a command channel in stream order and at the pattern and gray memories. The
+parser does not start a new dictionary or region while the render unit is
+busy, so these memories belong to one group at a time and need no
+arbitration.
+
+Decoder loop
+------------
+
+Each decision selects the next context, so the decoder is a two-cycle
+recurrence through the context memory that pipelining cannot break. In the
+first cycle port A reads the word of CX(n) and its read data is captured in a
+register at the macro pins, with no logic in between. In the second cycle the
+state byte is selected from the word, passes the Qe table, and A - Qe is
+compared with C high (the conditional exchange in parallel). The decision picks
+one of the two speculative next contexts, which goes to the port A address.
+The new state of CX(n) is written through port B one cycle later. Reads fall on
+even cycles and writes on odd cycles, so the ports never meet on a word in one
+cycle. When CX(n + 1) equals CX(n), the new state is forwarded in place of the
+stale read.
+
+.. list-table:: Loop budget at the slow corner (1.08 V, 125 C)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - ns
+     - basis
+   * - **cycle 1:** context read data (A_CLK to A_DOUT)
+     - 5.50
+     - kit Liberty
+   * - wire to the capture register
+     - 0.30
+     - estimate
+   * - capture register setup
+     - 0.15
+     - estimate
+   * - **cycle 1 total**, against 8.68 - 0.26 = 8.42
+     - 5.95
+     - slack 2.47
+   * - **cycle 2:** capture register clock to output
+     - 0.40
+     - estimate
+   * - byte select and forwarding mux
+     - 0.45
+     - estimate
+   * - Qe table (7-bit index, 16-bit Qe)
+     - 1.30
+     - estimate
+   * - A - Qe, 16 bits
+     - 1.30
+     - estimate
+   * - compare with C high and exchange
+     - 1.20
+     - estimate
+   * - select of the next context (8-bit address)
+     - 0.50
+     - estimate
+   * - wire to the port A address pins
+     - 0.60
+     - estimate
+   * - address setup at the macro (negative in the kit Liberty, taken as 0)
+     - 0.00
+     - kit Liberty
+   * - **cycle 2 total**, against 8.42
+     - 5.75
+     - slack 2.67
+
+The decoder therefore sustains one decision every two cycles, also across line
+and plane boundaries, because the next row's context windows are prefetched.
+Previous rows of a collective bitmap are read back from pattern memory, which
+is one 64-bit word for every 64 pixels (four 16-bit rows) and keeps up even at
+a pattern width of 1.
+
+Lanes
+-----
+
+Lane k owns band bank k (line mod 4 = k) and composes only the rows of a cell
+whose lines fall in that bank, so the lanes never contend. One pattern word
+feeds a row to every lane, and each lane keeps a short row queue so that a cell
+split across a half-band edge costs no extra fetches. A lane row spans at most
+two band words. The lane pipeline is read, capture, combine, write. When a read
+address matches a write still in its pipeline, the lane takes the combined word
+from the pipeline.
+
+.. list-table:: Lane read budget at the slow corner
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - ns
+     - basis
+   * - band read data (A_CLK to A_DOUT)
+     - 6.60
+     - kit Liberty
+   * - wire to the capture register next to the pins
+     - 1.30
+     - budget
+   * - capture register setup
+     - 0.15
+     - estimate
+   * - setup uncertainty
+     - 0.26
+     - specification
+   * - total against 8.68
+     - 8.31
+     - slack 0.37
+
+The 0.37 ns left is all the skew that the macro clock and the capture clock may
+have, so the capture registers are placed in the channel at the macro pins and
+the macro clocks may be scheduled early. The same rule holds at every
+512 x 64 macro.
+
+With LANES below 4, lane k owns the banks b with b mod LANES = k, and the cell
+time grows by 4 / LANES.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - instance
+     - kit macro
+     - map
+   * - ``u_ctx``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - context cx at word cx[9:2], byte cx[1:0], byte = {MPS, state[6:0]}. Port A reads, port B writes with the byte mask
+   * - ``u_pat0``, ``u_pat1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - pattern p in bank p[0], word {p[7:1], row[3:2]}, row in bits 16 x row[1:0] upward, column c at bit 16 x row[1:0] + c. Columns from HDPW up are 0
+   * - ``u_gray0`` to ``u_gray3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - cell (ng, mg) in bank mg[1:0], word {mg[6:2], ng[6:3]}, byte ng[2:0]
+   * - ``u_band0`` to ``u_band3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - page line L, half-band hb = L / 12, l = L mod 12: bank l mod 4, word (hb mod 2) x 240 + (l / 4) x 80 + x / 64, bit x mod 64
+
+Read data arrives in the cycle after the access, and it is captured at the
+macro pins with no logic in between. A_DLY and B_DLY are tied to 1 and unused
+byte masks are tied high in the wrappers (``jbd_sram_512x64``,
+``jbd_sram_ctx``). The band memories use words 0 to 479 of 512.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 54
+
+   * - clock
+     - source
+     - period
+     - use
+   * - CLK
+     - CLK pad, north
+     - 8.68 ns
+     - core
+   * - DOTCLK_DIV
+     - bit 1 of a 2-bit counter in the drain, through ``jbd_clock_buffer`` (``u_dotclk_buffer``)
+     - 34.72 ns
+     - VDO and LVALID registers
+   * - DOTCLK
+     - DOTCLK_DIV forwarded to its pad
+     - 34.72 ns
+     - generated clock on the output port
+   * - HCLK
+     - HCLK pad, west
+     - 20 ns
+     - FIFO write side and HREADY
+   * - SCLK
+     - SCLK pad, south
+     - 50 ns
+     - SPI frame logic, only while CSn is low
+
+The VDO and LVALID registers run on the divided clock itself, so the window
+check against the forwarded DOTCLK pairs like edges. The divider counter is
+reset by RSTn alone, so DOTCLK keeps running through soft reset and BIST.
+
+RSTn is asynchronous. The CLK and HCLK domains each have a ``jbd_sync`` reset
+synchronizer (asynchronous assertion, release after two stages). The datapath
+reset in the CLK domain also follows soft reset and BIST, behind the host hold
+handshake. The SPI frame logic is reset by CSn high and held by a flag that
+RSTn sets. The lengths and the effects are specified in the ports and
+registers note (section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 34 40
+
+   * - mode
+     - TEST
+     - SE
+     - clocks timed
+     - purpose
+   * - func
+     - 0
+     - 0
+     - CLK, DOTCLK_DIV, DOTCLK, HCLK, SCLK
+     - normal operation
+   * - bist
+     - 0
+     - 0
+     - as func, BIST_EN of every macro at 1
+     - March run at 115.2 MHz
+   * - shift
+     - 1
+     - free
+     - CLK at 40 ns for every domain (HCLK and SCLK domains through ``jbd_clock_mux``)
+     - scan shift and capture
+
+In test mode the asynchronous resets follow RSTn directly (a mux after each
+reset synchronizer), and every clock gate is forced on through its SCE pin.
+
+Pins and pads
+=============
+
+The ring has 26 signal pads, 6 VDD, 6 VSS, 5 IOVDD and 5 IOVSS. The pad ring
+script reads the list below. Position counts from the west end of the north
+and south sides and from the south end of the east and west sides. The west
+pads face the host FIFO, CLK sits in the middle of the north side between a
+VDD and a VSS pad, and the video pads face the mouths of the lane channels.
+
+.. csv-table:: Pad list
+   :file: pads.csv
+   :header-rows: 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal pads
+     - supply pads
+     - count
+   * - west
+     - HDATA[7:0], HVALID, HCLK, HREADY
+     - VDD, VSS
+     - 13
+   * - south
+     - RSTn, TEST, SE, CSn, SCLK, MOSI, MISO, IRQ, BUSY
+     - VDD, VSS, IOVDD, IOVSS
+     - 13
+   * - east
+     - HSYNC, TOP, VDO, DOTCLK, LVALID
+     - VDD, VSS, 2 IOVDD, 2 IOVSS
+     - 11
+   * - north
+     - CLK
+     - 3 VDD, 3 VSS, 2 IOVDD, 2 IOVSS
+     - 11
+
+Outputs use ``sg13g2_IOPadOut16mA`` and MISO uses ``sg13g2_IOPadTriOut16mA``.
+The board load of 10 pF is above the pads' Liberty max_capacitance at the
+slow corner (about 2.2 pF), so each output pad's PAD pin is listed as a
+[[timing.macro_pin]] and timed from the pad's delay tables, which reach 15 pF.
+At 10 pF the output pad takes about 4.4 ns at the slow corner (kit Liberty).
+
+Scan shares pins. Chains 0 to 3 enter at HDATA[0] to HDATA[3] and leave through
+a ``sg13g2_mux2_2`` in the paths of HREADY, MISO, IRQ and BUSY
+(``u_scan_mux_hready``, ``u_scan_mux_miso``, ``u_scan_mux_irq``,
+``u_scan_mux_busy``), selected by TEST. MISO's pad is enabled in test mode.
+
+Timing budgets
+==============
+
+Pad and clock tree delays below are estimates until the first placed timing.
+Port budgets count from the mean clock arrival at the port registers.
+
+Host port
+---------
+
+The host launches HDATA and HVALID between 2 ns and 12 ns after an HCLK edge.
+At the pins they are stable from 12 ns to 22 ns, so the capture edge at 20 ns
+has 8 ns before it and 2 ns after it. The SDC gives input delays of 12 ns max
+and 2 ns min against HCLK at the pin.
+
+HREADY must reach the host 8 ns before its next edge (host setup), so it is
+constrained with an output delay of 8 ns max (20 - 12 ns clock-to-out) and
+0 ns min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - HREADY path
+     - ns
+     - basis
+   * - HCLK input pad
+     - 0.40
+     - kit Liberty
+   * - HCLK tree to the HREADY register
+     - 1.00
+     - estimate
+   * - register clock to output
+     - 0.40
+     - estimate
+   * - scan mux and wire
+     - 0.60
+     - estimate
+   * - output pad into 10 pF
+     - 4.40
+     - kit Liberty
+   * - uncertainty
+     - 0.26
+     - specification
+   * - total against 12
+     - 7.06
+     - slack 4.94
+
+The HDATA and HVALID registers sit next to the west pads. Their hold check sees
+2 ns of host hold plus the input pad against the HCLK tree latency, so that
+latency must stay below about 2.2 ns (estimate).
+
+SPI at 20 MHz
+-------------
+
+SCLK has 25 ns half periods. The SPI timing at the pins is specified in the
+ports and registers note (section SPI register port), and the SDC constrains
+MOSI, CSn and MISO against SCLK accordingly.
+
+* MOSI is sampled on the rising edge with 10 ns of setup and hold at the pins.
+  Pad and tree delays of about 1.2 ns (estimate) leave more than 8 ns each.
+* MISO is launched on the falling edge and must be valid 20 ns later. Its path
+  (pad 0.4, tree 0.8, register 0.4, scan mux and wire 0.6, tristate pad into
+  10 pF 4.4) is about 6.6 ns (estimate), a slack of about 13.4 ns.
+* CSn is synchronous to SCLK in mode 0: it falls half a period before the first
+  rising edge and rises half a period after the last falling edge. Its
+  asynchronous reset of the frame logic therefore has 25 ns for recovery and
+  removal.
+* A read request toggles at the 8th rising edge. The CLK side needs about
+  3 cycles of synchronizer, 2 for the access and the acknowledge, and the
+  acknowledge then needs at most 3 SCLK rising edges to cross back. That is
+  about 195 ns against the 375 ns (7.5 periods) to the 16th falling edge, where
+  the read data is loaded. At a slower SCLK the margin grows.
+* A write is complete at the 16th rising edge and reaches the register within
+  5 cycles, inside the 8 cycles that are specified.
+
+Video
+-----
+
+VDO and LVALID are launched by DOTCLK_DIV, and DOTCLK is the same clock net
+forwarded through an identical pad into the same load. The window at the pins
+is checked with an output delay of -2 ns max and +2 ns min against the
+forwarded clock, with multicycle 0 for setup and -1 for hold. The difference
+between the two paths is the register's clock to output and the wire, about
+0.6 ns (estimate), so 1.4 ns of the 2 ns window is left. The registers and the
+clock buffer are placed together by the east pads.
+
+HSYNC latency
+-------------
+
+The specification allows at most 10 cycles from the HSYNC edge at the pin to
+the DOTCLK edge that launches pixel 0 (margin 0). The first word of the line is
+already in the serializer when HSYNC comes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - cycles
+     - basis
+   * - input pad and wire, capture by the first synchronizer stage
+     - 0 to 1
+     - asynchronous
+   * - second synchronizer stage
+     - 1
+     - design
+   * - edge detect register
+     - 1
+     - design
+   * - line start (margin counter, serializer select)
+     - 1
+     - design
+   * - wait for the next DOTCLK_DIV rising edge, VDO and LVALID launch
+     - 1 to 4
+     - free-running divider
+   * - clock buffer and DOTCLK pad to the pin
+     - about 0.7
+     - estimate
+   * - total
+     - 4.0 to 8.7
+     - limit 10
+
+Crossings
+---------
+
+Every crossing goes through ``jbd_sync`` or is a bus held stable while a
+synchronized flag crosses. Each has a set_max_delay -ignore_clock_latency of at
+most one CLK period (8.68 ns) with set_false_path -hold, and each has its
+reason in the SDC. In shift mode every domain runs on CLK, so these paths are
+timed as ordinary paths with no crossing exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - crossing
+     - from, to
+     - bound and reason
+   * - FIFO write pointer (5-bit Gray)
+     - HCLK to CLK
+     - 8.68 ns, keeps bit skew below one CLK period
+   * - FIFO read pointer (5-bit Gray)
+     - CLK to HCLK
+     - 8.68 ns, as above
+   * - FIFO data
+     - HCLK to CLK
+     - 8.68 ns, read only after the pointer has crossed two stages
+   * - hold request, FIFO reset request, band clear and fatal flags
+     - CLK to HCLK
+     - 8.68 ns, single bits through ``jbd_sync``
+   * - hold acknowledge
+     - HCLK to CLK
+     - 8.68 ns, single bit
+   * - SPI request toggle, address and data
+     - SCLK to CLK
+     - 8.68 ns, the bus is held from the toggle until the next frame
+   * - SPI acknowledge toggle, read data
+     - CLK to SCLK
+     - 8.68 ns, the read data is held until the next request
+   * - RSTn, HSYNC, TOP
+     - pin to CLK, HCLK
+     - set_max_delay to the first synchronizer stage
+   * - serializer to VDO register
+     - CLK to DOTCLK_DIV
+     - none, the clocks are related and timed normally
+
+IRQ and BUSY are quasi-static and bounded by set_max_delay. TEST and SE are
+static and set by case analysis in func and bist.
+
+Throughput
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - basis
+   * - decision rate
+     - one every 2 cycles
+     - decoder loop
+   * - 16 x 16 cell with four lanes
+     - 32 cycles
+     - lane accesses
+   * - line time (5,120 pixels x 4 cycles)
+     - 20,480 cycles
+     - DOTCLK
+   * - half-band time (12 lines)
+     - 245,760 cycles (2.13 ms)
+     - DOTCLK
+   * - half-band open (clear of 240 words a bank)
+     - 240 cycles
+     - design
+   * - region fill in one half-band
+     - at most 240 cycles
+     - design
+   * - pattern dictionary of 256 patterns of 16 x 16
+     - 131,072 cycles
+     - decision rate
+
+A 16 x 16 cell costs each lane at most four rows of two words, each read and
+written, which is 16 accesses. The 32-cycle budget leaves half of each port for
+the drain's reads (one word every 256 cycles), read-to-write turnarounds and
+row queue refills.
+
+The half-band time is the shortest time in which the drain prints a half-band
+(HSYNC at its minimum period, margin 0). The engine's real line period at
+50 ppm is longer, so the figures below are conservative.
+
+Lead time
+---------
+
+A region that starts in half-band hb must be decoded and composed there before
+the drain reaches line 12 x hb. Its decode starts only when the render unit
+has finished everything before it in the stream. So it must be in the FIFO,
+with everything ahead of it done, at least
+
+.. code-block:: text
+
+   T_lead = 2 x HGW x HGH x GSBPP + 32 x C + 240 + 240 cycles
+
+before the drain reaches that line, where C is the number of its cells that
+touch hb (skipped cells take no decisions). A gray image of 128 x 128 cells at
+8 bits needs 262,144 cycles to decode, longer than one half-band time, so a
+picture is sent as regions one half-band high: for each half-band, side-by-side
+regions that together span the width, or stacked regions that meet inside the
+half-band. The pattern dictionary and the first half-band's regions must be in
+place before page line 0 is printed, which a top margin of 9 lines or more
+covers (9 x 20,480 = 184,320 cycles, more than 131,072 + 30,000).
+
+Densest grid
+------------
+
+For a full-width picture of W = 5,120 with a square grid of pitch p pixels and
+patterns p high, a half-band has (5120 / p) x (12 / p + 1) cells to decode and
+draw at 8 bits. At 2 x 8 cycles of decode and 32 of composition a cell, and
+with ten side-by-side regions, it keeps up while
+
+.. code-block:: text
+
+   48 x (5120 / p) x (12 / p + 1) + 240 + 10 x 240 <= 245,760
+
+which holds for p of about 4.1 pixels or more. The densest whole-pixel pitch
+is therefore 5 pixels (120 cells an inch at 600 dpi). At a pitch of 16 pixels
+the same picture takes about 30,000 cycles a half-band, an eighth of the drain
+time. A denser grid underruns (UNDERRUN) unless the engine's
+line period is longer.
+
+BIST
+====
+
+The sequencer runs March C- (10 operations a word) with a solid background on
+all eleven macros at once, one operation a cycle. The 512-word macros take
+5,120 cycles. The context memory runs a full March on port A (2,560 cycles) and
+then a full March on port B (2,560 cycles), within the same 5,120. The
+address, operation and background are broadcast through one pipeline register
+for each macro group, and each collar compares its read data one or two
+cycles later and holds a sticky fail flag. BIST_EN rises one cycle before the
+first operation and falls one cycle after the last, only while MEN and
+BIST_MEN are low. A_CLK and A_BIST_CLK (and B_CLK and B_BIST_CLK) are on one
+clock net.
+
+.. list-table:: BIST run length
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cycles
+     - basis
+   * - SPI write takes effect
+     - at most 8
+     - specification
+   * - hold round trip (3 HCLK to HCLK, 1 HCLK edge, 3 cycles back)
+     - about 13
+     - design
+   * - idle recheck and BIST_EN setup
+     - 3
+     - design
+   * - March operations
+     - 5,120
+     - 10 x 512
+   * - broadcast register and read compare
+     - 3
+     - design
+   * - BIST_EN fall, pass latch, IRQ register
+     - 3
+     - design
+   * - total against 8,000
+     - about 5,150
+     - margin 2,850
+
+The run's last element reads 0 everywhere, so every macro holds zeros after a
+run. The band clear that follows the datapath release is then a formality, but
+it runs as after any reset.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is square at 53% starting utilization, where utilization is (cell
+area + macro area) / (core area - keep-out area).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - mm2
+     - basis
+   * - ten 512 x 64 macros, 784.48 x 191.34 um each
+     - 1.501
+     - kit LEF
+   * - one 256 x 32 two-port macro, 702.83 x 136.97 um
+     - 0.096
+     - kit LEF
+   * - macro area
+     - 1.597
+     - kit LEF
+   * - standard cells
+     - 0.62
+     - estimate
+   * - core area less keep-out, (1.597 + 0.62) / 0.53
+     - 4.184
+     - estimate
+   * - keep-out, 400 x 400 um
+     - 0.160
+     - specification
+   * - core area
+     - 4.344
+     - estimate
+   * - core side
+     - 2.084 mm
+     - estimate
+
+The die is about 2.8 mm on a side with the 180 um pad ring and its spacing. The
+cell area, and so the core side, is fixed from the first synthesis and then
+frozen with the RTL.
+
+Macro placement
+---------------
+
+.. code-block:: text
+
+    north         PAT0 (R0)          PAT1 (R0)        +----------+
+   +----------------------------------------------------| keep-out |
+   | host FIFO, parser, decoder, context former,        | 400x400  |
+   | pattern writer, Gray accumulator                   +----------+
+   | CTX (MX, pins up)                 |      render control       |
+   | GRAY3 (R0)                        |   BAND3 (R0)              |
+   |    gray channel B     spine:      |      lane channel 2, 3    |
+   | GRAY2 (MX)            grid,       |   BAND2 (MX)              |
+   | GRAY1 (R0)            pattern     |   BAND1 (R0)              |
+   |    gray channel A     fetch,      |      lane channel 0, 1    |
+   | GRAY0 (MX)            lanes, BIST,|   BAND0 (MX)              |
+   |                       registers,  |                           |
+   +-----------------------SPI---------+---------------------------+
+    west: host pads                         east: video pads
+
+Macros have their pins on one long edge (at the bottom in R0). They sit in
+facing pairs, R0 above MX, so both pin rows open onto one channel that holds
+their capture and write registers, hold buffers and BIST collars. The lane
+bodies sit in the spine and under the keep-out, not in the channels. The
+pattern pair lies along the north edge with pins down, facing the decoder.
+
+.. list-table:: Sizes (um)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - size
+     - basis
+   * - macro to core edge
+     - 20
+     - rule
+   * - lane channel (between BAND0 and BAND1, BAND2 and BAND3)
+     - 180
+     - estimate
+   * - gray channels and the context memory's pin side
+     - 120
+     - estimate
+   * - gap between pairs
+     - 60
+     - rule
+   * - west column height: 20 + 4 x 191.3 + 2 x 120 + 2 x 60 + 137.0
+     - 1,282
+     - kit LEF
+   * - decoder band between CTX and the pattern row
+     - about 590
+     - 2,084 - 1,282 - 191.3 - 20
+   * - east column height: 20 + 4 x 191.3 + 2 x 180 + 60
+     - 1,205
+     - kit LEF
+   * - room above BAND3 below the keep-out
+     - about 480
+     - 2,084 - 400 - 1,205
+   * - north row: 20 + 2 x 784.5 + 40
+     - 1,629
+     - left of the keep-out at 1,684
+   * - spine between the columns: 2,084 - 2 x (20 + 784.5)
+     - about 475
+     - kit LEF
+
+A lane channel holds, for two banks, about 410 capture, write-data, mask and
+address registers, about 1,100 hold buffers and two collars, some 53,000 um2 of
+cells (estimate). At the 60% local density that we allow, that needs about
+113 um of the 180 um channel. The channel widths are set from the first
+placement's density and congestion maps. The floorplan script places the
+macros by name and query from these rules.
+
+The keep-out (400 x 400 um at the northeast core corner) holds no rows, cells
+or Metal1 to Metal5 shapes. TopMetal1 and TopMetal2 straps may cross it.
+
+Power grid
+==========
+
+The core ring is on TopMetal1 and TopMetal2 and is fed by the six VDD and six
+VSS pads. TopMetal1 straps run vertically and TopMetal2 straps horizontally
+over the whole core. Metal1 follow-pins feed the rows through via stacks.
+Metal5 straps cross each macro's Metal4 VDD!, VDDARRAY! and VSS! pins and
+connect up to TopMetal1. The I/O ring is fed by its own IOVDD and IOVSS pads.
+
+Full load is the worse of the workload and the BIST run. BIST draws about
+6.5 mA a macro (estimate), so each macro's Metal5 straps and vias are sized for
+8.4 mA.
+
+.. list-table:: Current limits (DCCURRENTDENSITY, technology LEF)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - layer
+     - limit
+     - sizing at 8.4 mA a macro and net
+   * - Metal5
+     - 2 mA/um
+     - at least 4.2 um of strap width, two straps of 5 um
+   * - Via4
+     - 0.4 mA a cut
+     - at least 21 cuts, 42 placed
+   * - TopVia1
+     - 1.4 mA a cut
+     - at least 6 cuts, 12 placed
+   * - TopMetal1
+     - 15 mA/um
+     - ring and straps
+   * - TopMetal2
+     - 16 mA/um
+     - ring and straps
+
+The static drop must stay within 3% on each rail (36 mV at 1.2 V). The chip is
+one level, so the whole budget is ours. We plan it as 10 mV for the pads and
+the ring, 12 mV for the TopMetal straps, 6 mV for Metal5 and the via stacks
+and 8 mV for the Metal1 rails (estimate). The drop is computed with the pads
+as the only sources, at both activities, and a script of our own checks every
+segment and via against its limit from the sign-off current files. The
+measured figures are in runs/.
+
+Test
+====
+
+Every flip-flop on CLK (and on HCLK and SCLK, which take CLK in test mode)
+becomes a scan flip-flop in one of four chains, stitched by location, whose
+lengths differ by at most ten. The flop count and chain lengths
+are to be measured from the first scan insertion. No chain ends on a
+synchronizer's first stage. The VDO and LVALID registers run on DOTCLK_DIV,
+whose divider shifts scan data in shift mode, so they are left out of the
+chains.
+
+The shift mode is timed with SE free, so both shift and capture paths are
+checked, with all domains on CLK at 40 ns and no functional crossing
+exceptions. Hold races between the merged domains are then found and
+repaired.
+
+Memory BIST uses each macro's own BIST port, so the functional macro paths
+carry no added logic. The pass bits are read over SPI (ports and registers
+note, section BIST).
