@@ -1,0 +1,120 @@
+import unittest
+
+import model_support  # noqa: F401
+from jbd_model import (ChipModel, EVENT_CLAMPED, EVENT_FATAL, EVENT_LATE, EVENT_PAGE_DONE,
+                       EVENT_SKIPPED, OUTCOME_FATAL, OUTCOME_SKIPPED, parse_segments)
+from jbd_encoder import StreamBuilder, dictionary_header_data, make_region, segment_header
+
+CHECKER = [[0b0101, 0b1010, 0b0101, 0b1010], [0b1111] * 4]
+
+
+def events(result):
+    return [(event.bit, event.segment) for event in result.events]
+
+
+class Headers(unittest.TestCase):
+    def test_forms(self):
+        cases = [
+            (5, [1, 2], False, False, 1 + 2),
+            (300, [255, 299], False, False, 1 + 2 * 2),
+            (70000, [65536, 69999], True, False, 1 + 2 * 4),
+            (10, [1, 2, 3, 4, 5, 6], False, False, 4 + 1 + 6),
+            (10, [9], False, True, 4 + 1 + 1),
+        ]
+        for number, referred, long_page, long_referred, middle in cases:
+            header = segment_header(number, 23, 3, 11, referred, long_page, long_referred)
+            self.assertEqual(len(header), 4 + 1 + middle + (4 if long_page else 1) + 4)
+            segment = parse_segments(header + bytes(11))[0]
+            self.assertEqual((segment.number, segment.type, segment.referred,
+                              segment.page_association, segment.length),
+                             (number, 23, referred, 3, 11))
+            self.assertEqual(segment.long_referred_form, long_referred or len(referred) > 4)
+            self.assertEqual(segment.end_offset, len(header) + 11)
+
+    def test_page_association_above_255_takes_four_bytes(self):
+        header = segment_header(1, 48, 300, 19)
+        self.assertEqual(header[4] & 0x40, 0x40)
+        self.assertEqual(parse_segments(header + bytes(19))[0].page_association, 300)
+
+
+class Rules(unittest.TestCase):
+    def page(self, **page):
+        stream = StreamBuilder()
+        stream.page_information(64, 24, **page)
+        return stream
+
+    def test_unknown_length_is_fatal(self):
+        stream = self.page()
+        stream.unknown_length(62, bytes(4))
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertTrue(result.fatal)
+        self.assertEqual(result.segments[-1].outcome, OUTCOME_FATAL)
+        self.assertEqual(events(result), [(EVENT_FATAL, 1)])
+        self.assertEqual(len(result.segments), 2)
+
+    def test_skipped_dictionary_invalidates(self):
+        stream = self.page()
+        stream.pattern_dictionary(CHECKER, 4, 4)
+        stream.segment(16, dictionary_header_data(4, 4, 1, template=1) + bytes(8))
+        stream.dictionary_shape = (4, 4, 2)
+        stream.halftone_region(make_region(16, 4, 0, 0, 4, 1, 0, 0, 4 * 256, 0), [[1] * 4])
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertEqual(events(result), [(EVENT_SKIPPED, 2), (EVENT_SKIPPED, 3),
+                                          (EVENT_PAGE_DONE, 4)])
+        self.assertEqual(result.pages[0].lines, [0] * 24)
+
+    def test_region_before_page(self):
+        stream = StreamBuilder()
+        stream.pattern_dictionary(CHECKER, 4, 4)
+        stream.halftone_region(make_region(16, 4, 0, 0, 4, 1, 0, 0, 4 * 256, 0), [[1] * 4])
+        result = ChipModel().run(stream.bytes())
+        self.assertEqual(result.segments[1].outcome, OUTCOME_SKIPPED)
+
+    def test_page_information_extra_bytes_and_width_clip(self):
+        stream = StreamBuilder()
+        stream.page_information(6000, 12, default_pixel=1, extra=b"\x12\x34\x56")
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertEqual(result.pages[0].width, 5120)
+        self.assertEqual(result.pages[0].lines, [(1 << 5120) - 1] * 12)
+
+    def test_clamp(self):
+        stream = self.page()
+        stream.pattern_dictionary(CHECKER + [[0b0011] * 4], 4, 4)
+        stream.halftone_region(make_region(16, 4, 0, 0, 4, 1, 0, 0, 4 * 256, 0),
+                               [[0, 1, 2, 3]])
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertIn((EVENT_CLAMPED, 2), events(result))
+        self.assertEqual(result.pages[0].lines[0], 0x33F5)
+
+    def test_late_rows_dropped(self):
+        stream = self.page()
+        stream.pattern_dictionary(CHECKER, 4, 4)
+        stream.halftone_region(make_region(8, 4, 0, 12, 2, 1, 0, 0, 4 * 256, 0), [[1, 1]])
+        stream.halftone_region(make_region(8, 16, 16, 8, 2, 4, 0, 0, 4 * 256, 0),
+                               [[1, 1]] * 4)
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertIn((EVENT_LATE, 3), events(result))
+        lines = result.pages[0].lines
+        self.assertEqual([line >> 16 for line in lines[8:12]], [0] * 4)
+        self.assertEqual([line >> 16 for line in lines[12:24]], [0xFF] * 12)
+
+    def test_unknown_height_from_stripes(self):
+        stream = StreamBuilder()
+        stream.page_information(64, 0xFFFFFFFF)
+        stream.end_of_stripe(15)
+        stream.end_of_stripe(29)
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertEqual(result.pages[0].height, 30)
+        self.assertEqual([entry.close_offset for entry in result.pages[0].half_bands],
+                         [result.segments[1].end_offset, result.segments[2].end_offset,
+                          result.segments[3].end_offset])
+
+
+if __name__ == "__main__":
+    unittest.main()
