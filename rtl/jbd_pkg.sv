@@ -3,4 +3,7 @@ package jbd_pkg;
 
   parameter int LANES = 4;  // composition lanes, 2 to 4
 
+  parameter logic [7:0] CHIP_ID  = 8'h4A;
+  parameter logic [3:0] REVISION = 4'd1;
+
 endpackage

@@ -1,0 +1,16 @@
+// Latch-based clock gate from the kit, forced open in test mode.
+module jbd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .GCLK(gated_clk),
+    .GATE(enable),
+    .CLK (clk),
+    .SCE (test_enable)
+  );
+
+endmodule
