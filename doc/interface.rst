@@ -904,7 +904,7 @@ The testbench measures these at the pins. The chip has no counters for them.
      - measurement
    * - decision_cycles
      - 2.0
-     - BUSY-high cycles of a long pattern dictionary sent before any page information (BUSY is then DECODING alone), divided by its decisions HDPW x HDPH x HNUMPATS
+     - difference in BUSY-high cycles of two pattern dictionaries of the same kind and different length (16 x 16, GRAYMAX 255 and 127), each sent alone before any page information (BUSY is then DECODING alone), divided by the difference in their decisions HDPW x HDPH x HNUMPATS. The fixed setup of a segment cancels, and what remains of the longer one's time is reported as decode_setup_cycles
    * - cell_cycles
      - 32 at 4 lanes
      - RENDERING-high cycles of the workload's regions (from STATUS polling) divided by the 16 x 16 cells drawn

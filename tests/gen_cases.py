@@ -140,6 +140,20 @@ def rate():
     return stream.bytes()
 
 
+@case("rate_short", "GRAYMAX 127 16x16 dictionary (32,768 decisions) of the same kind as "
+      "in rate, ahead of a blank 24-line page")
+def rate_short():
+    rnd = random.Random(17)
+    stream = StreamBuilder(first_number=1)
+    patterns = clustered_patterns(16, 16, 128)
+    for n in range(0, 128, 5):
+        patterns[n] = [row ^ rnd.getrandbits(16) for row in patterns[n]]
+    stream.pattern_dictionary(patterns, 16, 16, template=3)
+    stream.page_information(640, 24)
+    stream.end_of_page()
+    return stream.bytes()
+
+
 @case("operators_combop", "all five HCOMBOP with overlapping cells, HDEFPIXEL 0 then 1",
       left_margin=3, top_margin=1)
 def operators_combop():
