@@ -1,0 +1,89 @@
+# JBD halftone decoder chip: RTL to GDS on OpenROAD-flow-scripts, and sign-off.
+
+FLOW_VARIANT ?= base
+NUM_CORES ?= 6
+CPUS ?=
+PIN := $(if $(CPUS),taskset -c $(CPUS))
+
+BUILD := $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT)
+REPORTS := $(BUILD)/reports/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT)
+ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+SIGNOFF := signoff/jbd_chip.toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+# Slow-corner Liberty for the project's own checks
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+MODES := func bist shift
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+.PHONY: synth floorplan place global-place cts route final gds \
+	check-floorplan check-flow early model-check ci signoff clean-flow
+
+# FLOW STAGES
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+gds: final
+
+# OWN CHECKS
+# Both read the database after global placement and scan stitching.
+check-floorplan: global-place
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+	PAD_LIST=doc/pads.csv MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-flow: global-place
+	for mode in $(MODES); do \
+	  PLACED_ODB=$(RESULTS)/3_3_place_gp.odb LIB_FILES="$(SLOW_LIBS)" \
+	  MODE=$$mode MODE_SDC=constraints/jbd_$$mode.sdc \
+	  openroad -no_init -exit scripts/check_flow.tcl || exit 1; \
+	done
+
+early: global-place
+	$(PIN) signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
+
+# CONTINUOUS INTEGRATION
+model-check:
+	python3 tests/gen_cases.py --check
+
+ci: model-check
+	signoff run $(SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory check-floorplan check-flow early
+
+# SIGN-OFF
+signoff: final
+	$(PIN) signoff run $(SIGNOFF)
+
+clean-flow:
+	rm -rf $(BUILD)/results/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT) \
+	  $(BUILD)/logs/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT) \
+	  $(BUILD)/reports/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT) \
+	  $(BUILD)/objects/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT)

@@ -1,0 +1,74 @@
+export JBD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = jbd_chip
+export DESIGN_NICKNAME = jbd_chip
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 6
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(JBD_ROOT)/rtl/jbd_pkg.sv $(filter-out %/jbd_pkg.sv,$(sort $(wildcard $(JBD_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(JBD_ROOT)/constraints/jbd_flow.sdc
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+# The kit has no SRAM view at -40 C. Its fast view at -55 C stands in at the
+# fast corner.
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# SYNTHESIS
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+export REMOVE_ABC_BUFFERS = 1
+# Input pads would otherwise serve the mapper as buffers.
+export DONT_USE_CELLS = sg13g2_IOPad*
+export SYNTH_CANONICALIZE_TCL = $(JBD_ROOT)/flow/synth_keep_pads.tcl
+
+# FLOORPLAN
+# The core side follows from the first synthesis at 53% utilization. The die
+# adds, on each side, the seal ring offset and bond pads (140 um), the pad
+# cells (180 um) and a gap of about 43 um for the core ring, so that the core
+# starts on the row and site grid.
+export CORE_SIDE = 2086.56
+export PAD_RING_DEPTH = 362.88
+DIE_SIDE := $(shell echo "$(CORE_SIDE) + 2 * $(PAD_RING_DEPTH)" | bc)
+CORE_END := $(shell echo "$(CORE_SIDE) + $(PAD_RING_DEPTH)" | bc)
+export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA = $(PAD_RING_DEPTH) $(PAD_RING_DEPTH) $(CORE_END) $(CORE_END)
+export PAD_LIST = $(JBD_ROOT)/doc/pads.csv
+export FOOTPRINT_TCL = $(JBD_ROOT)/flow/pad_ring.tcl
+export PRE_FLOORPLAN_TCL = $(JBD_ROOT)/flow/keep_cells.tcl
+export POST_FLOORPLAN_TCL = $(JBD_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(JBD_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL = $(JBD_ROOT)/flow/rows.tcl
+export PDN_TCL = $(JBD_ROOT)/flow/pdn.tcl
+export MAKE_TRACKS = $(JBD_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(JBD_ROOT)/flow/fastroute.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+# Timing-driven global placement stays off, as the kit's flow needs with scan
+# flops in the netlist.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
