@@ -251,6 +251,7 @@ module jbd_core (
   jbd_render u_render (
     .clk               (clk),
     .rst_n             (datapath_rst_n),
+    .dotclk_rst_n      (clk_rst_n),
     .test_mode         (test_mode),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),

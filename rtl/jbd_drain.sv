@@ -2,6 +2,7 @@
 module jbd_drain (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        dotclk_rst_n,     // RSTn only, keeps DOTCLK running
 
   input  logic        read_slot,
   input  logic        page_start,
@@ -37,8 +38,8 @@ module jbd_drain (
   logic       dotclk_div;
   logic       tick;                     // pixel_next loads, DOTCLK rises one cycle later
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge dotclk_rst_n) begin
+    if (!dotclk_rst_n) begin
       dot_phase <= '0;
     end else begin
       dot_phase <= dot_phase + 2'd1;
@@ -134,11 +135,11 @@ module jbd_drain (
   logic        pixel_next;
   logic        valid_next;
   logic [8:0]  fetch_base;
+  logic        dots_done;
 
   assign page_height   = height_known ? height : 16'hFFFF;
   assign word_count    = width[12:6] + {6'd0, |width[5:0]};
   assign drained_count = fetch_band;
-  assign line          = print_line;
 
   // LINE START
   // A TOP and an HSYNC in the same cycle count as a frame whose first line
@@ -166,6 +167,11 @@ module jbd_drain (
   end
 
   assign abandon_band = print_band;
+
+  // PAGE END
+  // PAGE_DONE waits for a tick at which valid_next is already low, which puts
+  // it three cycles after the DOTCLK edge that dropped LVALID.
+  assign dots_done = tick & ~valid_next;
 
   // DOTS
   always_comb begin
@@ -206,6 +212,7 @@ module jbd_drain (
       pixel_next      <= 1'b0;
       valid_next      <= 1'b0;
       event_page_done <= 1'b0;
+      line            <= '0;
     end else begin
       event_page_done <= 1'b0;
 
@@ -261,11 +268,18 @@ module jbd_drain (
           print_band  <= print_band + {12'd0, print_index == 4'd11};
         end
 
+        if (top_take) begin
+          line <= '0;
+        end else if (page_line) begin
+          line <= print_line;
+        end
+
         if (page_active && height_known && (print_line >= height) && !line_active
-            && !start_pending && !page_line) begin
+            && !start_pending && !page_line && dots_done) begin
           page_active     <= 1'b0;
           frame           <= 1'b0;
           event_page_done <= 1'b1;
+          line            <= height;
         end
       end
     end
@@ -357,8 +371,10 @@ module jbd_drain (
   // VIDEO OUTPUT
   // VDO and LVALID run on the divided clock itself. Their inputs change one
   // CLK cycle before its rising edge and hold for three cycles after it.
-  always_ff @(posedge dotclk_div or negedge rst_n) begin
-    if (!rst_n) begin
+  // A datapath reset clears pixel_next and valid_next, so VDO and LVALID fall
+  // at the next DOTCLK rising edge.
+  always_ff @(posedge dotclk_div or negedge dotclk_rst_n) begin
+    if (!dotclk_rst_n) begin
       vdo    <= 1'b0;
       lvalid <= 1'b0;
     end else begin

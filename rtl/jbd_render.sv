@@ -4,6 +4,7 @@ module jbd_render
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               dotclk_rst_n,     // RSTn only, keeps DOTCLK running
   input  logic               test_mode,
 
   // COMMAND CHANNEL
@@ -376,6 +377,7 @@ module jbd_render
   jbd_drain u_drain (
     .clk            (clk),
     .rst_n          (rst_n),
+    .dotclk_rst_n   (dotclk_rst_n),
     .read_slot      (read_slot),
     .page_start     (page_start),
     .width          (width),
