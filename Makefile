@@ -13,7 +13,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 SIGNOFF := signoff/jbd_chip.toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 # Slow-corner Liberty for the project's own checks
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
