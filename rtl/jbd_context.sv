@@ -4,6 +4,7 @@ module jbd_context (
   input  logic               rst_n,
 
   input  logic               start,
+  input  logic               stream_start,   // start of a bitmap wider than 16 pixels
   input  logic               gray_mode,
   input  logic               template3,
   input  logic [12:0]        width,          // 1 to 4096
@@ -125,7 +126,7 @@ module jbd_context (
   jbd_row_stream u_row1 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .start            (start & (width > 13'd16)),
+    .start            (stream_start),
     .gray_mode        (gray_mode),
     .plane_count      (plane_count),
     .data_rows        (rows_minus_one),
@@ -152,7 +153,7 @@ module jbd_context (
   jbd_row_stream u_row2 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .start            (start & (width > 13'd16) & ~template3),
+    .start            (stream_start & ~template3),
     .gray_mode        (gray_mode),
     .plane_count      (plane_count),
     .data_rows        (rows_minus_two),
@@ -215,9 +216,38 @@ module jbd_context (
     end
   end
 
-  logic walk_step;
+  // SKIP QUEUE
+  // The walker fills a two-entry queue of skip flags and the pixel position
+  // takes them out. The walker steps whenever the queue has room, so its
+  // wide accumulators are enabled from registers and never from the decoder.
+  logic       walk_step;
+  logic [1:0] skip_queue;          // [0] belongs to the next pixel
+  logic [1:0] skip_count;
 
-  assign walk_step = (state == PRIME) | advance;
+  assign walk_step = (state != IDLE) & ~start & (skip_count != 2'd2);
+  assign skip_current = skip_queue[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_queue <= 2'd0;
+      skip_count <= 2'd0;
+    end else if (start) begin
+      skip_count <= 2'd0;
+    end else if (walk_step & advance) begin
+      if (skip_count[0]) begin
+        skip_queue[0] <= skip_next;
+      end else begin
+        skip_queue[0] <= skip_queue[1];
+        skip_queue[1] <= skip_next;
+      end
+    end else if (walk_step) begin
+      skip_queue[skip_count[0]] <= skip_next;
+      skip_count <= skip_count + 2'd1;
+    end else if (advance) begin
+      skip_queue[0] <= skip_queue[1];
+      skip_count <= skip_count - 2'd1;
+    end
+  end
 
   // The row-end flags belong to the cell in the accumulators and are
   // registered because they select all four accumulators.
@@ -231,7 +261,6 @@ module jbd_context (
       walk_row      <= 7'd0;
       walk_row_end  <= 1'b0;
       walk_last_row <= 1'b0;
-      skip_current  <= 1'b0;
     end else if (start) begin
       cell_x        <= 33'(grid_x);
       cell_y        <= 33'(grid_y);
@@ -242,7 +271,6 @@ module jbd_context (
       walk_row_end  <= (width == 13'd1);
       walk_last_row <= (height == 8'd1);
     end else if (walk_step) begin
-      skip_current <= skip_next;
       if (walk_grid_end) begin
         cell_x        <= 33'(grid_x);
         cell_y        <= 33'(grid_y);

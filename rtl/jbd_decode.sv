@@ -67,6 +67,8 @@ module jbd_decode (
   logic        decode_start;
   logic        decode_gray;
   logic        decode_clear;
+  logic        decode_bitmap_start;
+  logic        decode_stream_start;
   logic        decode_template3;
   logic        decode_skip;
   logic [12:0] decode_width;
@@ -112,6 +114,8 @@ module jbd_decode (
     .decode_start      (decode_start),
     .decode_gray       (decode_gray),
     .decode_clear      (decode_clear),
+    .decode_bitmap_start(decode_bitmap_start),
+    .decode_stream_start(decode_stream_start),
     .decode_template3  (decode_template3),
     .decode_skip       (decode_skip),
     .decode_width      (decode_width),
@@ -141,7 +145,8 @@ module jbd_decode (
   logic        decision_valid;
   logic        decision;
 
-  assign bitmap_start = decode_start & ~decode_clear;
+  // The parser registers its own copy of this start to spread its fanout.
+  assign bitmap_start = decode_bitmap_start;
 
   jbd_mq_decoder u_mq (
     .clk             (clk),
@@ -187,6 +192,7 @@ module jbd_decode (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (bitmap_start),
+    .stream_start   (decode_stream_start),
     .gray_mode      (decode_gray),
     .template3      (decode_template3),
     .width          (decode_width),

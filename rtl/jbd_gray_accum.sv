@@ -63,8 +63,17 @@ module jbd_gray_accum (
   logic [7:0]  raw_next;
   logic [6:0]  clear_column;
 
-  assign last_column = 7'(width - 8'd1);
-  assign last_row = 7'(height - 8'd1);
+  // BITMAP SHAPE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_column <= 7'd0;
+      last_row    <= 7'd0;
+    end else if (start) begin
+      last_column <= 7'(width - 8'd1);
+      last_row    <= 7'(height - 8'd1);
+    end
+  end
+
   assign first_plane = (plane == 4'd0);
   assign plane_bit = 3'(plane_count - 4'd1 - plane);
 

@@ -86,63 +86,64 @@ module jbd_mq_decoder (
   logic [5:0]  next_lps;
   logic        switch_mps;
 
-  always_comb begin
-    case (state_byte[5:0])
-      6'd0:    {qe, next_mps, next_lps, switch_mps} = {16'h5601, 6'd1,  6'd1,  1'b1};
-      6'd1:    {qe, next_mps, next_lps, switch_mps} = {16'h3401, 6'd2,  6'd6,  1'b0};
-      6'd2:    {qe, next_mps, next_lps, switch_mps} = {16'h1801, 6'd3,  6'd9,  1'b0};
-      6'd3:    {qe, next_mps, next_lps, switch_mps} = {16'h0AC1, 6'd4,  6'd12, 1'b0};
-      6'd4:    {qe, next_mps, next_lps, switch_mps} = {16'h0521, 6'd5,  6'd29, 1'b0};
-      6'd5:    {qe, next_mps, next_lps, switch_mps} = {16'h0221, 6'd38, 6'd33, 1'b0};
-      6'd6:    {qe, next_mps, next_lps, switch_mps} = {16'h5601, 6'd7,  6'd6,  1'b1};
-      6'd7:    {qe, next_mps, next_lps, switch_mps} = {16'h5401, 6'd8,  6'd14, 1'b0};
-      6'd8:    {qe, next_mps, next_lps, switch_mps} = {16'h4801, 6'd9,  6'd14, 1'b0};
-      6'd9:    {qe, next_mps, next_lps, switch_mps} = {16'h3801, 6'd10, 6'd14, 1'b0};
-      6'd10:   {qe, next_mps, next_lps, switch_mps} = {16'h3001, 6'd11, 6'd17, 1'b0};
-      6'd11:   {qe, next_mps, next_lps, switch_mps} = {16'h2401, 6'd12, 6'd18, 1'b0};
-      6'd12:   {qe, next_mps, next_lps, switch_mps} = {16'h1C01, 6'd13, 6'd20, 1'b0};
-      6'd13:   {qe, next_mps, next_lps, switch_mps} = {16'h1601, 6'd29, 6'd21, 1'b0};
-      6'd14:   {qe, next_mps, next_lps, switch_mps} = {16'h5601, 6'd15, 6'd14, 1'b1};
-      6'd15:   {qe, next_mps, next_lps, switch_mps} = {16'h5401, 6'd16, 6'd14, 1'b0};
-      6'd16:   {qe, next_mps, next_lps, switch_mps} = {16'h5101, 6'd17, 6'd15, 1'b0};
-      6'd17:   {qe, next_mps, next_lps, switch_mps} = {16'h4801, 6'd18, 6'd16, 1'b0};
-      6'd18:   {qe, next_mps, next_lps, switch_mps} = {16'h3801, 6'd19, 6'd17, 1'b0};
-      6'd19:   {qe, next_mps, next_lps, switch_mps} = {16'h3401, 6'd20, 6'd18, 1'b0};
-      6'd20:   {qe, next_mps, next_lps, switch_mps} = {16'h3001, 6'd21, 6'd19, 1'b0};
-      6'd21:   {qe, next_mps, next_lps, switch_mps} = {16'h2801, 6'd22, 6'd19, 1'b0};
-      6'd22:   {qe, next_mps, next_lps, switch_mps} = {16'h2401, 6'd23, 6'd20, 1'b0};
-      6'd23:   {qe, next_mps, next_lps, switch_mps} = {16'h2201, 6'd24, 6'd21, 1'b0};
-      6'd24:   {qe, next_mps, next_lps, switch_mps} = {16'h1C01, 6'd25, 6'd22, 1'b0};
-      6'd25:   {qe, next_mps, next_lps, switch_mps} = {16'h1801, 6'd26, 6'd23, 1'b0};
-      6'd26:   {qe, next_mps, next_lps, switch_mps} = {16'h1601, 6'd27, 6'd24, 1'b0};
-      6'd27:   {qe, next_mps, next_lps, switch_mps} = {16'h1401, 6'd28, 6'd25, 1'b0};
-      6'd28:   {qe, next_mps, next_lps, switch_mps} = {16'h1201, 6'd29, 6'd26, 1'b0};
-      6'd29:   {qe, next_mps, next_lps, switch_mps} = {16'h1101, 6'd30, 6'd27, 1'b0};
-      6'd30:   {qe, next_mps, next_lps, switch_mps} = {16'h0AC1, 6'd31, 6'd28, 1'b0};
-      6'd31:   {qe, next_mps, next_lps, switch_mps} = {16'h09C1, 6'd32, 6'd29, 1'b0};
-      6'd32:   {qe, next_mps, next_lps, switch_mps} = {16'h08A1, 6'd33, 6'd30, 1'b0};
-      6'd33:   {qe, next_mps, next_lps, switch_mps} = {16'h0521, 6'd34, 6'd31, 1'b0};
-      6'd34:   {qe, next_mps, next_lps, switch_mps} = {16'h0441, 6'd35, 6'd32, 1'b0};
-      6'd35:   {qe, next_mps, next_lps, switch_mps} = {16'h02A1, 6'd36, 6'd33, 1'b0};
-      6'd36:   {qe, next_mps, next_lps, switch_mps} = {16'h0221, 6'd37, 6'd34, 1'b0};
-      6'd37:   {qe, next_mps, next_lps, switch_mps} = {16'h0141, 6'd38, 6'd35, 1'b0};
-      6'd38:   {qe, next_mps, next_lps, switch_mps} = {16'h0111, 6'd39, 6'd36, 1'b0};
-      6'd39:   {qe, next_mps, next_lps, switch_mps} = {16'h0085, 6'd40, 6'd37, 1'b0};
-      6'd40:   {qe, next_mps, next_lps, switch_mps} = {16'h0049, 6'd41, 6'd38, 1'b0};
-      6'd41:   {qe, next_mps, next_lps, switch_mps} = {16'h0025, 6'd42, 6'd39, 1'b0};
-      6'd42:   {qe, next_mps, next_lps, switch_mps} = {16'h0015, 6'd43, 6'd40, 1'b0};
-      6'd43:   {qe, next_mps, next_lps, switch_mps} = {16'h0009, 6'd44, 6'd41, 1'b0};
-      6'd44:   {qe, next_mps, next_lps, switch_mps} = {16'h0005, 6'd45, 6'd42, 1'b0};
-      6'd45:   {qe, next_mps, next_lps, switch_mps} = {16'h0001, 6'd45, 6'd43, 1'b0};
-      default: {qe, next_mps, next_lps, switch_mps} = {16'h5601, 6'd46, 6'd46, 1'b0};
+  function automatic logic [28:0] estimate(input logic [5:0] index);
+    case (index)
+      6'd0:    estimate = {16'h5601, 6'd1,  6'd1,  1'b1};
+      6'd1:    estimate = {16'h3401, 6'd2,  6'd6,  1'b0};
+      6'd2:    estimate = {16'h1801, 6'd3,  6'd9,  1'b0};
+      6'd3:    estimate = {16'h0AC1, 6'd4,  6'd12, 1'b0};
+      6'd4:    estimate = {16'h0521, 6'd5,  6'd29, 1'b0};
+      6'd5:    estimate = {16'h0221, 6'd38, 6'd33, 1'b0};
+      6'd6:    estimate = {16'h5601, 6'd7,  6'd6,  1'b1};
+      6'd7:    estimate = {16'h5401, 6'd8,  6'd14, 1'b0};
+      6'd8:    estimate = {16'h4801, 6'd9,  6'd14, 1'b0};
+      6'd9:    estimate = {16'h3801, 6'd10, 6'd14, 1'b0};
+      6'd10:   estimate = {16'h3001, 6'd11, 6'd17, 1'b0};
+      6'd11:   estimate = {16'h2401, 6'd12, 6'd18, 1'b0};
+      6'd12:   estimate = {16'h1C01, 6'd13, 6'd20, 1'b0};
+      6'd13:   estimate = {16'h1601, 6'd29, 6'd21, 1'b0};
+      6'd14:   estimate = {16'h5601, 6'd15, 6'd14, 1'b1};
+      6'd15:   estimate = {16'h5401, 6'd16, 6'd14, 1'b0};
+      6'd16:   estimate = {16'h5101, 6'd17, 6'd15, 1'b0};
+      6'd17:   estimate = {16'h4801, 6'd18, 6'd16, 1'b0};
+      6'd18:   estimate = {16'h3801, 6'd19, 6'd17, 1'b0};
+      6'd19:   estimate = {16'h3401, 6'd20, 6'd18, 1'b0};
+      6'd20:   estimate = {16'h3001, 6'd21, 6'd19, 1'b0};
+      6'd21:   estimate = {16'h2801, 6'd22, 6'd19, 1'b0};
+      6'd22:   estimate = {16'h2401, 6'd23, 6'd20, 1'b0};
+      6'd23:   estimate = {16'h2201, 6'd24, 6'd21, 1'b0};
+      6'd24:   estimate = {16'h1C01, 6'd25, 6'd22, 1'b0};
+      6'd25:   estimate = {16'h1801, 6'd26, 6'd23, 1'b0};
+      6'd26:   estimate = {16'h1601, 6'd27, 6'd24, 1'b0};
+      6'd27:   estimate = {16'h1401, 6'd28, 6'd25, 1'b0};
+      6'd28:   estimate = {16'h1201, 6'd29, 6'd26, 1'b0};
+      6'd29:   estimate = {16'h1101, 6'd30, 6'd27, 1'b0};
+      6'd30:   estimate = {16'h0AC1, 6'd31, 6'd28, 1'b0};
+      6'd31:   estimate = {16'h09C1, 6'd32, 6'd29, 1'b0};
+      6'd32:   estimate = {16'h08A1, 6'd33, 6'd30, 1'b0};
+      6'd33:   estimate = {16'h0521, 6'd34, 6'd31, 1'b0};
+      6'd34:   estimate = {16'h0441, 6'd35, 6'd32, 1'b0};
+      6'd35:   estimate = {16'h02A1, 6'd36, 6'd33, 1'b0};
+      6'd36:   estimate = {16'h0221, 6'd37, 6'd34, 1'b0};
+      6'd37:   estimate = {16'h0141, 6'd38, 6'd35, 1'b0};
+      6'd38:   estimate = {16'h0111, 6'd39, 6'd36, 1'b0};
+      6'd39:   estimate = {16'h0085, 6'd40, 6'd37, 1'b0};
+      6'd40:   estimate = {16'h0049, 6'd41, 6'd38, 1'b0};
+      6'd41:   estimate = {16'h0025, 6'd42, 6'd39, 1'b0};
+      6'd42:   estimate = {16'h0015, 6'd43, 6'd40, 1'b0};
+      6'd43:   estimate = {16'h0009, 6'd44, 6'd41, 1'b0};
+      6'd44:   estimate = {16'h0005, 6'd45, 6'd42, 1'b0};
+      6'd45:   estimate = {16'h0001, 6'd45, 6'd43, 1'b0};
+      default: estimate = {16'h5601, 6'd46, 6'd46, 1'b0};
     endcase
-  end
+  endfunction
+
+  assign {qe, next_mps, next_lps, switch_mps} = estimate(state_byte[5:0]);
 
   // DECISION
   logic        decide;
   logic        lower_interval;
   logic [15:0] a_minus_qe;
-  logic        a_below_double_qe;
   logic        no_renorm;
   logic        lps;
   logic        mps;
@@ -150,14 +151,54 @@ module jbd_mq_decoder (
   assign decide = running & word_valid & (look_count >= 5'd15);
   assign mps = state_byte[7];
 
-  assign lower_interval = chigh < qe;
   assign a_minus_qe = a_reg - qe;
-  assign a_below_double_qe = {1'b0, a_reg} < {qe, 1'b0};
-  assign no_renorm = ~lower_interval & a_minus_qe[15];
 
-  // The exchange in the upper interval inverts the meaning of A < Qe.
-  assign lps = lower_interval ? ~a_below_double_qe : (~a_minus_qe[15] & a_below_double_qe);
-  assign decision = mps ^ lps;
+  // OUTCOME PER STATE
+  // A and Chigh are compared against the Qe of every state while the state
+  // byte is still being selected, and the state byte only picks the result.
+  // This keeps the table and the compares off the decision loop.
+  logic [15:0] qe_entry [47];
+  logic [15:0] a_minus_entry [47];
+  logic [46:0] below_double_entry;
+  logic [46:0] lower_by_state;
+  logic [46:0] no_renorm_by_state;
+  logic [46:0] lps_by_state;
+  logic [5:0]  state_index;
+
+  always_comb begin
+    for (int k = 0; k < 47; k++) begin
+      qe_entry[k]           = estimate(6'(k))[28:13];
+      a_minus_entry[k]      = a_reg - qe_entry[k];
+      below_double_entry[k] = {1'b0, a_reg} < {qe_entry[k], 1'b0};
+      lower_by_state[k]     = chigh < qe_entry[k];
+      no_renorm_by_state[k] = ~lower_by_state[k] & a_minus_entry[k][15];
+      // The exchange in the upper interval inverts the meaning of A < Qe.
+      lps_by_state[k]       = lower_by_state[k] ? ~below_double_entry[k] : (~a_minus_entry[k][15] & below_double_entry[k]);
+    end
+  end
+
+  assign state_index = (state_byte[5:0] > 6'd46) ? 6'd46 : state_byte[5:0];
+  assign lower_interval = lower_by_state[state_index];
+  assign no_renorm = no_renorm_by_state[state_index];
+  assign lps = lps_by_state[state_index];
+  // DECISION PER BYTE
+  // The decision is formed for every byte of the captured word and for the
+  // forwarded state, and the byte select comes last, because the select
+  // and the state byte sit on the loop through the next context address.
+  logic [63:0] lps_table;
+  logic [4:0]  decision_option;    // bytes 0 to 3 of the word, then the forwarded state
+
+  always_comb begin
+    for (int k = 0; k < 64; k++) begin
+      lps_table[k] = lps_by_state[(k > 46) ? 46 : k];
+    end
+    for (int b = 0; b < 4; b++) begin
+      decision_option[b] = word[8*b + 7] ^ lps_table[word[8*b +: 6]];
+    end
+    decision_option[4] = new_state[7] ^ lps_table[new_state[5:0]];
+  end
+
+  assign decision = forward ? decision_option[4] : decision_option[cx[1:0]];
   assign decision_valid = decide;
 
   function automatic logic [3:0] leading_zeros(input logic [15:0] value);

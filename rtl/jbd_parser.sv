@@ -37,6 +37,8 @@ module jbd_parser (
   output logic               decode_start,
   output logic               decode_gray,
   output logic               decode_clear,
+  output logic               decode_bitmap_start,   // decode_start of a bitmap with coded data
+  output logic               decode_stream_start,   // the same, wider than 16 pixels
   output logic               decode_template3,
   output logic               decode_skip,
   output logic [12:0]        decode_width,
@@ -102,6 +104,9 @@ module jbd_parser (
   logic        remaining_load;
   logic        remaining_load_zero;
   logic        remaining_count;
+  logic [31:0] referred_left;     // referred-to number bytes skipped after the retain bytes
+  logic        referred_zero;
+  logic        referred_load;
 
   logic        number_short;      // segment number <= 256
   logic        number_medium;     // segment number <= 65536
@@ -164,17 +169,20 @@ module jbd_parser (
   // BYTE COUNTER
   // The zero flag of a count-down comes from the count being 1, so the
   // decoder's byte request only selects it.
+  // The long form skips ceil((count + 1) / 8) retain bytes, at least one,
+  // and then the referred-to numbers. The two runs are counted one after
+  // the other so that no wide adder sits behind the FIFO data.
   always_comb begin
     remaining_next      = remaining - 32'd1;
     remaining_load      = 1'b1;
     remaining_load_zero = 1'b0;
+    referred_load       = 1'b0;
     if ((state == COUNT) & (fifo_data[7:5] != 3'd7)) begin
       remaining_next      = {29'd0, fifo_data[7:5]} << referred_shift;
       remaining_load_zero = (fifo_data[7:5] == 3'd0);
     end else if ((state == LONG_COUNT) & last_byte_of_field) begin
-      // ceil((count + 1) / 8) retain bytes, at least one, then the
-      // referred-to numbers
-      remaining_next = ({6'd0, value_next[28:3]} + 32'd1) + ({3'd0, value_next[28:0]} << referred_shift);
+      remaining_next = {6'd0, value_next[28:3]} + 32'd1;
+      referred_load  = 1'b1;
     end else if ((state == LENGTH) & last_byte_of_field) begin
       remaining_next      = value_next;
       remaining_load_zero = (value_next == 32'd0);
@@ -190,12 +198,22 @@ module jbd_parser (
     if (!rst_n) begin
       remaining      <= 32'd0;
       remaining_zero <= 1'b1;
+      referred_left  <= 32'd0;
+      referred_zero  <= 1'b1;
     end else if (remaining_load & take_byte) begin
       remaining      <= remaining_next;
       remaining_zero <= remaining_load_zero;
+      referred_left  <= {3'd0, value_next[28:0]} << referred_shift;
+      referred_zero  <= ~referred_load | (value_next[28:0] == 29'd0);
     end else if (remaining_count) begin
-      remaining      <= remaining - 32'd1;
-      remaining_zero <= (remaining == 32'd1);
+      if ((remaining == 32'd1) & ~referred_zero) begin
+        remaining      <= referred_left;
+        remaining_zero <= 1'b0;
+        referred_zero  <= 1'b1;
+      end else begin
+        remaining      <= remaining - 32'd1;
+        remaining_zero <= (remaining == 32'd1);
+      end
     end
   end
 
@@ -273,6 +291,8 @@ module jbd_parser (
       decode_start       <= 1'b0;
       decode_gray        <= 1'b0;
       decode_clear       <= 1'b0;
+      decode_bitmap_start <= 1'b0;
+      decode_stream_start <= 1'b0;
       decode_template3   <= 1'b0;
       decode_skip        <= 1'b0;
       decode_width       <= 13'd0;
@@ -282,9 +302,11 @@ module jbd_parser (
       event_skipped      <= 1'b0;
       last_segment_type  <= 8'd0;
     end else begin
-      decode_start  <= 1'b0;
-      event_fatal   <= 1'b0;
-      event_skipped <= 1'b0;
+      decode_start        <= 1'b0;
+      decode_bitmap_start <= 1'b0;
+      decode_stream_start <= 1'b0;
+      event_fatal         <= 1'b0;
+      event_skipped       <= 1'b0;
 
       if (take_byte) begin
         value <= value_next[23:0];
@@ -586,6 +608,12 @@ module jbd_parser (
           decode_start     <= 1'b1;
           decode_gray      <= (kind == KIND_REGION);
           decode_clear     <= (kind == KIND_REGION) & (region_planes == 4'd0);
+          decode_bitmap_start <= ~((kind == KIND_REGION) & (region_planes == 4'd0));
+          if (kind == KIND_REGION) begin
+            decode_stream_start <= (region_planes != 4'd0) & (grid_width > 8'd16);
+          end else begin
+            decode_stream_start <= (13'(pattern_width * pattern_count) > 13'd16);
+          end
           decode_template3 <= (kind == KIND_REGION) ? region_template[0] : dict_template[0];
           decode_skip      <= (kind == KIND_REGION) & region_enable_skip;
           decode_width     <= (kind == KIND_REGION) ? {5'd0, grid_width} : 13'(pattern_width * pattern_count);

@@ -67,6 +67,7 @@ module jbd_row_stream (
   logic        last_row;
   logic        last_plane;
   logic        written;
+  logic        position_moved;     // started or moved in the zero phase at the last edge
   logic        produce_zero;
   logic        produce_data;
   logic        produce;
@@ -76,12 +77,11 @@ module jbd_row_stream (
   assign last_chunk = ({1'b0, chunk} == chunk_count - 9'd1);
   assign last_row = (row == data_rows - 8'd1);
   assign last_plane = (plane == plane_count - 4'd1);
-  assign written = {plane, row, chunk} < progress;
 
   assign zero_width = ((phase == ZERO) & (zero_left < 14'd16)) ? zero_left[4:0] : 5'd16;
   assign data_width = last_chunk ? last_width : chunk_width;
 
-  assign request = (phase == DATA) & (count != 2'd3) & written;
+  assign request = (phase == DATA) & (count != 2'd3) & written & ~position_moved;
   assign produce_zero = ((phase == ZERO) | (phase == TAIL)) & (count != 2'd3);
   assign produce_data = request & grant;
   assign produce = produce_zero | produce_data;
@@ -91,6 +91,46 @@ module jbd_row_stream (
   assign request_plane_bit = 3'(plane_count - 4'd1 - plane);
   assign request_first = (plane == 4'd0);
   assign request_field = row[1:0];
+
+  // WRITTEN CHECK
+  // The compare against the writer's progress is registered to keep it off
+  // the grant path, for this position and for the one after the next data
+  // chunk. Progress only grows, so a flag that is a cycle old is safe. After
+  // a plane change in the zero phase the flags are a cycle stale, so no
+  // request is raised then.
+  logic [19:0] position_here;
+  logic [19:0] position_ahead;
+  logic        written_here;
+  logic        written_ahead;
+  logic        data_moved;
+
+  assign position_here = {plane, row, chunk};
+
+  always_comb begin
+    position_ahead = {plane, row, chunk + 8'd1};
+    if (last_chunk) begin
+      position_ahead = {plane, row + 8'd1, 8'd0};
+      if (last_row) begin
+        position_ahead = {plane + 4'd1, 8'd0, 8'd0};
+      end
+    end
+  end
+
+  assign written = data_moved ? written_ahead : written_here;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_here   <= 1'b0;
+      written_ahead  <= 1'b0;
+      data_moved     <= 1'b0;
+      position_moved <= 1'b1;
+    end else begin
+      written_here   <= (position_here < progress);
+      written_ahead  <= (position_ahead < progress);
+      data_moved     <= produce_data & ~start;
+      position_moved <= start | (produce_zero & (phase == ZERO));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,10 +180,18 @@ module jbd_row_stream (
   logic [4:0]  left_after_pop;
   logic        load;
 
+  logic        left_one;
+  logic        head_full;
+
   assign lead = current_bits[0];
   assign lead_valid = (current_left != 5'd0);
+
+  // The pop comes late from the decoder, so it only gates flags formed
+  // from registers.
+  assign left_one = (current_left == 5'd1);
+  assign head_full = queue_full[head];
   assign left_after_pop = (pop & lead_valid) ? current_left - 5'd1 : current_left;
-  assign load = (left_after_pop == 5'd0) & queue_full[head];
+  assign load = head_full & (~lead_valid | (pop & left_one));
 
   // RETURNED DATA
   logic [15:0] returned_bits;
