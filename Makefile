@@ -26,7 +26,7 @@ MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 .PHONY: synth floorplan place global-place cts route final gds \
-	check-floorplan check-flow early model-check ci signoff clean-flow
+	check-floorplan check-flow early picture model-check ci signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -66,6 +66,10 @@ check-flow: global-place
 	  MODE=$$mode MODE_SDC=constraints/jbd_$$mode.sdc \
 	  openroad -no_init -exit scripts/check_flow.tcl || exit 1; \
 	done
+
+# The layout picture of the placed floorplan in doc/
+picture: place
+	openroad -python -exit scripts/layout_picture.py $(RESULTS)/3_place.odb doc/floorplan.png
 
 early: global-place
 	$(PIN) signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb

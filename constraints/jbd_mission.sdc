@@ -46,9 +46,10 @@ set_multicycle_path -setup 0 -from [get_clocks DOTCLK_DIV] -to [get_ports {VDO L
 set_multicycle_path -hold -1 -from [get_clocks DOTCLK_DIV] -to [get_ports {VDO LVALID}]
 
 # ASYNCHRONOUS INPUTS
-# HSYNC, TOP and RSTn have no clock outside the chip. Each reaches only the
-# first stage of its synchronizers, so its delay is bounded by one CLK period
-# and hold is not checked.
+# HSYNC, TOP and RSTn have no clock outside the chip. HSYNC and TOP reach only
+# the first stage of their synchronizers, and RSTn only the reset pins of the
+# two reset synchronizers, so each delay is bounded by one CLK period and hold
+# is not checked.
 set_input_delay -clock CLK 0.0 [get_ports {HSYNC TOP RSTn}]
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {HSYNC TOP RSTn}]
 set_false_path -hold -from [get_ports {HSYNC TOP RSTn}]

@@ -56,11 +56,10 @@ clocks, before any timing repair::
 The worst CLK path runs from the parser's decode width through about 20 gates
 of compare logic into an enable that fans out to several hundred context
 former registers; half of its 14.35 ns is the fanout tree of ``sg13g2_buf_1``
-that ``repair_design`` builds under the fanout limit of 8. The -9.62 ns path is
-HDATA[0] into the SPI output register's scan data pin, which is the head of a
-scan chain. It is timed in func mode although the SDC holds SE at 0; the
-kit's Liberty gives that setup arc only a ``when`` condition on SCE, and we
-have not yet found why case analysis does not remove it.
+that ``repair_design`` builds under the fanout limit of 8. The -9.62 ns path is HDATA[0] into the SCLK-domain head of a scan chain.
+Record r02 gives its cause (chains that started on flops of other clock
+domains) and the fix: every chain now starts on an HCLK flop next to its
+HDATA pad.
 
 A trial ``repair_timing`` on the placed database stopped on that scan path and
 repaired almost nothing (WNS -9.36 ns, TNS -1,146 ns after resizing 683
@@ -72,6 +71,6 @@ Fixes that follow
 - Register the compare results and duplicate the high-fanout enables in the
   decode group (context former, parser, Gray accumulator).
 - Register the memory-port selects and the FIFO read-side flags ahead of use.
-- Keep the scan data pins out of func-mode timing by the scan enable.
+- Start every scan chain on an HCLK flop by its HDATA pad (record r02).
 
 Not run: clock tree, routing, hold repair, the bist and shift modes in full.

@@ -4,36 +4,36 @@ Synthesis at four and two lanes
 The first synthesis of the whole chip ran the flow's Yosys step with
 ``ABC_AREA = 1`` and ``REMOVE_ABC_BUFFERS = 1`` on the RTL of commit
 ``92e5d55`` (four lanes) and again with ``LANES = 2`` (commit ``ba9913c``).
-Counts are standard cells without pads and macros, and without the buffers ABC
-inserts.
+Counts are standard cells, without pads and macros.
 
 .. list-table::
    :header-rows: 1
 
    * - lanes
      - standard cells
-     - flip-flops
+     - of them ABC buffers
+     - without ABC buffers
      - cell area (um2)
    * - 4
-     - 46,259
-     - 5,451
-     - about 615,000
+     - 46,701
+     - 10,483
+     - 36,218
+     - 611,147
    * - 2
-     - 44,314
-     - 5,219
-     - 591,425
+     - 45,212
+     - 10,522
+     - 34,690
+     - 596,020
 
-From the synthesis report of the two-lane run::
+The buffers that ABC inserts are removed again at the floorplan
+(``REMOVE_ABC_BUFFERS``), so the count without them is the one to compare
+with the plan. The figures are from the flow variants ``trial`` and ``base``
+(records r01 and r04).
 
-    44373  2.88E+06 cells
-       10  1.5E+06   RM_IHPSG13_1P_512x64_c2_bm_bist
-        1 9.63E+04   RM_IHPSG13_2P_256x32_c2_bm_bist
-     5219 2.56E+05   sg13g2_dfrbpq_1
-
-Both counts are well above the planned 31,000 cells, which the requirements
-call an estimate. A lane costs about 1,000 cells, so the lane count moves the
+Both counts are above the planned 31,000 cells, which the requirements
+call an estimate. A lane costs about 750 cells, so the lane count moves the
 total little. We set ``LANES = 2``, the count nearest 31,000, as the plan
-asks. The cell area, 0.59 mm2, is close to the plan's estimate of 0.62 mm2, so
+asks. The cell area, 0.60 mm2 at two lanes, is close to the plan's estimate of 0.62 mm2, so
 the core size derived from 53% utilization stands. The render group alone is
 about 15,800 cells at four lanes and the decode group about 10,600, so the
 overrun comes from the whole design and not from one unit.

@@ -92,11 +92,12 @@ set sdc $::env(MODE_SDC)
 if {![dict exists $allowed $mode]} {
   error "unknown mode $mode"
 }
-sta::redirect_string_begin
+utl::redirectStringBegin
 set read_error [catch {read_sdc $sdc} message]
-set read_log [sta::redirect_string_end]
+set read_log [utl::redirectStringEnd]
+puts $read_log
 rule {!$read_error} "$mode: $sdc reads without error $message"
-set unmatched [regexp -all -line -inline {^Warning: .*(not found|no .*match|matches no).*$} $read_log]
+set unmatched [regexp -all -line -inline {^\[WARNING STA-\d+\] .*(?:not found|no valid objects|matches no).*$} $read_log]
 rule {![llength $unmatched]} "$mode: every name in the constraints matches an object ([llength $unmatched] do not: [lrange $unmatched 0 2])"
 
 sta::redirect_string_begin

@@ -12,6 +12,9 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB)
 read_sdc $::env(MODE_SDC)
+# The video window holds only with the forwarded clock's real buffer and pad
+# delays, so the divided clocks are propagated even before the tree.
+set_propagated_clock [get_clocks -quiet {DOTCLK_DIV DOTCLK}]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
