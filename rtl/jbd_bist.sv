@@ -26,9 +26,9 @@ module jbd_bist (
 );
 
   // Broadcast register to the collar pin registers, then the macro, the
-  // capture register and the compare: the last fail update lands DRAIN_CYCLES
+  // capture register and the two compare stages: the last fail update lands DRAIN_CYCLES
   // after the sequencer finishes.
-  localparam logic [2:0] DRAIN_CYCLES = 3'd6;
+  localparam logic [2:0] DRAIN_CYCLES = 3'd7;
 
   // SEQUENCERS
   // The 512-word march and the two 256-word context marches (port A, then

@@ -81,20 +81,34 @@ module jbd_bist_collar #(
   end
 
   // COMPARE
-  logic check;
-  logic expected;
+  // The 64-bit compare is split over two cycles: a mismatch flag per byte,
+  // then the OR into the sticky fail flag. Each collar keeps its own copy of
+  // the expected value, so synthesis does not share one register across the
+  // collars and their compares.
+  localparam int BYTES = DATA_BITS / 8;
+
+  logic             check;
+  logic             check_late;
+  (* keep *) logic  expected;
+  logic [BYTES-1:0] byte_mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check    <= 1'b0;
-      expected <= 1'b0;
-      fail     <= 1'b0;
+      check         <= 1'b0;
+      check_late    <= 1'b0;
+      expected      <= 1'b0;
+      byte_mismatch <= '0;
+      fail          <= 1'b0;
     end else begin
-      check    <= read_done;
-      expected <= expected_done;
+      check      <= read_done;
+      check_late <= check;
+      expected   <= expected_done;
+      for (int index = 0; index < BYTES; index++) begin
+        byte_mismatch[index] <= |(captured[index*8 +: 8] ^ {8{expected}});
+      end
       if (clear) begin
         fail <= 1'b0;
-      end else if (check && (|(captured ^ {DATA_BITS{expected}}))) begin
+      end else if (check_late && (|byte_mismatch)) begin
         fail <= 1'b1;
       end
     end
