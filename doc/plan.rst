@@ -5,10 +5,10 @@ JBD halftone decoder: plan
 The JBD chip decodes JBIG2 pattern dictionaries and halftone regions and
 prints them as a 600 dpi raster for a 50 ppm laser engine. It is one flat level
 (``jbd_chip``) in IHP SG13G2: a ring of 48 kit pads around the core
-``jbd_core``, which holds about 31,000 standard cells (estimate) and eleven kit
-SRAM macros and runs at 115.2 MHz. Data enters at the west pads, is decoded in
+``jbd_core``, which holds about 35,000 standard cells and eleven kit SRAM
+macros and runs at 115.2 MHz. Data enters at the west pads, is decoded in
 the northwest, is stored in pattern and gray memories along the north and west
-edges, is composed by four lanes into band memories along the east edge and
+edges, is composed by the lanes into band memories along the east edge and
 leaves at the east pads.
 
 What the chip does at its pins and registers is specified in JBD halftone
@@ -199,7 +199,11 @@ the macro clocks may be scheduled early. The same rule holds at every
 512 x 64 macro.
 
 With LANES below 4, lane k owns the banks b with b mod LANES = k, and the cell
-time grows by 4 / LANES.
+time grows by 4 / LANES. The first synthesis gave 36,218 standard cells with
+four lanes and 34,690 with two (without the buffers that ABC inserts and the
+floorplan removes), both above the planned 31,000. We build with LANES = 2,
+the count nearest the plan. A cell then takes 19 cycles in the bench workload,
+which is 9.5 cycles scaled to four lanes, against the target of 32.
 
 Memories
 ========
