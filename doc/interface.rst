@@ -309,8 +309,8 @@ except the live STATUS bits, which follow the units.
    * - 0x01
      - CONFIG
      - R
-     - 0x14
-     - [2:0] LANES (number of composition lanes, 4), [7:4] revision (1)
+     - 0x12
+     - [2:0] LANES (number of composition lanes, 2 in this build, 2 to 4 by design), [7:4] revision (1)
    * - 0x02
      - CONTROL
      - RW
