@@ -147,7 +147,6 @@ module jbd_lane
   // write-back is still one cycle away then, so a hit on its word takes the
   // held result instead of the stale capture.
   assign combine  = op_valid & read_slot;
-  assign forward  = write_valid & (write_bank == op_bank) & (write_addr == op_addr);
   assign old_word = forward ? write_data : (op_bank ? captured_second : captured_first);
 
   assign window  = {63'd0, op_bits} << op_offset;
@@ -158,6 +157,30 @@ module jbd_lane
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       merged[i] = mask[i] ? truth_table[{old_word[i], pattern[i]}] : old_word[i];
+    end
+  end
+
+  // FORWARD FLAG
+  // The hit of the op on the held write-back fans out to every bit of the
+  // merge, so it is registered from the next op and write-back registers.
+  // The loads follow the clock gates, including their test enable.
+  logic        op_load;
+  logic        write_load;
+  logic        write_valid_next;
+  logic        new_op_hit;
+  logic        held_op_hit;
+
+  assign op_load          = issue | test_mode;
+  assign write_load       = combine | test_mode;
+  assign write_valid_next = combine | (write_valid & ~fill_busy);
+  assign new_op_hit       = write_load ? ((op_bank == row_second_bank) & (op_addr == issue_addr)) : ((write_bank == row_second_bank) & (write_addr == issue_addr));
+  assign held_op_hit      = write_load | ((write_bank == op_bank) & (write_addr == op_addr));
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward <= 1'b0;
+    end else begin
+      forward <= write_valid_next & (op_load ? new_op_hit : held_op_hit);
     end
   end
 

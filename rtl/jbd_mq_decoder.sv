@@ -82,7 +82,6 @@ module jbd_mq_decoder (
 
   // PROBABILITY ESTIMATION TABLE
   logic [15:0] qe;
-  logic [5:0]  next_mps;
   logic [5:0]  next_lps;
   logic        switch_mps;
 
@@ -138,7 +137,12 @@ module jbd_mq_decoder (
     endcase
   endfunction
 
-  assign {qe, next_mps, next_lps, switch_mps} = estimate(state_byte[5:0]);
+  logic [28:0] state_entry;
+
+  assign state_entry = estimate(state_byte[5:0]);
+  assign qe = state_entry[28:13];
+  assign next_lps = state_entry[6:1];
+  assign switch_mps = state_entry[0];
 
   // DECISION
   logic        decide;
@@ -226,7 +230,28 @@ module jbd_mq_decoder (
   logic [15:0] chigh_minus_taken;
   logic [3:0]  renorm_shift;
 
-  assign state_if_mps = no_renorm ? state_byte : {mps, 1'b0, next_mps};
+  // STATE IF MPS PER BYTE
+  // Like the decision, the MPS state update is formed for every byte of the
+  // word and for the forwarded state, so the byte select no longer sits in
+  // front of the per-state renormalization lookup.
+  logic [63:0] no_renorm_table;
+  logic [7:0]  mps_option [5];    // bytes 0 to 3 of the word, then the forwarded state
+  logic [7:0]  option_byte [5];
+
+  always_comb begin
+    for (int k = 0; k < 64; k++) begin
+      no_renorm_table[k] = no_renorm_by_state[(k > 46) ? 46 : k];
+    end
+    for (int b = 0; b < 4; b++) begin
+      option_byte[b] = word[8*b +: 8];
+    end
+    option_byte[4] = new_state;
+    for (int b = 0; b < 5; b++) begin
+      mps_option[b] = no_renorm_table[option_byte[b][5:0]] ? option_byte[b] : {option_byte[b][7], 1'b0, estimate(option_byte[b][5:0])[12:7]};
+    end
+  end
+
+  assign state_if_mps = forward ? mps_option[4] : mps_option[cx[1:0]];
   assign state_if_lps = {mps ^ switch_mps, 1'b0, next_lps};
   assign new_state = lps_taken ? lps_state : mps_state;
 

@@ -99,22 +99,27 @@ module jbd_row_stream (
   // a plane change in the zero phase the flags are a cycle stale, so no
   // request is raised then.
   logic [19:0] position_here;
-  logic [19:0] position_ahead;
+  logic [19:0] position_next_chunk;
+  logic [19:0] position_next_row;
+  logic [19:0] position_next_plane;
+  logic        written_next_chunk;
+  logic        written_next_row;
+  logic        written_next_plane;
   logic        written_here;
   logic        written_ahead;
   logic        data_moved;
 
   assign position_here = {plane, row, chunk};
 
-  always_comb begin
-    position_ahead = {plane, row, chunk + 8'd1};
-    if (last_chunk) begin
-      position_ahead = {plane, row + 8'd1, 8'd0};
-      if (last_row) begin
-        position_ahead = {plane + 4'd1, 8'd0, 8'd0};
-      end
-    end
-  end
+  // The three candidates for the next position are compared before the
+  // last chunk and last row select, because those decodes settle late.
+  assign position_next_chunk = {plane, row, chunk + 8'd1};
+  assign position_next_row   = {plane, row + 8'd1, 8'd0};
+  assign position_next_plane = {plane + 4'd1, 8'd0, 8'd0};
+
+  assign written_next_chunk = (position_next_chunk < progress);
+  assign written_next_row   = (position_next_row < progress);
+  assign written_next_plane = (position_next_plane < progress);
 
   assign written = data_moved ? written_ahead : written_here;
 
@@ -126,7 +131,7 @@ module jbd_row_stream (
       position_moved <= 1'b1;
     end else begin
       written_here   <= (position_here < progress);
-      written_ahead  <= (position_ahead < progress);
+      written_ahead  <= last_chunk ? (last_row ? written_next_plane : written_next_row) : written_next_chunk;
       data_moved     <= produce_data & ~start;
       position_moved <= start | (produce_zero & (phase == ZERO));
     end
