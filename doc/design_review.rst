@@ -8,7 +8,10 @@ failing case were kept. The first review gave fifteen findings in three groups
 (ordinary operation OP, limits, errors and mode changes LM, budgets BU). A
 second review of the revised plan gave six more (S). Every one is fixed in the
 specification. The last column names the testbench run or flow run that
-covers it.
+covers it. Every bench run named here passes. The timing, clock tree, power
+grid and four-state runs belong to the first full pass of the flow and have
+not been run yet, except that the floorplan check runs in CI and the func,
+bist and shift modes have been read at placement (runs/).
 
 Ordinary operation
 ==================
@@ -26,22 +29,22 @@ Ordinary operation
      - Patterns were not clipped to the region. A 1000 x 1000 region with 16-pixel cells at ng = 62 (x = 992) wrote columns 1000 to 1007 and lines below the region.
      - serious
      - The grid generator clips rows to the region and the half-band, and each lane applies a column mask built from the region's columns.
-     - ``bench run cases`` (region edges off the cell grid, cells partly and wholly outside)
+     - ``bench run edges`` (edges_clip: region edges off the cell grid, cells partly and wholly outside)
    * - OP2
      - Every cell was drawn 16 x 16. An 8 x 8 dictionary after a 16 x 16 one combined rows 8 to 15 of the old patterns, and XNOR inverted the neighbour through the empty columns.
      - serious
      - Pattern fetch stops after HDPH rows and the lane masks each row to HDPW columns.
-     - ``bench run cases`` (16 x 16, 8 x 8 and 5 x 3 patterns, all five operators)
+     - ``bench run edges`` (edges_pages: 16 x 16, then 8 x 8 and 5 x 3 patterns, all five operators)
    * - OP3
      - Gray bits above GSBPP kept the previous region's values. After a region with 256 patterns, one with 65 saw bit 7 and used wrong contexts and patterns.
      - serious
      - The first plane writes whole bytes with zeros outside its bit, and the context former takes bit j + 1 as 0 on the first plane.
-     - ``bench run cases`` (GRAYMAX 255 followed by 64)
+     - ``bench run edges`` (edges_stale_gray: GRAYMAX 255 followed by 64)
    * - OP4
      - HDEFPIXEL was ignored. HDEFPIXEL = 1 with XOR on a blank page printed the inverse of the T.88 result.
      - moderate
      - The lanes fill the region's rectangle in each half-band before its cells. The external operator is defined against the page default.
-     - ``bench run cases`` (HDEFPIXEL 1 with each operator)
+     - ``bench run operators`` (HDEFPIXEL 0 and 1 with each operator)
    * - OP5
      - Cells straddling half-band edges cost five pattern fetches on average, so a cell took about 40 cycles instead of 32.
      - moderate
@@ -79,7 +82,7 @@ Limits, errors and mode changes
      - A half-band that was not ready was printed anyway (regions side by side, stacked regions without decode time, a grid too dense for the drain).
      - serious
      - Each half-band has a closed flag. On a miss the drain prints what is there, the half-band is abandoned and UNDERRUN is set. The plan states the lead time and the densest grid.
-     - ``bench run cases`` (grid too dense, late region, both flagged)
+     - ``bench run regions`` (a late region and a region repeated until half-band 1 underruns, both flagged)
    * - LM5
      - Skipping by length did not contain errors. An unknown data length swallowed the page, a skipped dictionary left stale patterns, and a gray value above GRAYMAX fetched an old pattern.
      - moderate
@@ -140,17 +143,17 @@ Second review
      - With one region per half-band, a full-width picture made of side-by-side strips, or stacked regions meeting inside a half-band, could not be printed.
      - serious
      - A half-band closes only when a region starts in a later half-band, the region being composed moves below it, an end of stripe passes it or the page ends. Any number of regions can be composed into the open half-band.
-     - ``bench run cases`` (side-by-side and stacked regions in one half-band)
+     - ``bench run regions`` (regions_strips: three side-by-side strips; regions_stacked: regions meeting inside half-bands)
    * - S2
      - BIST never tested write port B of the context memory, which the decoder uses for every write-back.
      - serious
      - A full March C- also runs on port B after the one on port A, within the same 5,120 cycles.
-     - ``bench run bist`` (fault on port B flagged in the ctx pass bit)
+     - ``bench run bist`` runs both marches and reads the ctx pass bit; a fault on port B cannot be planted from the bench, so the fail path of this port is not yet shown (open in tb/pending)
    * - S3
      - The band was cleared to the page default before the page information had given it.
      - serious
      - Every word of a half-band is cleared to the current page default when the half-band opens.
-     - ``bench run cases`` (pages with default pixel 0 and 1)
+     - ``bench run edges`` (a page with default pixel 1 and a partial-width region as the first page after reset)
    * - S4
      - Host bytes were accepted and lost when BIST or soft reset started.
      - serious
@@ -165,7 +168,7 @@ Second review
      - The region's external combination operator was ignored.
      - serious
      - The operator is parsed and applied over the page default, as copy, invert or constant.
-     - ``bench run cases`` (each operator with default pixel 0 and 1)
+     - ``bench run operators`` (operators_external: each external operator with default pixel 0 and 1)
 
 Recomputed and found to close: the context memory loop, decoding bandwidth at a
 pattern width of 1, the HSYNC latency, the BIST cycle count, the host port
