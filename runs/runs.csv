@@ -5,3 +5,4 @@ r03_flow_constraints,2026-12-23,ba9913c + working tree (LANES 2),3_6_place_repai
 r04_placement_timing,2026-12-23,ba9913c + working tree (LANES 2),3_6_place_repair_timing,-1.32,-12.62,0.03,-,-,650878,42300
 synth-lanes,2026-12-23,ba9913c (LANES 2) and 92e5d55 (LANES 4),synthesis,-,-,-,-,-,596020,34690
 place-lanes2,2026-12-23,ba9913c,3_place,-9.62,-3932.04,-0.45,-,-,639268,-
+r06_placement_after_rtl_fixes,2026-12-23,0fe2cb5,3_6_place_repair_timing,-1.48,-2.14,0.02,-,-,668192,-
