@@ -530,6 +530,32 @@ module jbd_band_ctrl (
   assign clearing    = (state == STATE_CLEAR_START) | (state == STATE_CLEAR_WAIT);
   assign rendering   = ~clearing & (state != STATE_IDLE);
   assign idle        = (state == STATE_IDLE) & pipeline_idle & ~fill_busy;
-  assign render_busy = rendering & (kind == KIND_REGION);
+
+  // MEMORY OWNER
+  // render_busy selects the owner of the pattern and gray memories for eleven
+  // macro ports across the die, so it leaves a register. It is set on the
+  // edge that takes a region command out of STATE_IDLE (kind becomes
+  // KIND_REGION, state STATE_SETUP) and cleared on the edge that leaves
+  // STATE_DONE, which are the only edges where
+  // rendering & (kind == KIND_REGION) changes: kind changes only in
+  // STATE_IDLE, abandon never acts there (in_band_work is 0), and the clear
+  // states follow only reset, when both are 0. The assertion below checks the
+  // equality in every cycle of every bench run built with assertions.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      render_busy <= 1'b0;
+    end else if (region_load) begin
+      render_busy <= 1'b1;
+    end else if (state == STATE_DONE) begin
+      render_busy <= 1'b0;
+    end
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (render_busy == (rendering & (kind == KIND_REGION)));
+    end
+  end
 
 endmodule
