@@ -303,6 +303,27 @@ def edges_skip():
     return stream.bytes()
 
 
+@case("edges_two_wide", "two-pixel-wide bitmaps with template 2 (1x16 and 2x16 dictionaries, "
+      "two-column gray grids) and skipped cells on grids that start right of the region edge",
+      left_margin=6, top_margin=1)
+def edges_two_wide():
+    rnd = random.Random(18)
+    stream = StreamBuilder(first_number=80)
+    stream.page_information(256, 36)
+    stream.pattern_dictionary(random_patterns(rnd, 1, 16, 2), 1, 16, template=2)
+    region = make_region(40, 8, 90, 4, 2, 12, 256 + 20, 64, 3 * 256, 256,
+                         combop=OP_XOR, enable_skip=1, template=2)
+    stream.halftone_region(region, random_gray(rnd, 2, 12, 0, 1))
+    region = make_region(60, 24, 10, 2, 2, 40, 100, 8 * 256, 0, 2 * 256,
+                         combop=OP_REPLACE, enable_skip=1, template=2)
+    stream.halftone_region(region, random_gray(rnd, 2, 40, 0, 1))
+    stream.pattern_dictionary(random_patterns(rnd, 2, 16, 1), 2, 16, template=2)
+    region = make_region(60, 10, 100, 24, 20, 2, 0, 0, 3 * 256, 0, combop=OP_OR, template=3)
+    stream.halftone_region(region, [[0] * 20 for _ in range(2)])
+    stream.end_of_page()
+    return stream.bytes()
+
+
 @case("regions_strips", "three side-by-side 12-line strips in one half-band", left_margin=64)
 def regions_strips():
     rnd = random.Random(10)
