@@ -130,3 +130,9 @@ hold = { SE = 0, TEST = 0 }
 ports = ["SE", "HDATA[0]", "HDATA[1]", "HDATA[2]", "HDATA[3]"]
 stage = "layout"
 reason = "scan flip-flops and their chains are added in the layout flow, with SE as the enable and HDATA[3:0] as chain inputs; the chain outputs reach HREADY, MISO, IRQ and BUSY only in test mode"
+
+# COVERAGE EXCLUSIONS AND FAULTS
+# A stuck cell in every 512 x 64 macro must clear pass bits in the BIST run.
+[[fault]]
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench:run/test=bist"
