@@ -6,3 +6,4 @@ r04_placement_timing,2026-12-23,ba9913c + working tree (LANES 2),3_6_place_repai
 synth-lanes,2026-12-23,ba9913c (LANES 2) and 92e5d55 (LANES 4),synthesis,-,-,-,-,-,596020,34690
 place-lanes2,2026-12-23,ba9913c,3_place,-9.62,-3932.04,-0.45,-,-,639268,-
 r06_placement_after_rtl_fixes,2026-12-23,0fe2cb5,3_6_place_repair_timing,-1.48,-2.14,0.02,-,-,668192,-
+r07_registered_owner,2026-12-23,9351003,3_6_place_repair_timing,-0.05,-0.06,0.02,-,-,668481,-
