@@ -11,4 +11,9 @@ set_case_analysis 0 [get_ports SE]
 set sram_macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 set_case_analysis 1 [get_pins -of_objects $sram_macros -filter "name =~ *BIST_EN"]
 
+# RESET
+# In this mode RSTn reaches only the reset synchronizers, so its removal is
+# not checked (see the asynchronous inputs of the mission constraints).
+set_false_path -hold -from [get_ports RSTn]
+
 source constraints/jbd_board.sdc

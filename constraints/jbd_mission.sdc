@@ -48,11 +48,12 @@ set_multicycle_path -hold -1 -from [get_clocks DOTCLK_DIV] -to [get_ports {VDO L
 # ASYNCHRONOUS INPUTS
 # HSYNC, TOP and RSTn have no clock outside the chip. HSYNC and TOP reach only
 # the first stage of their synchronizers, and RSTn only the reset pins of the
-# two reset synchronizers, so each delay is bounded by one CLK period and hold
-# is not checked.
+# two reset synchronizers, so each delay is bounded by one CLK period. Hold is
+# not checked on HSYNC and TOP. RSTn's removal is left to each mode, since in
+# test mode it resets the registers directly.
 set_input_delay -clock CLK 0.0 [get_ports {HSYNC TOP RSTn}]
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {HSYNC TOP RSTn}]
-set_false_path -hold -from [get_ports {HSYNC TOP RSTn}]
+set_false_path -hold -from [get_ports {HSYNC TOP}]
 
 # QUASI-STATIC OUTPUTS
 # IRQ and BUSY follow register states that last many cycles, and the host

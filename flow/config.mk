@@ -58,17 +58,19 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/post_global_place.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+export POST_CTS_TCL = $(JBD_ROOT)/flow/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(JBD_ROOT)/flow/global_route.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -80,4 +80,5 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 place_io_terminals u_pad_*/pad
+source $::env(JBD_ROOT)/flow/io_pins.tcl
 remove_io_rows

@@ -1,0 +1,2 @@
+source $::env(JBD_ROOT)/flow/scan_stitch.tcl
+source $::env(JBD_ROOT)/flow/io_flops.tcl
