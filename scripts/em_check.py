@@ -267,11 +267,7 @@ def check_net(path, net_shapes, limits, routing, cut_between):
 
 
 def default_currents():
-    for folder in (ROOT / "build/signoff/jbd_chip/ir", Path("/work/main/build/signoff/jbd_chip/ir")):
-        found = sorted(folder.glob("*.current.csv"))
-        if found:
-            return [str(path) for path in found]
-    return []
+    return [str(path) for path in sorted((ROOT / "build/signoff/jbd_chip/ir").glob("*.current.csv"))]
 
 
 def main():
