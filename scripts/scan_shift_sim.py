@@ -22,7 +22,7 @@ MAX_LENGTH_SPREAD = 10
 PATTERN_BITS = 288
 
 # Cells that pass a scan bit along unchanged or inverted
-PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$")
+PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$|assign$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 
 
@@ -97,7 +97,13 @@ def read_netlist(path):
             while take() != ";":
                 pass
         elif token == "assign":
-            raise TraceError(f"{path}: assign statements are not read")
+            target = net_reference()
+            if take() != "=":
+                raise TraceError(f"{path}: assign to {target} not read")
+            source = net_reference()
+            if take() != ";":
+                raise TraceError(f"{path}: assign to {target} is not a plain net")
+            instances[f"assign {target}"] = ("assign", {"A": source, "X": target})
         elif token == "endmodule":
             break
         else:
