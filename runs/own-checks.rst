@@ -136,8 +136,8 @@ Electromigration of the power grid
 
 The ir check of sign-off writes ``ir/NET.current.csv`` with OpenROAD's
 ``analyze_power_grid -enable_em``. It has one line for each resistor of the
-grid, with the layer and location of both nodes and the current in amperes. The script reads the
-DCCURRENTDENSITY of each layer from the technology LEF. Routing layers carry
+grid, with the layer and location of both nodes and the current in amperes.
+The script reads the DCCURRENTDENSITY of each layer from the technology LEF. Routing layers carry
 it in mA per um of width, and the cut layers in mA per cut (0.4 for Via1 to
 Via4, 1.4 for TopVia1, 10 for TopVia2). The file has no widths, so the script
 dumps the net's wires, vias and pin shapes from the database with OpenROAD's
