@@ -5,11 +5,12 @@ CHECK_NETLIST ?= $(or $(wildcard $(RESULTS)/6_final.v),$(RESULTS)/3_place.v)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 XPROP_NETLIST ?= $(CHECK_NETLIST)
 
-# Current files of the ir check and the database they were computed on
+# Current files of the ir check for the core supplies, and the database they
+# were computed on
 SIGNOFF_OUT ?= build/signoff/jbd_chip
-EM_CURRENTS ?= $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+EM_NETS ?= VDD VSS
+EM_CURRENTS ?= $(foreach net,$(EM_NETS),$(SIGNOFF_OUT)/ir/$(net).current.csv)
 EM_ODB ?= $(RESULTS)/6_final.odb
-EM_NETS ?= VDD,VSS
 
 .PHONY: scan-sim xprop-sim em-check own-checks
 
@@ -25,6 +26,6 @@ xprop-sim: $(XPROP_NETLIST)
 
 # A missing current file fails the check, so em-check needs the ir check run first.
 em-check:
-	$(PIN) python3 scripts/em_check.py --odb $(EM_ODB) --nets $(EM_NETS) $(EM_CURRENTS)
+	$(PIN) python3 scripts/em_check.py --odb $(EM_ODB) --nets $(EM_NETS) -- $(EM_CURRENTS)
 
 own-checks: scan-sim xprop-sim em-check

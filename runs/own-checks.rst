@@ -202,19 +202,24 @@ The spoiled netlists were made from ``3_place.v`` and kept under
      - ``tests/cases/em/bad_line``: a line with six fields
      - ``EM FAIL: tests/cases/em/bad_line/VDD.current.csv:3: line not read``
    * - em-check
-     - VSS file missing (``make em-check`` before any ir run, and the passing case without VSS)
-     - ``EM FAIL: no current file for VDD, VSS (given: none)``
+     - no ir run yet (``make em-check``), and the passing case given without a VSS file
+     - ``EM FAIL: build/signoff/jbd_chip/ir/VDD.current.csv is missing``, ``EM FAIL: no current file for VSS``
 
 The passing case ``tests/cases/em/pass`` gives ``EM PASS``, with the highest
 use at 75% (Via1). The cases run with
-``scripts/em_check.py tests/cases/em/CASE/VDD.current.csv --nets VDD --shapes tests/cases/em/shapes.txt``.
+``scripts/em_check.py --nets VDD --shapes tests/cases/em/shapes.txt -- tests/cases/em/CASE/VDD.current.csv``.
 
 Open
 ----
 
 * All three checks still have to run on the final netlist and database. The
   EM check also needs the current files of a routed sign-off run. Its parser
-  has seen only files that we wrote with OpenROAD, not sign-off's own.
+  has seen only files that we wrote with OpenROAD, not sign-off's own. A
+  route of the same database in this worktree stopped at once in global
+  routing (``[ERROR DRT-0302] Unsupported multiple pins on bterm BUSY``), so
+  no routed database was made here.
+* Only VDD and VSS are judged, since the limit in the specification covers
+  the core grid. The I/O supplies have no grid of their own outside the pads.
 * The via rule takes DCCURRENTDENSITY of a cut layer as mA per cut, as the
   IHP figures imply. The LEF syntax also allows mA per square um there. With
   that reading the limits would be far lower (0.4 mA/um2 is 0.014 mA for a

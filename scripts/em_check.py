@@ -266,8 +266,8 @@ def check_net(path, net_shapes, limits, routing, cut_between):
     return worst, excess, unmatched
 
 
-def default_currents():
-    return [str(path) for path in sorted((ROOT / "build/signoff/jbd_chip/ir").glob("*.current.csv"))]
+def default_currents(nets):
+    return [str(ROOT / f"build/signoff/jbd_chip/ir/{net}.current.csv") for net in nets]
 
 
 def main():
@@ -277,11 +277,11 @@ def main():
     parser.add_argument("--lef", default=str(FLOW_HOME / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--odb", default=str(results / "6_final.odb"))
     parser.add_argument("--shapes", help="shape list in place of the database")
-    parser.add_argument("--nets", default="VDD,VSS", help="nets whose current file must be present")
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"], help="nets whose current file must be present")
     parser.add_argument("--work", default=str(ROOT / "build/own/em"))
     arguments = parser.parse_args()
-    currents = arguments.currents or default_currents()
-    nets = arguments.nets.split(",")
+    nets = arguments.nets
+    currents = arguments.currents or default_currents(nets)
 
     try:
         limits, routing, cut_between = read_limits(arguments.lef)
