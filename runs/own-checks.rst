@@ -219,7 +219,8 @@ Open
   routing (``[ERROR DRT-0302] Unsupported multiple pins on bterm BUSY``), so
   no routed database was made here.
 * Only VDD and VSS are judged, since the limit in the specification covers
-  the core grid. The I/O supplies have no grid of their own outside the pads.
+  the core grid. IOVDD and IOVSS have no special wires in the database, only
+  the pins of the pad cells (219 each on the CTS database).
 * The via rule takes DCCURRENTDENSITY of a cut layer as mA per cut, as the
   IHP figures imply. The LEF syntax also allows mA per square um there. With
   that reading the limits would be far lower (0.4 mA/um2 is 0.014 mA for a
