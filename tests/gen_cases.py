@@ -392,8 +392,9 @@ def regions_stripes():
     return stream.bytes()
 
 
-@case("malformed_segments", "unknown segment types, unsupported dictionaries and regions, "
-      "a region before the page and one whose dictionary was skipped", left_margin=4)
+@case("malformed_segments", "unknown segment types, segments shorter than their fixed fields, "
+      "unsupported dictionaries and regions, a region before the page and one whose dictionary "
+      "was skipped", left_margin=4)
 def malformed_segments():
     rnd = random.Random(14)
     stream = StreamBuilder(first_number=200)
@@ -404,6 +405,8 @@ def malformed_segments():
     stream.page_information(256, 36, extra=bytes(6))
     for kind, size in ((0, 21), (38, 30), (53, 9), (62, 4), (20, 44), (4, 0), (63, 3)):
         stream.segment(kind, bytes(rnd.getrandbits(8) for _ in range(size)))
+    stream.segment(48, page_information_data(128, 12)[:18])                     # short
+    stream.segment(50, bytes(3))                                                # short
 
     junk = bytes(rnd.getrandbits(8) for _ in range(12))
     stream.segment(16, dictionary_header_data(8, 8, 7, template=0) + junk)     # template 0
@@ -412,10 +415,13 @@ def malformed_segments():
     stream.segment(16, dictionary_header_data(17, 8, 7) + junk)
     stream.segment(16, dictionary_header_data(8, 8, 256) + junk)
 
+    stream.segment(16, dictionary_header_data(8, 8, 7)[:6])                   # short
     stream.pattern_dictionary(patterns, 8, 8)
     unsupported = [
         dict(template=1), dict(mmr=1), dict(combop=5), dict(external_op=6),
         dict(grid_width=0), dict(grid_width=129), dict(x=5120),
+        dict(grid_height=0), dict(grid_height=129), dict(y=65536), dict(width=65536),
+        dict(height=65536),
     ]
     for change in unsupported:
         fields = dict(width=64, height=12, x=0, y=0, grid_width=8, grid_height=2, grid_x=0,
@@ -423,12 +429,14 @@ def malformed_segments():
         fields.update(change)
         stream.segment(SEG_IMMEDIATE_LOSSLESS_HALFTONE,
                        region_header_data(make_region(**fields)) + junk)
+    stream.segment(SEG_IMMEDIATE_HALFTONE, region_header_data(good)[:37])          # short
     dictionary = stream.dictionary_number
     stream.halftone_region(make_region(200, 30, 20, 4, 25, 4, 0, 0, 8 * 256, 0,
                                        combop=OP_XOR),
                            random_gray(rnd, 25, 4, 0, 7),
                            referred=list(range(dictionary - 8, dictionary + 1)))
     stream.end_of_stripe(35)
+    stream.end_of_stripe(0x10023)                                               # clipped
     stream.end_of_page()
     stream.end_of_file()
     return stream.bytes()
