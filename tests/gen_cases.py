@@ -392,6 +392,27 @@ def regions_stripes():
     return stream.bytes()
 
 
+@case("regions_implicit_end", "pages ended by the next page information instead of an end "
+      "of page: a known height, then an unknown height with an end of stripe", top_margin=1)
+def regions_implicit_end():
+    rnd = random.Random(19)
+    stream = StreamBuilder(first_number=160)
+    stream.page_information(256, 24)
+    stream.pattern_dictionary(clustered_patterns(8, 8, 9), 8, 8, template=2)
+    stream.halftone_region(make_region(200, 20, 10, 2, 25, 3, 0, 0, 8 * 256, 0),
+                           random_gray(rnd, 25, 3, 0, 8))
+    stream.page_number = 2
+    stream.page_information(256, 0xFFFFFFFF, default_pixel=1)
+    stream.halftone_region(make_region(240, 16, 8, 4, 30, 2, 0, 0, 8 * 256, 0,
+                                       combop=OP_XOR),
+                           random_gray(rnd, 30, 2, 0, 8))
+    stream.end_of_stripe(23)
+    stream.page_number = 3
+    stream.page_information(256, 12)
+    stream.end_of_page()
+    return stream.bytes()
+
+
 @case("malformed_segments", "unknown segment types, segments shorter than their fixed fields, "
       "unsupported dictionaries and regions, a region before the page and one whose dictionary "
       "was skipped", left_margin=4)
