@@ -20,9 +20,12 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
 DRAWN, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
 
 # FILL RULES (um)
-# The fill stays 45 um inside the die edge, clear of the seal ring (its inner
-# metal edge is 36.4 um in) by more than Seal.b.
+# The fill stays 45 um inside the die edge and 5 um from every seal ring
+# shape (Seal.b is 4.9 um). The ring's inner metal edge is 36.4 um in, nearer
+# only at its chamfered corners.
 EDGE_KEEPOUT = 45.0
+SEAL_KEEPOUT = 5.0
+EDGESEAL = (39, 0)
 # Cells of more than one row (pads, bond pads, SRAMs) are taken as solid on
 # every layer they draw, and bond pads on every layer, so no fill lands inside
 # a kit block or under a pad opening.
@@ -34,21 +37,31 @@ BLOCK_KEEPOUT = 2.0
 FEOL_CELL_KEEPOUT = 1.2
 FEOL_PAD_KEEPOUT = 12.0
 
-# Passes of square fill, largest first: (size, step). Steps leave at least
-# 0.8 um between fill shapes (M1Fil.b 0.42), and no shape exceeds MFil.a2.
-METAL_SPACE = 1.0
-METAL_PASSES = [(4.0, 5.6), (2.0, 2.8), (1.2, 2.0)]
-# TopMetal: TM1Fil.c is 3.0 um, the kit's own fill keeps 3.05 to avoid
-# rounding markers. Fill is 5 x 10 um (TM1Fil.a, TM1Fil.a1).
-TOP_SPACE = 3.05
-TOP_PASSES = [((5.0, 10.0), (8.05, 13.05)), ((5.0, 5.0), (8.05, 8.05))]
+# Fill passes, largest first. Each pass is a unit of (layer, box) shapes and
+# its step. The space between units is at least 0.8 um (MFil.b 0.42), and no
+# shape exceeds the filler's largest width (MFil.a2 5 um, TM1Fil.a1 10 um).
+def square(size, step):
+    return [(FILLER, (0.0, 0.0, size, size))], (step, step)
 
-# Activ and GatPoly share one pattern: a 4 um Activ square and, 1.1 um to its
-# right, a 1.4 x 4 um GatPoly bar, so neither filler comes near the other
-# (GFil.d) and no dummy gate is formed.
-FEOL_ACTIV = (0.0, 0.0, 4.0, 4.0)
-FEOL_POLY = (5.1, 0.0, 6.5, 4.0)
-FEOL_STEP = (7.6, 5.1)
+
+# Metal1 keeps 0.6 um from wiring so that 2 um squares fit between the row
+# rails over filler cells, the other layers 1.0 um.
+METAL_SPACE = {"Metal1": 0.6}
+METAL_SPACE_DEFAULT = 1.0
+METAL_PASSES = [square(4.0, 5.6), square(2.0, 2.8), square(1.2, 2.0)]
+# TopMetal: TM1Fil.c is 3.0 um, the kit's own fill keeps 3.05 to avoid
+# rounding markers. Fill is 5 um wide at least (TM1Fil.a).
+TOP_SPACE = 3.05
+TOP_PASSES = [([(FILLER, (0.0, 0.0, 5.0, 10.0))], (8.05, 13.05)), square(5.0, 8.05)]
+
+# Activ and GatPoly fill in one unit: a GatPoly square over an Activ square,
+# 0.2 um larger on every side (GFil.j end cap 0.18). Rows of filler cells
+# leave little free area, and only this overlap brings both layers above
+# their global minimum (AFil.g 35%, GFil.g 15%) from that area.
+FEOL_PASSES = [
+    ([("activ", (0.2, 0.2, 3.6, 3.6)), ("poly", (0.0, 0.0, 3.8, 3.8))], (4.7, 4.7)),
+    ([("activ", (0.2, 0.2, 1.4, 1.4)), ("poly", (0.0, 0.0, 1.6, 1.6))], (2.5, 2.5)),
+]
 
 SEALRING_SCRIPT = "ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py"
 
@@ -99,6 +112,7 @@ def add_sealring(layout, top, die):
             shapes.insert(item.shape().polygon.transformed(shift * item.trans()))
             count += 1
     log(f"seal ring: {count} shapes, {die.width() * layout.dbu:.2f} x {die.height() * layout.dbu:.2f} um")
+    return db.Region(top.shapes(layer(layout, EDGESEAL)))
 
 
 # KEEP-OUTS
@@ -146,19 +160,20 @@ def instance_outlines(layout, top):
 
 
 # FILL
-def fill_passes(layout, top, region, fill_layer, passes, name):
-    """Fill a region with boxes, largest pass first, and return the fill area."""
+def fill_passes(layout, region, layers, passes, name):
+    """Fill a region unit by unit, largest pass first, into a holder cell."""
     holder = layout.create_cell(f"FILL_{name}")
     remaining = region
-    for (width, height), (step_x, step_y) in passes:
-        pattern = layout.create_cell(f"FILL_{name}_{width}x{height}")
-        box = db.Box(0, 0, um(layout, width), um(layout, height))
-        pattern.shapes(fill_layer).insert(box)
-        gap = min(step_x - width, step_y - height)
+    for number, (shapes, (step_x, step_y)) in enumerate(passes):
+        unit = layout.create_cell(f"FILL_{name}_{number}")
+        for key, box in shapes:
+            unit.shapes(layers[key]).insert(db.DBox(*box).to_itype(layout.dbu))
+        outline = unit.bbox()
+        gap = min(um(layout, step_x) - outline.width(), um(layout, step_y) - outline.height())
         rest = db.Region()
-        holder.fill_region(remaining, pattern.cell_index(), box,
+        holder.fill_region(remaining, unit.cell_index(), outline,
                            db.Vector(um(layout, step_x), 0), db.Vector(0, um(layout, step_y)),
-                           None, rest, db.Vector(um(layout, gap), um(layout, gap)), None)
+                           None, rest, db.Vector(gap, gap), None)
         remaining = rest
     return holder
 
@@ -183,6 +198,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("input")
     parser.add_argument("output")
+    parser.add_argument("--keepout", action="append", default=[], metavar="X1,Y1,X2,Y2",
+                        help="area in um left without any fill")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -201,16 +218,18 @@ def main():
     blocks, cells = classify(layout, top)
     log(f"die {die.to_dtype(layout.dbu)}, {len(blocks)} block and {len(cells)} cell masters")
 
-    # The fill is computed on the input alone: the seal ring lies outside the
-    # fill area.
+    seal = add_sealring(layout, top, die)
     inside = db.Region(die.enlarged(-um(layout, EDGE_KEEPOUT), -um(layout, EDGE_KEEPOUT)))
+    inside -= seal.sized(um(layout, SEAL_KEEPOUT))
+    for area in args.keepout:
+        inside -= db.Region(db.DBox(*map(float, area.split(","))).to_itype(layout.dbu))
     trans = flat(layout, top, TRANS, set())
     holders = []
 
     # METAL FILL
     for name, number in METALS.items():
         top_metal = name.startswith("Top")
-        space = TOP_SPACE if top_metal else METAL_SPACE
+        space = TOP_SPACE if top_metal else METAL_SPACE.get(name, METAL_SPACE_DEFAULT)
         drawn = flat(layout, top, (number, DRAWN), blocks) + flat(layout, top, (number, PIN), blocks)
         keepout = drawn.sized(um(layout, space))
         outlines = block_outlines(layout, top, blocks, [(number, DRAWN), DFPAD])
@@ -219,8 +238,9 @@ def main():
         for spec in [(number, NOFILL), (number, SLIT), NO_METAL_FILL]:
             keepout += flat(layout, top, spec, set())
         region = inside - keepout
-        passes = TOP_PASSES if top_metal else [((s, s), (p, p)) for s, p in METAL_PASSES]
-        holders.append(fill_passes(layout, top, region, layout.layer(number, FILLER), passes, name))
+        passes = TOP_PASSES if top_metal else METAL_PASSES
+        holders.append(fill_passes(layout, region, {FILLER: layout.layer(number, FILLER)},
+                                   passes, name))
         log(f"{name} filled")
 
     # ACTIV AND GATPOLY FILL
@@ -232,23 +252,13 @@ def main():
     for spec in [(ACTIV[0], NOFILL), (GATPOLY[0], NOFILL)]:
         keepout += flat(layout, top, spec, set())
     region = inside - keepout
-    holder = layout.create_cell("FILL_FEOL")
-    pattern = layout.create_cell("FILL_FEOL_UNIT")
-    pattern.shapes(layout.layer(ACTIV[0], FILLER)).insert(
-        db.DBox(*FEOL_ACTIV).to_itype(layout.dbu))
-    pattern.shapes(layout.layer(GATPOLY[0], FILLER)).insert(
-        db.DBox(*FEOL_POLY).to_itype(layout.dbu))
-    holder.fill_region(region, pattern.cell_index(), pattern.bbox(),
-                       db.Vector(um(layout, FEOL_STEP[0]), 0), db.Vector(0, um(layout, FEOL_STEP[1])),
-                       None, None, db.Vector(), None)
-    holders.append(holder)
+    layers = {"activ": layout.layer(ACTIV[0], FILLER), "poly": layout.layer(GATPOLY[0], FILLER)}
+    holders.append(fill_passes(layout, region, layers, FEOL_PASSES, "FEOL"))
     log("Activ and GatPoly filled")
 
     for holder in holders:
         for spec, (count, area) in sorted(flatten_into(layout, top, holder).items()):
             log(f"fill {spec[0]}/{spec[1]}: {count} shapes, {area:.0f} um2")
-
-    add_sealring(layout, top, die)
 
     if len(layout.top_cells()) != 1:
         sys.exit("finish_gds: extra top cells left after fill")
