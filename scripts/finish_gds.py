@@ -37,6 +37,11 @@ BLOCK_KEEPOUT = 2.0
 FEOL_CELL_KEEPOUT = 1.2
 FEOL_PAD_KEEPOUT = 12.0
 
+# FILL PATTERNS
+# The kit's filler.py is not used. It places fill as cell instances, which the
+# sign-off GDS must not gain, and its Activ step runs for the whole die at
+# once, far too slow at 3 mm. This fill works on flat regions instead.
+
 # Fill passes, largest first. Each pass is a unit of (layer, box) shapes and
 # its step. The space between units is at least 0.8 um (MFil.b 0.42), and no
 # shape exceeds the filler's largest width (MFil.a2 5 um, TM1Fil.a1 10 um).
