@@ -54,6 +54,11 @@ def square(size, step):
 METAL_SPACE = {"Metal1": 0.6}
 METAL_SPACE_DEFAULT = 1.0
 METAL_PASSES = [square(4.0, 5.6), square(2.0, 2.8), square(1.2, 2.0)]
+# Between the Metal1 rails of two rows a 2.14 um band is left free over filler
+# cells. A grid of its own, one square a row centred on the band, fills it,
+# since a free grid would mostly miss such narrow bands.
+RAIL_WIDTH = 0.44
+ROW_SQUARE = 2.0
 # TopMetal: TM1Fil.c is 3.0 um, the kit's own fill keeps 3.05 to avoid
 # rounding markers. Fill is 5 um wide at least (TM1Fil.a).
 TOP_SPACE = 3.05
@@ -169,18 +174,34 @@ def fill_passes(layout, region, layers, passes, name):
     """Fill a region unit by unit, largest pass first, into a holder cell."""
     holder = layout.create_cell(f"FILL_{name}")
     remaining = region
-    for number, (shapes, (step_x, step_y)) in enumerate(passes):
+    for number, (shapes, (step_x, step_y), *origin) in enumerate(passes):
         unit = layout.create_cell(f"FILL_{name}_{number}")
         for key, box in shapes:
             unit.shapes(layers[key]).insert(db.DBox(*box).to_itype(layout.dbu))
         outline = unit.bbox()
         gap = min(um(layout, step_x) - outline.width(), um(layout, step_y) - outline.height())
-        rest = db.Region()
+        # Polygons that take no unit at all come back apart from the
+        # leftovers of filled ones, and both go to the next pass.
+        rest, untouched = db.Region(), db.Region()
         holder.fill_region(remaining, unit.cell_index(), outline,
                            db.Vector(um(layout, step_x), 0), db.Vector(0, um(layout, step_y)),
-                           None, rest, db.Vector(gap, gap), None)
-        remaining = rest
+                           origin[0] if origin else None, rest, db.Vector(gap, gap), untouched)
+        remaining = rest + untouched
     return holder
+
+
+def row_pass(layout, top):
+    """Row-aligned Metal1 pass, from the follow-pin rails in the top cell."""
+    rails = [shape.bbox() for shape in top.shapes(layout.layer(METALS["Metal1"], DRAWN)).each()]
+    rails = [box for box in rails
+             if box.height() == um(layout, RAIL_WIDTH) and box.width() > um(layout, 100.0)]
+    if not rails:
+        return None
+    boundary = min(box.center().y for box in rails)
+    offset = um(layout, (ROW_HEIGHT - ROW_SQUARE) / 2)
+    origin = db.Point(0, boundary % um(layout, ROW_HEIGHT) + offset)
+    shapes, (step_x, _) = square(ROW_SQUARE, 2.8)
+    return shapes, (step_x, ROW_HEIGHT), origin
 
 
 def flatten_into(layout, top, holder):
@@ -244,6 +265,9 @@ def main():
             keepout += flat(layout, top, spec, set())
         region = inside - keepout
         passes = TOP_PASSES if top_metal else METAL_PASSES
+        rows = row_pass(layout, top) if name == "Metal1" else None
+        if rows:
+            passes = [METAL_PASSES[0], rows] + METAL_PASSES[1:]
         holders.append(fill_passes(layout, region, {FILLER: layout.layer(number, FILLER)},
                                    passes, name))
         log(f"{name} filled")
