@@ -39,8 +39,8 @@ FEOL_PAD_KEEPOUT = 12.0
 
 # FILL PATTERNS
 # The kit's filler.py is not used. It places fill as cell instances, which the
-# sign-off GDS must not gain, and its Activ step runs for the whole die at
-# once, far too slow at 3 mm. This fill works on flat regions instead.
+# sign-off GDS must not gain, and its Activ step works on the whole die at
+# once. This fill works on flat regions and writes plain shapes.
 
 # Fill passes, largest first. Each pass is a unit of (layer, box) shapes and
 # its step. The space between units is at least 0.8 um (MFil.b 0.42), and no
@@ -66,8 +66,9 @@ TOP_PASSES = [([(FILLER, (0.0, 0.0, 5.0, 10.0))], (8.05, 13.05)), square(5.0, 8.
 
 # Activ and GatPoly fill in one unit: a GatPoly square over an Activ square,
 # 0.2 um larger on every side (GFil.j end cap 0.18). Rows of filler cells
-# leave little free area, and only this overlap brings both layers above
-# their global minimum (AFil.g 35%, GFil.g 15%) from that area.
+# leave little free area, and with the overlap both layers reach their global
+# minimum (AFil.g 35%, GFil.g 15%) from it. Side by side, GatPoly stayed at
+# 9.9%.
 FEOL_PASSES = [
     ([("activ", (0.2, 0.2, 3.6, 3.6)), ("poly", (0.0, 0.0, 3.8, 3.8))], (4.7, 4.7)),
     ([("activ", (0.2, 0.2, 1.4, 1.4)), ("poly", (0.0, 0.0, 1.6, 1.6))], (2.5, 2.5)),
