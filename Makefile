@@ -1,7 +1,7 @@
 # JBD halftone decoder chip: RTL to GDS on OpenROAD-flow-scripts, and sign-off.
 
 FLOW_VARIANT ?= base
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
 
@@ -13,7 +13,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 SIGNOFF := signoff/jbd_chip.toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 # Slow-corner Liberty for the project's own checks
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -50,6 +50,9 @@ route:
 final:
 	$(ORFS) finish
 
+$(RESULTS)/6_final.gds:
+	$(ORFS) finish
+
 gds: final
 
 # OWN CHECKS
@@ -83,8 +86,17 @@ ci: model-check
 	$(MAKE) --no-print-directory check-floorplan check-flow early
 
 # SIGN-OFF
-signoff: final
-	$(PIN) signoff run $(SIGNOFF)
+# The sign-off command judges the routed chip. Our own checks run after it
+# whatever its verdict, and the target fails if any of them fails.
+include flow/own_checks.mk
+include flow/finish.mk
+
+signoff: final sealed-gds
+	status=0; \
+	$(PIN) signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-flow || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/results/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT) \

@@ -4,7 +4,7 @@ patience = 3
 [files]
 synth = "build/flow/results/ihp-sg13g2/jbd_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/jbd_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jbd_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/jbd_chip/base/6_final_sealed.gds"
 
 # CORNERS
 # The pads have their own Liberty at each corner. The SRAM macros' fast view
