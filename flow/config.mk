@@ -3,7 +3,7 @@ export JBD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export DESIGN_NAME = jbd_chip
 export DESIGN_NICKNAME = jbd_chip
 export PLATFORM = ihp-sg13g2
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang
