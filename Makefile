@@ -70,9 +70,12 @@ check-flow: global-place
 	  openroad -no_init -exit scripts/check_flow.tcl || exit 1; \
 	done
 
-# The layout picture of the placed floorplan in doc/
+# The layout pictures of the placed floorplan in doc/
 picture: place
 	openroad -python -exit scripts/layout_picture.py $(RESULTS)/3_place.odb doc/floorplan.png
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_place.odb $(RESULTS)/3_place.def > $(BUILD)/write_place_def.tcl
+	openroad -no_init -exit $(BUILD)/write_place_def.tcl
+	klayout -zz -rd def=$(RESULTS)/3_place.def -rd png=doc/layout_placed.png -r scripts/layout_shot.py
 
 early: global-place
 	$(PIN) signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb

@@ -8,10 +8,11 @@ failing case were kept. The first review gave fifteen findings in three groups
 (ordinary operation OP, limits, errors and mode changes LM, budgets BU). A
 second review of the revised plan gave six more (S). Every one is fixed in the
 specification. The last column names the testbench run or flow run that
-covers it. Every bench run named here passes. The timing, clock tree, power
-grid and four-state runs belong to the first full pass of the flow and have
-not been run yet, except that the floorplan check runs in CI and the func,
-bist and shift modes have been read at placement (runs/).
+covers it. Every bench run named here passes. The floorplan check runs in
+CI, the func and shift modes have been timed after the clock tree at both
+corners (runs/r08), and the scan shift and four-state simulations have run on
+the placed and clock-tree netlists (runs/own-checks.rst). Routing, the power
+grid analysis and the final sign-off have not been reached (runs/r09).
 
 Ordinary operation
 ==================
@@ -162,8 +163,8 @@ Second review
    * - S5
      - Scan capture was untimed, so hold races between the clock domains merged in test mode signed off clean.
      - serious
-     - Shift mode is timed with SE left free and every domain on CLK at 40 ns, with no functional crossing exceptions.
-     - ``timing, shift mode``
+     - Shift mode is timed with SE left free and every domain on CLK at 40 ns, with no functional crossing exceptions. The flow gives the tester inputs and RSTn the shift mode's 2 ns hold window.
+     - ``timing, shift mode`` after the clock tree (runs/r08: hold at least +0.02 ns at the slow and fast corners; RSTn removal at the reset synchronizers was -0.63 ns before the flow's delay cells)
    * - S6
      - The region's external combination operator was ignored.
      - serious

@@ -303,6 +303,12 @@ registers note (section Resets).
 
 In test mode the asynchronous resets follow RSTn directly (a mux after each
 reset synchronizer), and every clock gate is forced on through its SCE pin.
+TEST may change only while RSTn is low or while every clock is stopped.
+Registers keep their values across a change of TEST with the clocks stopped,
+so a register written in test mode reads back after TEST falls. The
+testbench starts each run with TEST at 1 while RSTn falls, so that every
+reset net sees a falling edge from a random simulator start, and lowers TEST
+before RSTn rises.
 
 Pins and pads
 =============
@@ -766,6 +772,20 @@ macros by name and query from these rules.
 
 The keep-out (400 x 400 um at the northeast core corner) holds no rows, cells
 or Metal1 to Metal5 shapes. TopMetal1 and TopMetal2 straps may cross it.
+
+Hard placement blockages keep cells out of the 60 um gaps between two macro
+backs and out of the 20 um strips between the macros and the core edge, where
+no pin row faces. The east end of the gap between the band pairs stays open
+for the VDO and LVALID registers and the DOTCLK_DIV buffer, which the flow
+moves there beside their pads.
+
+The macros block Metal1 to Metal4, and Metal5, the only signal layer over
+them, runs horizontally. No net can cross a macro upright, so traffic between
+the channels of one column must go round it. The first global routes
+overflowed inside the inner macros of both columns (runs/r09), and this
+floorplan does not yet route. Turning the column macros so that their
+channels run upright, and traffic between channels crosses them on Metal5,
+is the planned change.
 
 Power grid
 ==========

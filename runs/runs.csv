@@ -7,3 +7,9 @@ synth-lanes,2026-12-23,ba9913c (LANES 2) and 92e5d55 (LANES 4),synthesis,-,-,-,-
 place-lanes2,2026-12-23,ba9913c,3_place,-9.62,-3932.04,-0.45,-,-,639268,-
 r06_placement_after_rtl_fixes,2026-12-23,0fe2cb5,3_6_place_repair_timing,-1.48,-2.14,0.02,-,-,668192,-
 r07_registered_owner,2026-12-23,9351003,3_6_place_repair_timing,-0.05,-0.06,0.02,-,-,668481,-
+r08_clock_tree_first,2026-12-23,9351003,4_1_cts,-0.36,-0.98,0.05,-,-,-,-
+r08_clock_tree_rebuild,2026-12-23,c7c23b9,4_1_cts,-0.10,-0.37,0.05,-,-,-,-
+r09_grt_adjusted,2026-12-23,c7c23b9,5_1_grt (3 iterations),-0.10,-0.37,0.05,31342,-,-,-
+r09_grt_flat,2026-12-23,c7c23b9 + flat 0.3,5_1_grt (3 iterations),-0.10,-0.37,0.05,25693,-,-,-
+r09_grt_gaps_blocked,2026-12-23,working tree (gaps blocked),5_1_grt (3 iterations),-0.12,-1.44,0.03,20537,-,-,-
+r09_grt_corridors,2026-12-23,working tree (60 um corridors; dropped),5_1_grt (3 iterations),-1.01,-184.75,0.02,16976,-,-,-
