@@ -49,7 +49,8 @@ spine or to the core edge strips, which stay free of overflow even when
 widened to 60 um.
 
 Keeping cells out of the dead gaps is sound and stays (``flow/floorplan.tcl``,
-DEAD CHANNELS). The wider edge corridors gave 17% less overflow but pushed
+DEAD CHANNELS, commit ``529b233``, whose clean rebuild on 8 threads gave the
+same tree database as the trial, sha1 ``2ebb3fa1dfe3``). The wider edge corridors gave 17% less overflow but pushed
 logic into a narrower spine and cost 0.9 ns, so they were dropped. The flat
 0.3 adjustment replaces the per-layer one.
 

@@ -11,5 +11,5 @@ r08_clock_tree_first,2026-12-23,9351003,4_1_cts,-0.36,-0.98,0.05,-,-,-,-
 r08_clock_tree_rebuild,2026-12-23,c7c23b9,4_1_cts,-0.10,-0.37,0.05,-,-,-,-
 r09_grt_adjusted,2026-12-23,c7c23b9,5_1_grt (3 iterations),-0.10,-0.37,0.05,31342,-,-,-
 r09_grt_flat,2026-12-23,c7c23b9 + flat 0.3,5_1_grt (3 iterations),-0.10,-0.37,0.05,25693,-,-,-
-r09_grt_gaps_blocked,2026-12-23,working tree (gaps blocked),5_1_grt (3 iterations),-0.12,-1.44,0.03,20537,-,-,-
+r09_grt_gaps_blocked,2026-12-23,529b233,5_1_grt (3 iterations),-0.12,-1.44,0.03,20537,-,-,-
 r09_grt_corridors,2026-12-23,working tree (60 um corridors; dropped),5_1_grt (3 iterations),-1.01,-184.75,0.02,16976,-,-,-

@@ -11,35 +11,50 @@ hooks.
 
 ![Placed chip](doc/layout_placed.png)
 
-The picture is the placed chip of run r06 (commit `0fe2cb5`,
-runs/r06_placement_after_rtl_fixes.rst): pattern memories along the north
-edge, the gray-image column and the context memory in the west, the band
-memories in the east by the video pads, and the empty 400 x 400 um keep-out in
-the northeast corner. doc/floorplan.png shows the same floorplan as blocks.
+The picture is the placed chip of commit `529b233` (runs/r08_clock_tree.rst
+and runs/r09_global_route_trials.rst): pattern memories along the north edge,
+the context memory and the gray-image column in the west, the band memories
+in the east by the video pads, and the empty 400 x 400 um keep-out in the
+northeast corner. doc/floorplan.png shows the same floorplan as blocks.
 
-**Status: SIGNOFF OPEN, not signed off.** The chip is synthesized and placed
-at full size; the clock tree, routing, GDS and the full sign-off have not been
-run. Figures below come from commit `0fe2cb5` unless a row names another run.
+**Status: SIGNOFF OPEN, not signed off.** The chip is synthesized, placed
+and clock-tree built at full size, with timing read in every mode at both
+corners. Global routing overflows inside the macro columns (runs/r09), so
+detailed routing, the GDS, the seal ring and fill on a routed die and the
+full `signoff` run have not been reached. **RTL freeze: commit `9351003`.**
+The RTL has not changed since; a later change needs a reason from a report,
+a review or a failing test.
 
 ## Targets and measured results
 
-| target | specification | measured | run |
+Figures name their run; runs/runs.csv has every run. Timing figures rest on
+the kit's SRAM Liberty and on estimated wires (placement parasitics), so they
+are estimates until the chip is routed and extracted.
+
+| target | specification | measured | run (commit) |
 |---|---|---|---|
-| CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -1.48 ns, TNS -2.14 ns, 7 endpoints (one memory-enable path); shift +4.68 ns; hold +0.02 ns; not met | r06 |
+| CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met | r07 (9351003) |
+| timing after the clock tree, func and bist | no violation, slow and fast corners | slow: WNS -0.12 ns, TNS -1.44 ns, hold +0.17 ns; fast: setup +1.13 ns, hold +0.03 ns; not met | r08/r09 rebuild (529b233) |
+| timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +7.11 ns, hold +0.02 ns; fast: setup +8.04 ns, hold +0.03 ns | r08/r09 rebuild (529b233) |
+| setup and hold after routing, extracted | no violation | not reached | open |
+| global route | no overflow | 20,537 after three iterations (estimate of the full stage) | r09 (529b233) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
 | cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four | bench workload |
 | lanes | 2 to 4, nearest 31,000 cells | 2 | synth-lanes |
 | HSYNC to first dot | at most 10 CLK cycles with zero margin | 8 | bench workload |
 | BIST run | at most 8,000 cycles | 5,149 | bench bist |
 | cells | about 31,000 (an estimate in the requirements) | 34,690 standard cells with two lanes and 36,218 with four, without ABC buffers | synth-lanes, r01 |
-| core | square, 53% starting utilization | 2,086.56 um side, 52.3% by the specification's definition; die 2,812.32 um | r01, CI floorplan check |
+| core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.3% by the specification's definition; die 2,812.32 um (7.909 mm2) | CI floorplan check |
 | keep-out | 400 x 400 um northeast, no cells, rows or Metal1-5 | clean | CI floorplan check |
 | pads | 48: 26 signal, 6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS | 48 in pad-list order on every side | CI floorplan check |
-| scan | four chains within ten flops | 1,302 to 1,303 flops a chain; 10 flops left out (DOTCLK_DIV and falling-edge SPI registers) | r04 |
-| bench | every run passes | 9 of 9 runs pass | CI |
-| mutants | 85% of 30, 70% of 20 in control | 20 of 30 (67%, open); control passes | CI |
-| setup and hold in every mode at slow and fast corners after routing | no violation | not run | open |
-| IR drop, EM, DRC, LVS, seal ring, fill | per specification | not run | open |
+| scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,344, 1,344, 1,344 and 1,345 flops, each flushed through (`make scan-sim`); 10 flops left out (DOTCLK_DIV and falling-edge SPI registers) | own-checks (placed and tree netlists) |
+| four-state simulation | no control output unknown after reset | pass (`make xprop-sim`) | own-checks (placed and tree netlists) |
+| bench | every run passes | 9 of 9 runs, also from 20 random starts and all ones | CI |
+| coverage | 90% of lines and branches | 98.04% lines, 96.19% branches, no exclusion | CI |
+| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (77%, open); control 19 of 20 | CI |
+| BIST fail path | a macro fault clears its pass bit | planted stuck bit caught by the bist run | CI (faults) |
+| IR drop, EM, DRC, LVS, antenna | per specification | not reached | open |
+| seal ring and fill | kit rules, density | stage written, density and the kit's fill and seal ring rules clean on a placed die; not run on a routed one | finish-gds |
 
 ## What is closed and what is open
 
@@ -48,26 +63,40 @@ Closed:
 - Specification (doc/plan.rst, doc/interface.rst), design review table with
   the second review's cases (doc/design_review.rst), integration notes
   (doc/integration.rst) and the pad list (doc/pads.csv).
-- Reference model, MQ encoder and 17 generated test cases (model/,
+- Reference model, MQ encoder and generated test cases (model/,
   tests/gen_cases.py, tests/cases/), with 30 model tests.
 - Full RTL of every unit of the plan, all eleven macros, clock cells and
-  synchronizers behind wrappers, all 48 pads (rtl/).
-- Self-checking top-level testbench, nine runs, all passing (tb/).
-- Constraints by mode, ORFS configuration and own hooks for the pad ring,
-  floorplan, keep-out, power grid, scan replacement and stitching
+  synchronizers behind wrappers, all 48 pads (rtl/), frozen at `9351003`.
+- Self-checking top-level testbench, nine runs, all passing, coverage at
+  98% of lines (tb/), and a planted BIST fault that the bist run catches.
+- Constraints by mode and for the flow, ORFS configuration and own hooks for
+  the pad ring, floorplan, dead-gap blockages, keep-out, power grid, scan
+  replacement and stitching, video port registers and reset removal
   (constraints/, flow/), with the floorplan and constraint checks in CI.
+- Own checks beside sign-off: scan shift simulation, four-state simulation,
+  grid electromigration against the technology LEF's limits
+  (flow/own_checks.mk, runs/own-checks.rst), and the seal ring and fill stage
+  (flow/finish.mk, runs/finish-gds.rst).
 
 Open, each with its reason:
 
-- Placement timing misses by one path, the memory-owner select into the
-  pattern memory's enable (runs/r06_placement_after_rtl_fixes.rst); its fix in
-  the RTL is known and not yet made.
-- Mutants: 20 of 30 caught, listed in `tb/pending` with each survivor's cause.
-- A BIST fault on a macro port cannot be planted from the bench; the fail path
-  is shown only by a unit simulation outside the repository (`tb/pending`).
-- Clock tree, routing, antenna repair, fill, seal ring, GDS, the full
-  `signoff` run, coverage, the scan shift and four-state simulations on the
-  final netlist, EM and IR: not run yet.
+- Global routing overflows inside the inner macros of the gray and band
+  columns, since no net can cross a macro upright (runs/r09). The floorplan
+  must turn the column macros so that traffic between channels crosses them
+  on Metal5. Until then there is no routed database, GDS or sign-off run.
+- Timing after the clock tree misses by 0.12 ns at the slow corner (func and
+  bist), before routing's repair.
+- Mutants: 23 of 30 caught, listed in `tb/pending` with each survivor's
+  cause.
+- The electromigration check has only run on its own test files; the grid's
+  current files come from sign-off's ir check, which needs the routed chip.
+
+## Limits as locked
+
+The locked `cells = 62000` is twice the requirements' planned "about 31,000".
+It only sets the size ceiling, which the design (34,690) is far under. The kit
+has no SRAM Liberty at the locked fast corner (-40 C); its -55 C view stands
+in (flow/config.mk, signoff/jbd_chip.toml).
 
 ## Build and test
 
@@ -78,9 +107,14 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 
 The test command is `.ci/run`. It installs pytest, runs the model tests, checks
 that the committed cases match their generator, runs
-`signoff run signoff/jbd_chip.toml --only lock,design,bench`, and runs the flow
-through global placement with the floorplan and constraint checks and
-`signoff run --early` on the placed database (`make ci`).
+`signoff run signoff/jbd_chip.toml --only lock,design,bench,coverage,mutants,faults`,
+and runs the flow through global placement with the floorplan and constraint
+checks and `signoff run --early` on the placed database (`make ci`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make signoff`.
+`make route`, `make final`, `make sealed-gds`, `make picture`, and
+`make signoff`, which rebuilds the chip, runs `signoff run
+signoff/jbd_chip.toml` on it and then the own checks (`scan-sim`,
+`xprop-sim`, `em-check`, `check-floorplan`, `check-flow`), failing if any of
+them fails. Flow runs use 8 threads (`NUM_CORES`), the count of the recorded
+runs.
