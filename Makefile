@@ -8,8 +8,9 @@ PIN := $(if $(CPUS),taskset -c $(CPUS))
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT)
 REPORTS := $(BUILD)/reports/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT)
+FLOW_CONFIG ?= flow/config.mk
 ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(BUILD) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 SIGNOFF := signoff/jbd_chip.toml

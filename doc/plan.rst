@@ -783,9 +783,9 @@ The macros block Metal1 to Metal4, and Metal5, the only signal layer over
 them, runs horizontally. No net can cross a macro upright, so traffic between
 the channels of one column must go round it. The first global routes
 overflowed inside the inner macros of both columns (runs/r09), and this
-floorplan does not yet route. Turning the column macros so that their
-channels run upright, and traffic between channels crosses them on Metal5,
-is the planned change.
+floorplan does not yet route. A trial with the column macros turned upright
+overflowed more, because the global router gives Metal5 over the SRAMs zero
+capacity in many places (runs/r10). The floorplan stays until that is found.
 
 Power grid
 ==========

@@ -1,0 +1,48 @@
+Turned column macros: a floorplan trial
+=======================================
+
+r09 found that no net can cross a macro upright, so the trial turns the
+gray and band pairs upright (``flow/floorplan_turned.tcl``, configuration
+``flow/turned.mk``): in each column two pairs stand one above the other,
+R90 (pins east) beside R270 (pins west) around an upright channel, and the
+context memory stands R90 beside the gray column. Traffic between the two
+channels of a column then runs straight through the gap between the pairs,
+and traffic to the spine would cross the macros on Metal5. Pads, the
+pattern row, the keep-out and every other setting stay as in ``529b233``.
+
+Run: ``make place FLOW_CONFIG=flow/turned.mk FLOW_VARIANT=turned`` on 8
+threads (the trial ran the same files from a scratch folder), then
+``scripts/grt_trial.tcl`` with three congestion iterations on the placed
+database of each floorplan, summed by ``scripts/congestion_map.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database
+     - total overflow
+     - inside macros, zero capacity
+     - largest part
+   * - main floorplan (529b233)
+     - 15,197
+     - 13,820
+     - vertical, inside GRAY1 to CTX and BAND1 to BAND3
+   * - turned pairs
+     - 35,199
+     - 17,948
+     - horizontal, across BAND0 and BAND2
+
+The turned floorplan is worse. Its overflow sits on horizontal edges inside
+the west macro of each band pair, which everything bound for the lane
+channels must cross. Many of those gcells have zero horizontal capacity,
+so the router does not see Metal5 over the macros as free. Deleting every
+Metal5 supply shape over them changed little (32,993), so the macro grid's
+straps are not the cause. What takes Metal5 over the SRAMs away in the
+global router is not yet known. It matters for both floorplans and is the
+next thing to find, by reading the router's capacity of one such gcell.
+
+The trial also broke placement: the placement optimizer stopped on it with
+``bad optional access`` (the trial configuration turns it off), and the
+tree stage's legalization then failed with DPL-0036. The main floorplan is
+kept. ``scripts/congestion_map.py`` stops when it reads no macro outline or
+fewer entries than the report holds; run on an empty outline file it failed
+with ``no macros read``.

@@ -81,15 +81,21 @@ Closed:
 Open, each with its reason:
 
 - Global routing overflows inside the inner macros of the gray and band
-  columns, since no net can cross a macro upright (runs/r09). The floorplan
-  must turn the column macros so that traffic between channels crosses them
-  on Metal5. Until then there is no routed database, GDS or sign-off run.
+  columns, since no net can cross a macro upright (runs/r09). A trial with
+  the column macros turned upright overflowed more, across the band macros,
+  where the global router gives Metal5 over the SRAMs zero capacity for a
+  reason not yet found (runs/r10). Until that is settled there is no routed
+  database, GDS or sign-off run.
 - Timing after the clock tree misses by 0.12 ns at the slow corner (func and
   bist), before routing's repair.
 - Mutants: 23 of 30 caught, listed in `tb/pending` with each survivor's
   cause.
 - The electromigration check has only run on its own test files; the grid's
   current files come from sign-off's ir check, which needs the routed chip.
+- Three multicycle paths inside one clock family have a written reason in the
+  mission constraints but no proof or testbench assertion yet: the CSn hold
+  multicycle against SCLK and the VDO and LVALID setup 0 and hold -1 against
+  the forwarded DOTCLK.
 
 ## Limits as locked
 
