@@ -34,11 +34,15 @@ database of each floorplan, summed by ``scripts/congestion_map.py``.
 The turned floorplan is worse. Its overflow sits on horizontal edges inside
 the west macro of each band pair, which everything bound for the lane
 channels must cross. Many of those gcells have zero horizontal capacity,
-so the router does not see Metal5 over the macros as free. Deleting every
-Metal5 supply shape over them changed little (32,993), so the macro grid's
-straps are not the cause. What takes Metal5 over the SRAMs away in the
-global router is not yet known. It matters for both floorplans and is the
-next thing to find, by reading the router's capacity of one such gcell.
+so the router does not see Metal5 over the macros as free: inside the
+macros the horizontal gcells that overflow have a capacity of 0 to 6 tracks,
+against about 12 for free Metal5 after the 0.3 adjustment. Deleting the
+Metal5 supply straps over the macros changed little (32,993), and deleting
+every Metal5 strap and via over them left 29,354, so the macro grid is only
+a small part of it. What else takes Metal5 over the SRAMs away in the global
+router is not yet known. It matters for both floorplans and is the next
+thing to find, on a small block with one SRAM, where one gcell's capacity
+can be read against the shapes above it.
 
 The trial also broke placement: the placement optimizer stopped on it with
 ``bad optional access`` (the trial configuration turns it off), and the
