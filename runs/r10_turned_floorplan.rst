@@ -34,13 +34,20 @@ database of each floorplan, summed by ``scripts/congestion_map.py``.
 The turned floorplan is worse. Its overflow sits on horizontal edges inside
 the west macro of each band pair, which everything bound for the lane
 channels must cross. Many of those gcells have zero horizontal capacity,
-so the router does not see Metal5 over the macros as free: inside the
-macros the horizontal gcells that overflow have a capacity of 0 to 6 tracks,
-against about 12 for free Metal5 after the 0.3 adjustment. Deleting the
+so the router does not see Metal5 over the macros as free. The reports'
+capacities (Metal3 and Metal5 together, horizontal) read 21 to 22 tracks a
+gcell in the open core, always 0 inside the macros of the main floorplan,
+and 0 to 6 inside the turned macros. Deleting the
 Metal5 supply straps over the macros changed little (32,993), and deleting
-every Metal5 strap and via over them left 29,354, so the macro grid is only
-a small part of it. What else takes Metal5 over the SRAMs away in the global
-router is not yet known. It matters for both floorplans and is the next
+every Metal5 strap and via over them left 29,354, with the capacities
+inside the macros still 0 to 6, so the macro grid is only a small part of
+it. What else takes Metal5 over the SRAMs away in the global
+router is not yet known. On the main floorplan, with every Metal5 strap
+and via over the macros deleted, the placed database still overflowed by
+14,692 (15,197 with them), and every overflowing horizontal gcell inside a
+macro still read capacity 0: the router blocks Metal5 over the upright-pin
+SRAMs (R0 and MX) whatever lies on it, and only partly over the turned
+ones. It matters for both floorplans and is the next
 thing to find, on a small block with one SRAM, where one gcell's capacity
 can be read against the shapes above it.
 
