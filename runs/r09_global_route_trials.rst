@@ -54,6 +54,11 @@ same tree database as the trial, sha1 ``2ebb3fa1dfe3``). The wider edge corridor
 logic into a narrower spine and cost 0.9 ns, so they were dropped. The flat
 0.3 adjustment replaces the per-layer one.
 
+A longer trial on the gaps-blocked tree database (``scripts/grt_trial.tcl``
+with 30 congestion iterations, 8 threads) ran its 30 extra iterations three
+times over in 65 minutes without finishing, and was stopped. More router
+iterations do not clear it.
+
 The cause is the floorplan, not the router settings: with the columns of
 stacked macros, traffic between channels of one column must run upright,
 which the macros forbid. The next floorplan turns the gray and band macros

@@ -15,3 +15,4 @@ r09_grt_gaps_blocked,2026-12-23,529b233,5_1_grt (3 iterations),-0.12,-1.44,0.03,
 r09_grt_corridors,2026-12-23,working tree (60 um corridors; dropped),5_1_grt (3 iterations),-1.01,-184.75,0.02,16976,-,-,-
 r10_grt_main_placed,2026-12-24,529b233,3_place + 5_1_grt trial (3 iterations),-,-,-,15197,-,-,-
 r10_grt_turned_placed,2026-12-24,turned floorplan trial,3_place + 5_1_grt trial (3 iterations),-,-,-,35199,-,-,-
+r11_grt_30_iterations,2026-12-24,529b233,5_1_grt trial (30 iterations; stopped after 65 min),-0.12,-1.44,0.03,-,-,-,-

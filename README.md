@@ -69,6 +69,9 @@ Closed:
   synchronizers behind wrappers, all 48 pads (rtl/), frozen at `9351003`.
 - Self-checking top-level testbench, nine runs, all passing, coverage at
   98% of lines (tb/), and a planted BIST fault that the bist run catches.
+  Bench assertions hold the pin timing that the three multicycle paths of the
+  mission constraints assume (CSn against SCLK, VDO and LVALID against
+  DOTCLK), each seen to fail on a bad copy (runs/bench-assertions.rst).
 - Constraints by mode and for the flow, ORFS configuration and own hooks for
   the pad ring, floorplan, dead-gap blockages, keep-out, power grid, scan
   replacement and stitching, video port registers and reset removal
@@ -92,10 +95,6 @@ Open, each with its reason:
   cause.
 - The electromigration check has only run on its own test files; the grid's
   current files come from sign-off's ir check, which needs the routed chip.
-- Three multicycle paths inside one clock family have a written reason in the
-  mission constraints but no proof or testbench assertion yet: the CSn hold
-  multicycle against SCLK and the VDO and LVALID setup 0 and hold -1 against
-  the forwarded DOTCLK.
 
 ## Limits as locked
 
