@@ -44,7 +44,7 @@ are estimates until the chip is routed and extracted.
 | HSYNC to first dot | at most 10 CLK cycles with zero margin | 8 | bench workload |
 | BIST run | at most 8,000 cycles | 5,149 | bench bist |
 | cells | about 31,000 (an estimate in the requirements) | 34,690 standard cells with two lanes and 36,218 with four, without ABC buffers | synth-lanes, r01 |
-| core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.3% by the specification's definition; die 2,812.32 um (7.909 mm2) | CI floorplan check |
+| core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.89% by the specification's definition; die 2,812.32 um (7.909 mm2) | CI floorplan check |
 | keep-out | 400 x 400 um northeast, no cells, rows or Metal1-5 | clean | CI floorplan check |
 | pads | 48: 26 signal, 6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS | 48 in pad-list order on every side | CI floorplan check |
 | scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,344, 1,344, 1,344 and 1,345 flops, each flushed through (`make scan-sim`); 10 flops left out (DOTCLK_DIV and falling-edge SPI registers) | own-checks (placed and tree netlists) |
