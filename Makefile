@@ -26,32 +26,43 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: synth floorplan place global-place cts route final gds \
+.PHONY: synth floorplan place global-place cts grt route final gds \
 	check-floorplan check-flow early picture model-check ci signoff clean-flow
 
+# SRAM VIEWS FOR THE FLOW
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),build/sram_lef/$(macro).lef)
+
+build/sram_lef/%.lef: scripts/sram_lef.py
+	mkdir -p $(dir $@)
+	python3 scripts/sram_lef.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$*.lef $@
+
 # FLOW STAGES
-synth:
+synth: $(SRAM_LEFS)
 	$(ORFS) synth
 
-floorplan:
+floorplan: $(SRAM_LEFS)
 	$(ORFS) floorplan
 
-global-place:
+global-place: $(SRAM_LEFS)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
-place:
+place: $(SRAM_LEFS)
 	$(ORFS) place
 
-cts:
+cts: $(SRAM_LEFS)
 	$(ORFS) cts
 
-route:
+grt: $(SRAM_LEFS)
+	$(ORFS) grt
+
+route: $(SRAM_LEFS)
 	$(ORFS) route
 
-final:
+final: $(SRAM_LEFS)
 	$(ORFS) finish
 
-$(RESULTS)/6_final.gds:
+$(RESULTS)/6_final.gds: $(SRAM_LEFS)
 	$(ORFS) finish
 
 gds: final

@@ -781,11 +781,20 @@ moves there beside their pads.
 
 The macros block Metal1 to Metal4, and Metal5, the only signal layer over
 them, runs horizontally. No net can cross a macro upright, so traffic between
-the channels of one column must go round it. The first global routes
-overflowed inside the inner macros of both columns (runs/r09), and this
-floorplan does not yet route. A trial with the column macros turned upright
-overflowed more, because the global router gives Metal5 over the SRAMs zero
-capacity in many places (runs/r10). The floorplan stays until that is found.
+the zones of one column (its channels, the gaps and the region above it) must
+leave through the channel mouths into the spine. Three measures make the
+router see and take that path (runs/r12):
+
+- The flow reads the SRAM views without their Metal4 obstructions and puts
+  the same rectangles back as Metal4 routing obstructions of the floorplan.
+  The global router takes a macro's Metal4 obstructions as closing Metal5
+  over the whole macro, which left no horizontal track across any SRAM.
+- Every net with loads in a zone of a column that does not hold its driver
+  gets a buffer for those loads in the spine beside the column (channel
+  ports), after global placement and again before global routing.
+- Clock tree buffers whose sinks lie in one zone move into it, and those
+  whose sinks lie in several zones move into the spine, before timing repair
+  after the tree.
 
 Power grid
 ==========

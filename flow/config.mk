@@ -11,9 +11,12 @@ export VERILOG_FILES ?= $(JBD_ROOT)/rtl/jbd_pkg.sv $(filter-out %/jbd_pkg.sv,$(s
 export SDC_FILE = $(JBD_ROOT)/constraints/jbd_flow.sdc
 
 # MACROS
-SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# The views without Metal4 obstructions, which the Makefile writes with
+# scripts/sram_lef.py. flow/macro_obstructions.tcl restores them as routing
+# obstructions after the power grid.
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(JBD_ROOT)/build/sram_lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -48,6 +51,7 @@ export POST_FLOORPLAN_TCL = $(JBD_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(JBD_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL = $(JBD_ROOT)/flow/rows.tcl
 export PDN_TCL = $(JBD_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(JBD_ROOT)/flow/macro_obstructions.tcl
 export MAKE_TRACKS = $(JBD_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(JBD_ROOT)/flow/fastroute.tcl
 
@@ -65,6 +69,7 @@ export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/post_global_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JBD_ROOT)/flow/post_cts.tcl
 
 # ROUTING

@@ -1,3 +1,56 @@
+# TREE BUFFERS AND CHANNEL PORTS
+# The tree builder puts some buffers on the far side of a macro from their
+# sinks. Those move to their sinks' zone or into the spine, and any repair
+# net that crosses a macro column gets channel port buffers, before timing
+# repair, so that repair sees the final topology.
+source $::env(JBD_ROOT)/flow/tree_zones.tcl
+detailed_placement
+source $::env(JBD_ROOT)/flow/channel_ports.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The flow's own repair after the tree is skipped (SKIP_CTS_REPAIR_TIMING) so
+# that it runs here, after the channel ports.
+repair_timing_helper
+
+# REBUFFER CHAINS
+# Setup repair can string dozens of single-fanout rebuffer cells in a row on
+# one path and then fail on it (0.13 ns a cell, over 5 ns on one decoder
+# path). Chains of four or more are removed, and hold is repaired again.
+set chain_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+    dict set chain_cells [$inst getName] [[[lindex $loads 0] getInst] getName]
+  }
+}
+set chained {}
+foreach start [dict keys $chain_cells] {
+  if {$start in [dict values $chain_cells]} continue
+  set chain [list $start]
+  set cell $start
+  while {[dict exists $chain_cells $cell]} {
+    set cell [dict get $chain_cells $cell]
+    lappend chain $cell
+  }
+  if {[llength $chain] >= 4} {
+    lappend chained {*}$chain
+  }
+}
+puts "post_cts: removing [llength $chained] buffers in rebuffer chains"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # RESET REMOVAL IN TEST MODE
 # The tester drives RSTn 2 ns after CLK, and in test mode the reset
 # synchronizers must not see it change before their clock, which the tree
