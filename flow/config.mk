@@ -76,6 +76,10 @@ export POST_CTS_TCL = $(JBD_ROOT)/flow/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(JBD_ROOT)/flow/global_route.tcl
+# The stage goes on to detailed routing with any overflow left after 30
+# congestion iterations. The overflow is read from the stage's report and
+# recorded with the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -50,16 +50,42 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 
 # ORDER
-# A snake over 100 um columns, up one column and down the next.
+# Flops between two macros of a column are chained zone by zone, out from
+# the channel mouth along the lower half of the zone and back along the upper
+# half, so that no scan net crosses a macro or runs the length of a channel
+# twice. The gray column's zones come first and the band column's last. All
+# other flops follow a snake over 100 um columns, up one column and down the
+# next.
+source $::env(JBD_ROOT)/flow/column_zones.tcl
 set column_width [ord::microns_to_dbu 100.0]
 set keyed {}
 foreach inst $flops {
   if {$inst in $heads} continue
-  lassign [$inst getLocation] x y
-  set column [expr {$x / $column_width}]
-  lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set entry ""
+  set group 0
+  foreach {column macros x0 x1 side} $columns {
+    set zone [zone_of $x $y $macros $x0 $x1]
+    if {[string is integer $zone] && $zone > 0 && $zone < [llength $macros]} {
+      lassign [zone_limits $zone $macros [$block getCoreArea]] low high
+      set lane [expr {$y < ($low + $high) / 2 ? 0 : 1}]
+      set outward [expr {$side eq "east" ? -$x : $x}]
+      set entry [list $group $zone $lane [expr {$lane ? -$outward : $outward}] $inst]
+    }
+    incr group 2
+  }
+  if {$entry eq ""} {
+    set strip [expr {$x / $column_width}]
+    set entry [list 1 $strip 0 [expr {$strip % 2 ? -$y : $y}] $inst]
+  }
+  lappend keyed $entry
 }
-set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
+foreach index {3 2 1 0} {
+  set keyed [lsort -integer -index $index $keyed]
+}
+set order [lmap entry $keyed { lindex $entry 4 }]
 
 # CHAINS
 set total [llength $order]

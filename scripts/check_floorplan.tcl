@@ -251,30 +251,73 @@ rule {![llength $plain]} "every flop is a scan flop ([llength $plain] plain: [lr
 set enable_net [[[$block findInst u_pad_se] findITerm p2c] getNet]
 set lengths {}
 set chain_ends {u_scan_mux_hready u_scan_mux_miso u_scan_mux_irq u_scan_mux_busy}
+
+# Pins that a net reaches directly or through plain buffers, which the flow
+# adds for repair and at the channel mouths
+proc reached_pins {net} {
+  set pins {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+set enabled [dict create]
+if {$enable_net ne "NULL"} {
+  foreach iterm [reached_pins $enable_net] {
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+      dict set enabled [[$iterm getInst] getName] 1
+    }
+  }
+}
+
 for {set chain 0} {$chain < 4} {incr chain} {
   set net [[[$block findInst u_pad_hdata$chain] findITerm p2c] getNet]
+  set end_pin [[$block findInst [lindex $chain_ends $chain]] findITerm A1]
   set length 0
   set last ""
   set broken ""
+  set ended 0
   while {1} {
     set next {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-        lappend next [$iterm getInst]
+    set pins [reached_pins $net]
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]] &&
+          [dict exists $enabled [$inst getName]]} {
+        lappend next $inst
       }
     }
-    if {[llength $next] != 1} break
-    set inst [lindex $next 0]
-    if {$enable_net eq "NULL" || [[$inst findITerm SCE] getNet] ne $enable_net} {
-      set broken "[$inst getName] has no scan enable from SE"
+    if {[llength $next] != 1} {
+      set ended [expr {![llength $next] && [lsearch -exact $pins $end_pin] >= 0}]
+      if {[llength $next] > 1} {
+        set broken "[llength $next] scan inputs after [expr {$last eq {} ? {the pad} : $last}]"
+      }
+      break
     }
+    set inst [lindex $next 0]
     incr length
     set last [$inst getName]
     set net [[$inst findITerm Q] getNet]
     if {$length > $flops} break
   }
-  set end [[[$block findInst [lindex $chain_ends $chain]] findITerm A1] getNet]
-  rule {$length > 0 && $net eq $end && $broken eq ""} \
+  rule {$length > 0 && $ended && $broken eq ""} \
     "chain $chain: $length flops from HDATA\[$chain\] to [lindex $chain_ends $chain] $broken"
   rule {![regexp {sync\.stage\\?\[0\\?\]} $last]} "chain $chain ends on $last, no synchronizer's first stage"
   lappend lengths $length
