@@ -26,7 +26,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: synth floorplan place global-place cts grt route final gds \
+.PHONY: synth floorplan place global-place cts grt route final gds picture-routed \
 	check-floorplan check-flow early picture model-check ci signoff clean-flow
 
 # SRAM VIEWS FOR THE FLOW
@@ -89,6 +89,7 @@ picture: place
 	openroad -no_init -exit $(BUILD)/write_place_def.tcl
 	klayout -zz -rd def=$(RESULTS)/3_place.def -rd png=doc/layout_placed.png -r scripts/layout_shot.py
 
+
 early: global-place
 	$(PIN) signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
 
@@ -118,3 +119,7 @@ clean-flow:
 	  $(BUILD)/logs/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT) \
 	  $(BUILD)/reports/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT) \
 	  $(BUILD)/objects/ihp-sg13g2/jbd_chip/$(FLOW_VARIANT)
+
+# The picture of the routed, sealed chip in the README
+picture-routed: $(SEALED_GDS)
+	klayout -zz -rd gds=$(SEALED_GDS) -rd png=doc/layout_routed.png -r scripts/layout_shot.py

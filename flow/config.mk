@@ -81,5 +81,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(JBD_ROOT)/flow/global_route.tcl
 # recorded with the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+export PRE_DETAIL_ROUTE_TCL = $(JBD_ROOT)/flow/detail_route.tcl
+# The stage stops after 20 iterations, and what is left counts in sign-off's
+# DRC.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -101,3 +101,42 @@ threads):
      - 24,842
    * - same, and Metal5 open over the SRAMs
      - 4,649
+   * - tree buffers by zone, rebuffer chains removed (variant run ``v2``)
+     - 5,705
+   * - scan chains stitched zone by zone (``e5063b5``)
+     - 949
+
+The flow's own stage (30 congestion iterations, 14 threads) on the ``v2``
+tree database ended its 30 iterations with 3,354 left and then started
+over, dropping the tree's non-default rule from one clock net each round
+(``GRT-0273``); it was stopped. The overflow of that database was horizontal
+traffic in the gray and band channels: the scan chains, stitched as a snake
+over 100 um columns, ran through both columns and along whole channels.
+
+Two changes followed in ``e5063b5``. The chains are stitched zone by zone
+(``flow/scan_stitch.tcl``): out from the channel mouth along the lower half
+of a zone and back along the upper half, the gray zones first, a snake over
+the rest of the core, the band zones last. The global route demand fell by
+a third (Metal3 38% to 22% used, Metal5 28% to 10%). The tree's
+non-default rules are dropped before global routing (92 nets). The stage
+then finished with no overflow::
+
+    [INFO GRT-0096] Final congestion report:
+    Metal2          772303        163199           21.13%             0 /  0 /  0
+    Metal3          896496        202782           22.62%             0 /  0 /  0
+    Metal4          784283         90938           11.60%             0 /  0 /  0
+    Metal5         1114841        127186           11.41%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 5218372 um
+
+Timing after the stage's repair, read at one corner at a time with
+placement parasitics (``build/rep.sh`` pattern, which is not committed):
+func slow WNS -1.20 ns, TNS -13.02 ns, on the pattern fetch registers; fast
+hold -0.25 ns; shift slow +6.57 ns, hold -0.07 ns. The tree database had
+-0.47 ns. These are estimates before extraction.
+
+The floorplan check traced chains from SCD pin to SCD pin and the scan
+enable on the SE pad's own net, and failed on the first run with channel
+ports (chains of 1, 443, 1,344 and 612 flops), since both now pass through
+buffers. It now follows plain buffers. With one SCD pin disconnected in a
+copy of the placed database it fails (chain 2: 1,343 flops; 5,376 flops in
+chains).

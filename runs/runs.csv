@@ -16,3 +16,7 @@ r09_grt_corridors,2026-12-23,working tree (60 um corridors; dropped),5_1_grt (3 
 r10_grt_main_placed,2026-12-24,529b233,3_place + 5_1_grt trial (3 iterations),-,-,-,15197,-,-,-
 r10_grt_turned_placed,2026-12-24,turned floorplan trial,3_place + 5_1_grt trial (3 iterations),-,-,-,35199,-,-,-
 r11_grt_30_iterations,2026-12-24,529b233,5_1_grt trial (30 iterations; stopped after 65 min),-0.12,-1.44,0.03,-,-,-,-
+r12_grt_channel_ports,2026-12-24,222f237 (working tree),5_1_grt trial (3 iterations),-0.18,-0.39,0.22,24842,-,-,-
+r12_grt_metal5_open,2026-12-24,222f237 (working tree),5_1_grt trial (3 iterations),-0.18,-0.39,0.22,4649,-,-,-
+r13_tree_zones,2026-12-24,222f237,4_cts + 5_1_grt (30 iterations; stopped by the router's overflow),-0.20,-1.55,0.05,3354,-,-,-
+r13_zone_scan_chains,2026-12-24,e5063b5,5_1_grt (no overflow after 18 iterations),-1.20,-13.02,-0.25,0,-,814639,-

@@ -1,5 +1,6 @@
-# Renders a placed or routed DEF as a small PNG with KLayout:
+# Renders a placed or routed DEF, or a GDS, as a small PNG with KLayout:
 # klayout -zz -rd def=FILE -rd png=FILE -r scripts/layout_shot.py
+# klayout -zz -rd gds=FILE -rd png=FILE -r scripts/layout_shot.py
 import os
 
 import pya
@@ -24,7 +25,10 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
-view.load_layout(globals()["def"], options, True)
+if "gds" in globals():
+    view.load_layout(globals()["gds"], pya.LoadLayoutOptions(), True)
+else:
+    view.load_layout(globals()["def"], options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
 view.zoom_fit()
