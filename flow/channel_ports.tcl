@@ -94,3 +94,6 @@ foreach {column macros x0 x1 side} $columns {
   }
 }
 puts "channel_ports: $added buffers on $split_nets nets"
+
+# The new buffers join the supply nets.
+global_connect

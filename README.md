@@ -9,21 +9,21 @@ finished lines to the engine's video input. It is built in IHP SG13G2 at
 ring, from SystemVerilog RTL to layout on OpenROAD-flow-scripts with our own Tcl
 hooks.
 
-![Placed chip](doc/layout_placed.png)
+![Routed chip](doc/layout_routed.png)
 
-The picture is the placed chip of commit `529b233` (runs/r08_clock_tree.rst
-and runs/r09_global_route_trials.rst): pattern memories along the north edge,
-the context memory and the gray-image column in the west, the band memories
-in the east by the video pads, and the empty 400 x 400 um keep-out in the
-northeast corner. doc/floorplan.png shows the same floorplan as blocks.
+The picture is the routed, sealed chip of commit `c914615` (runs/r13):
+pattern memories along the north edge, the context memory and the
+gray-image column in the west, the band memories in the east by the video
+pads, the empty 400 x 400 um keep-out in the northeast corner, the seal
+ring and fill. doc/layout_placed.png and doc/floorplan.png show the placed
+floorplan of commit `529b233`.
 
-**Status: SIGNOFF OPEN, not signed off.** The chip is synthesized, placed
-and clock-tree built at full size, with timing read in every mode at both
-corners. Global routing overflows inside the macro columns (runs/r09), so
-detailed routing, the GDS, the seal ring and fill on a routed die and the
-full `signoff` run have not been reached. **RTL freeze: commit `9351003`.**
-The RTL has not changed since; a later change needs a reason from a report,
-a review or a failing test.
+**Status: SIGNOFF OPEN, not signed off.** The chip is synthesized, placed,
+clock-tree built, globally routed without overflow and detailed routed at
+full size, streamed to GDS with seal ring and fill, and run through
+`signoff` (runs/r13). The misses stand in signoff/pending and below.
+**RTL freeze: commit `9351003`.** The RTL has not changed since; a later
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
