@@ -34,10 +34,10 @@ are estimates until the chip is routed and extracted.
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met | r07 (9351003) |
-| timing after the clock tree, func and bist | no violation, slow and fast corners | slow: WNS -0.12 ns, TNS -1.44 ns, hold +0.17 ns; fast: setup +1.13 ns, hold +0.03 ns; not met | r08/r09 rebuild (529b233) |
-| timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +7.11 ns, hold +0.02 ns; fast: setup +8.04 ns, hold +0.03 ns | r08/r09 rebuild (529b233) |
+| timing after the clock tree, func and bist | no violation, slow and fast corners | slow: WNS -0.47 ns, TNS -9.09 ns, hold +0.15 ns; fast: setup +0.76 ns, hold -0.02 ns; not met | r12 (e5063b5), placement parasitics |
+| timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +6.56 ns, hold -0.02 ns; fast: setup +7.52 ns, hold -0.02 ns | r12 (e5063b5), placement parasitics |
+| global route | no overflow | 0 after 18 congestion iterations, 5,218,372 um of wire | r12, r13 (e5063b5) |
 | setup and hold after routing, extracted | no violation | not reached | open |
-| global route | no overflow | 20,537 after three iterations (estimate of the full stage) | r09 (529b233) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
 | cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four | bench workload |
 | lanes | 2 to 4, nearest 31,000 cells | 2 | synth-lanes |
