@@ -31,17 +31,34 @@ example::
         srcs: net:VSS net:net11246
         bbox = (645.9800, 1642.4750) - (646.1800, 1645.2100) on Layer Metal4
 
-The kit's signal pins there are 0.26 x 0.26 um squares on Metal2 at the
-macro edge, at a 0.51 um pitch, under a 2.8 um wide VSS! stripe on Metal4
-(for example B_ADDR[6] of the context memory at x = 323.3 um). The Metal2
-obstruction of the view closes the pin on its inner side, and the tracks of
-the flow are on a 0.48 um grid. The router reaches some of those pins from
-Metal4 through the supply stripe. Closing Metal4 over the macros did not
-change it; the wires then also short with the obstruction. The cause is in
-the router's pin access at those pins, which was not found in this session.
-The stage now stops after 20 iterations (``DETAILED_ROUTE_END_ITERATION``).
+The short above lies 2.7 um inside the context memory's top edge
+(y = 1645.21 um), over its VSS! stripe, where the view has no signal pin
+(local x = 263.2 um). The wire is the end of a vertical Metal4 segment that
+comes down into the macro to a via from Metal5: the net crosses the macro
+horizontally on Metal5, which r12 opened, and turns to Metal4 in the row of
+gcells that straddles the macro edge, on the part of it inside the macro.
+Closing Metal4 over the macros did not change it, and the wires then also
+short with the obstruction, presumably because the net's guides leave no
+Metal5 track outside the macro in that gcell. The likely fix is to keep
+Metal5 turns out of the gcells that straddle a macro edge (a Metal5 band
+along the edges in the global router, or wider macro extension), which was
+not tried in this session. The stage now stops after 20 iterations
+(``DETAILED_ROUTE_END_ITERATION``).
 
 The run with Metal4 closed ended its 20 iterations with 48 violations
 (4,276,724 um of wire) after 61 minutes on 14 threads (the last iterations
 ran on one thread). Antenna repair then found 56 violations, inserted 74
 diodes and started the router again, as the flow does up to five times.
+
+The second round (after the 74 diodes) ended its 20 iterations with 102
+violations, and the check found one antenna violation left, so a third
+round started; it stood at 153 violations after 12 iterations when the
+session ended, about 2 h 10 min after the route began. No routed database
+was written (the flow writes it after the last round), so there is no GDS,
+seal ring and fill on a routed die, DRC, LVS, IR drop, extracted timing or
+full ``signoff`` run from this pass.
+
+Not run: the rest of the flow and the sign-off. Next: the Metal5 turn near
+macro edges (above), then limit the antenna rounds (each costs a full
+router run of up to 20 iterations here) or give the diodes before detailed
+routing, since the global route stage already repairs antennas to zero.

@@ -20,3 +20,5 @@ r12_grt_channel_ports,2026-12-24,222f237 (working tree),5_1_grt trial (3 iterati
 r12_grt_metal5_open,2026-12-24,222f237 (working tree),5_1_grt trial (3 iterations),-0.18,-0.39,0.22,4649,-,-,-
 r13_tree_zones,2026-12-24,222f237,4_cts + 5_1_grt (30 iterations; stopped by the router's overflow),-0.20,-1.55,0.05,3354,-,-,-
 r13_zone_scan_chains,2026-12-24,e5063b5,5_1_grt (no overflow after 18 iterations),-1.20,-13.02,-0.25,0,-,814639,-
+r13_route_metal4_open,2026-12-24,e5063b5,5_2_route (stopped at iteration 17),-,-,-,0,146,-,-
+r13_route_metal4_closed,2026-12-24,c914615,5_2_route (20 iterations; antenna rounds unfinished),-,-,-,0,48,-,-

@@ -9,21 +9,23 @@ finished lines to the engine's video input. It is built in IHP SG13G2 at
 ring, from SystemVerilog RTL to layout on OpenROAD-flow-scripts with our own Tcl
 hooks.
 
-![Routed chip](doc/layout_routed.png)
+![Placed chip](doc/layout_placed.png)
 
-The picture is the routed, sealed chip of commit `c914615` (runs/r13):
-pattern memories along the north edge, the context memory and the
-gray-image column in the west, the band memories in the east by the video
-pads, the empty 400 x 400 um keep-out in the northeast corner, the seal
-ring and fill. doc/layout_placed.png and doc/floorplan.png show the placed
-floorplan of commit `529b233`.
+The picture is the placed chip of commit `e5063b5` (runs/r12), the
+database that then routed globally without overflow: pattern memories
+along the north edge, the context memory and the gray-image column in the
+west, the band memories in the east by the video pads, and the empty
+400 x 400 um keep-out in the northeast corner. doc/floorplan.png shows the
+same floorplan as blocks.
 
 **Status: SIGNOFF OPEN, not signed off.** The chip is synthesized, placed,
-clock-tree built, globally routed without overflow and detailed routed at
-full size, streamed to GDS with seal ring and fill, and run through
-`signoff` (runs/r13). The misses stand in signoff/pending and below.
-**RTL freeze: commit `9351003`.** The RTL has not changed since; a later
-change needs a reason from a report, a review or a failing test.
+clock-tree built and globally routed without overflow at full size
+(runs/r12). Detailed routing ran its first pass to 48 violations, about 50
+of them shorts to the SRAMs' supply pins, and was in its antenna repair
+rounds when this session ended (runs/r13). There is no routed database,
+GDS or full `signoff` run yet. **RTL freeze: commit `9351003`.** The RTL
+has not changed since; a later change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and measured results
 
@@ -38,6 +40,7 @@ are estimates until the chip is routed and extracted.
 | timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +6.56 ns, hold -0.02 ns; fast: setup +7.52 ns, hold -0.02 ns | r12 (e5063b5), placement parasitics |
 | global route | no overflow | 0 after 18 congestion iterations, 5,218,372 um of wire | r12, r13 (e5063b5) |
 | setup and hold after routing, extracted | no violation | not reached | open |
+| detailed route | no violation | 48 after the first 20 iterations, about 50 shorts to SRAM supply pins among the last ones; antenna repair rounds not finished | r13 (c914615) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
 | cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four | bench workload |
 | lanes | 2 to 4, nearest 31,000 cells | 2 | synth-lanes |
@@ -76,6 +79,9 @@ Closed:
   the pad ring, floorplan, dead-gap blockages, keep-out, power grid, scan
   replacement and stitching, video port registers and reset removal
   (constraints/, flow/), with the floorplan and constraint checks in CI.
+- Global routing without overflow (runs/r12): Metal5 over the SRAMs opened
+  to the global router, channel port buffers, clock tree buffers moved by
+  zone, and scan chains stitched zone by zone.
 - Own checks beside sign-off: scan shift simulation, four-state simulation,
   grid electromigration against the technology LEF's limits
   (flow/own_checks.mk, runs/own-checks.rst), and the seal ring and fill stage
@@ -83,18 +89,20 @@ Closed:
 
 Open, each with its reason:
 
-- Global routing overflows inside the inner macros of the gray and band
-  columns, since no net can cross a macro upright (runs/r09). A trial with
-  the column macros turned upright overflowed more, across the band macros,
-  where the global router gives Metal5 over the SRAMs zero capacity for a
-  reason not yet found (runs/r10). Until that is settled there is no routed
-  database, GDS or sign-off run.
-- Timing after the clock tree misses by 0.12 ns at the slow corner (func and
-  bist), before routing's repair.
+- Detailed routing leaves about 50 shorts between signal wires and the
+  SRAMs' Metal4 supply pins, where nets that cross a macro on Metal5 turn to
+  Metal4 inside its edge (runs/r13). A fix is proposed there and not yet
+  tried.
+- Timing misses at the slow corner after the tree (func and bist WNS
+  -0.47 ns before routing's repair, placement parasitics; runs/r12).
+- The routed database, GDS with seal ring and fill, the full `signoff`
+  run, the own checks on the final netlist and the electromigration check
+  on sign-off's current files have not been reached.
 - Mutants: 23 of 30 caught, listed in `tb/pending` with each survivor's
   cause.
-- The electromigration check has only run on its own test files; the grid's
-  current files come from sign-off's ir check, which needs the routed chip.
+- A clean `make signoff` from a fresh checkout has not been run. The
+  databases of runs/r12 and r13 were built stage by stage with the
+  committed scripts, at 8 threads up to the clock tree and 14 for routing.
 
 ## Limits as locked
 
@@ -117,9 +125,10 @@ and runs the flow through global placement with the floorplan and constraint
 checks and `signoff run --early` on the placed database (`make ci`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make sealed-gds`, `make picture`, and
+`make grt`, `make route`, `make final`, `make sealed-gds`, `make picture`,
+`make picture-routed` (the routed, sealed chip), and
 `make signoff`, which rebuilds the chip, runs `signoff run
 signoff/jbd_chip.toml` on it and then the own checks (`scan-sim`,
 `xprop-sim`, `em-check`, `check-floorplan`, `check-flow`), failing if any of
-them fails. Flow runs use 8 threads (`NUM_CORES`), the count of the recorded
-runs.
+them fails. Flow runs use 8 threads (`NUM_CORES`) by default; runs/r12
+and r13 name the counts of their stages.
