@@ -52,8 +52,8 @@ diodes and started the router again, as the flow does up to five times.
 
 The second round (after the 74 diodes) ended its 20 iterations with 102
 violations, and the check found one antenna violation left, so a third
-round started; it stood at 153 violations after 12 iterations when the
-session ended, about 2 h 10 min after the route began. No routed database
+round started; it stood at 153 violations after 12 iterations when this
+record was written, about 1 h 30 min after the route began. No routed database
 was written (the flow writes it after the last round), so there is no GDS,
 seal ring and fill on a routed die, DRC, LVS, IR drop, extracted timing or
 full ``signoff`` run from this pass.

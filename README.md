@@ -22,7 +22,7 @@ same floorplan as blocks.
 clock-tree built and globally routed without overflow at full size
 (runs/r12). Detailed routing ran its first pass to 48 violations, about 50
 of them shorts to the SRAMs' supply pins, and was in its antenna repair
-rounds when this session ended (runs/r13). There is no routed database,
+rounds when these records were written (runs/r13). There is no routed database,
 GDS or full `signoff` run yet. **RTL freeze: commit `9351003`.** The RTL
 has not changed since; a later change needs a reason from a report, a
 review or a failing test.
