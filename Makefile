@@ -26,7 +26,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: synth floorplan place global-place cts grt route final gds picture-routed \
+.PHONY: synth floorplan place global-place cts grt route eco-route final gds picture-routed \
 	check-floorplan check-flow early picture model-check ci signoff clean-flow
 
 # SRAM VIEWS FOR THE FLOW
@@ -58,6 +58,10 @@ grt: $(SRAM_LEFS)
 
 route: $(SRAM_LEFS)
 	$(ORFS) route
+
+# The route stage's last step alone, on its routed database
+eco-route: $(SRAM_LEFS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
 final: $(SRAM_LEFS)
 	$(ORFS) finish

@@ -81,7 +81,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(JBD_ROOT)/flow/global_route.tcl
 # recorded with the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-export PRE_DETAIL_ROUTE_TCL = $(JBD_ROOT)/flow/detail_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(JBD_ROOT)/flow/post_global_route.tcl
+# The stage's own antenna repair left none by the global routes, and the
+# detailed routes then broke 56 rules; each repair after detailed routing
+# starts the router again (up to 20 iterations). One such round at most.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# Slew, capacitance and setup repair on the extracted routes, and routing of
+# the touched nets
+export POST_DETAIL_ROUTE_TCL = $(JBD_ROOT)/flow/eco_route.tcl
+
 # The stage stops after 20 iterations, and what is left counts in sign-off's
 # DRC.
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -4,6 +4,61 @@
 # 25,693 after three iterations on the same database).
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
+# MACRO AREAS ON METAL4
+# The kit's Metal4 obstructions, restored after the grid, leave the VDD!,
+# VDDARRAY! and VSS! pins free, and the global router does not count those
+# pins as blockages: its Metal4 resources were 1,176,733 against 1,155,718 on
+# Metal2, and it ran nets on Metal4 into the macros to turn to Metal5 there.
+# The detailed router then shorted them to the supply pins (about 50 shorts at
+# the pin edges that 20 iterations did not clear; closing Metal4 for detailed
+# routing alone did not change that, since the guides stayed inside). Metal4
+# is closed over the whole of every macro here, so that both routers see it.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set closed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $metal4 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr closed
+}
+if {$closed != 11} {
+  error "global_route: Metal4 closed over $closed macros, 11 expected"
+}
+puts "global_route: Metal4 closed over $closed macros"
+
+# MACRO EDGE ROWS
+# A row of gcells that straddles a macro's lower or upper edge can lie mostly
+# inside the macro (6.5 of 7.2 um at the gray column's pin edges). The global
+# router joined the Metal2 pins there by stacks to Metal5 along that row, and
+# the detailed router put the stacks and turns on the part inside the macro,
+# over its Metal4 supply pins (72 shorts with Metal4 closed above). Metal5 is
+# closed over that part of the row, so that stacks and turns stay outside the
+# macro. The gcells are 7.2 um from the die's origin, which the stage checks
+# after routing.
+set gcell [ord::microns_to_dbu 7.2]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set strips 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set lower [$box yMin]
+  set upper [$box yMax]
+  set lower_row_top [expr {($lower / $gcell + 1) * $gcell}]
+  set upper_row_bottom [expr {($upper / $gcell) * $gcell}]
+  if {$lower_row_top > $lower} {
+    odb::dbObstruction_create [ord::get_db_block] $metal5 \
+      [$box xMin] $lower [$box xMax] $lower_row_top
+    incr strips
+  }
+  if {$upper_row_bottom < $upper} {
+    odb::dbObstruction_create [ord::get_db_block] $metal5 \
+      [$box xMin] $upper_row_bottom [$box xMax] $upper
+    incr strips
+  }
+}
+puts "global_route: Metal5 closed in $strips macro edge rows"
+
 # CHANNEL PORTS
 # Repair and the clock tree add nets after placement. Those that would cross a
 # macro get their channel port buffers too, which are then legalized.

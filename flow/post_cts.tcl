@@ -86,3 +86,6 @@ while {[reset_removal_slack $reset_pins] < 0.25} {
   incr stage
 }
 report_checks -path_delay min -through [lindex $reset_pins 0] -format end
+
+# The delay cells and the repair buffers join the supply nets.
+global_connect

@@ -50,8 +50,9 @@ def square(size, step):
 
 
 # Metal1 keeps 0.6 um from wiring so that 2 um squares fit between the row
-# rails over filler cells, the other layers 1.0 um.
-METAL_SPACE = {"Metal1": 0.6}
+# rails over filler cells, and Metal2 so that every 800 um window reaches 25%
+# (M2Fil.h, 24.2% at 1.0 um); the other layers keep 1.0 um.
+METAL_SPACE = {"Metal1": 0.6, "Metal2": 0.6}
 METAL_SPACE_DEFAULT = 1.0
 METAL_PASSES = [square(4.0, 5.6), square(2.0, 2.8), square(1.2, 2.0)]
 # Between the Metal1 rails of two rows a 2.14 um band is left free over filler
@@ -211,8 +212,16 @@ def flatten_into(layout, top, holder):
         shapes = db.Region(holder.begin_shapes_rec(index))
         if shapes.is_empty():
             continue
-        top.shapes(index).insert(shapes)
         info = layout.get_info(index)
+        # Neighbouring polygons of a fill region are filled each on a grid of
+        # its own, so units of two of them can stand 0.4 um apart (MxFil.b).
+        # Those units are left out.
+        if info.datatype == FILLER and info.layer in METALS.values():
+            space = 3.0 if info.layer in (METALS["TopMetal1"], METALS["TopMetal2"]) else 0.42
+            close = shapes.space_check(um(layout, space)).polygons()
+            if not close.is_empty():
+                shapes -= shapes.interacting(close)
+        top.shapes(index).insert(shapes)
         added[(info.layer, info.datatype)] = (shapes.count(), shapes.area() * layout.dbu ** 2)
     children = set(holder.called_cells())
     holder.delete()

@@ -21,11 +21,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The flow reads run-time copies of the SRAM views without their Metal4
+# obstructions (scripts/sram_lef.py). The floorplan closes Metal4 over each
+# macro instead (flow/macro_obstructions.tcl, flow/global_route.tcl).
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "build/sram_lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef = "build/sram_lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 
 # MODES
 [[mode]]
@@ -90,15 +95,15 @@ reason = "CSn is sampled in the CLK domain only to clear the SPI reset flag"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_fifo.write_ptr_gray*", "u_core.u_host_fifo.read_ptr_gray*"]
+from = ["u_core.u_host_fifo.write_ptr_gray*", "u_core.u_host_fifo.read_ptr_gray*", "u_core.u_host_fifo.write_ptr[4]", "u_core.u_host_fifo.read_ptr[4]"]
 modes = ["func", "bist"]
-reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+reason = "Gray-coded FIFO pointers, one bit changing per write or read. The top bit of the Gray and the binary count is the same, and synthesis keeps it under the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.host_hold_req*", "u_core.flush_req*", "u_core.host_block_q*", "u_core.u_host_fifo.hold_ack_hclk*", "u_core.u_host_fifo.flush_ack_hclk*"]
+from = ["u_core.host_hold_req*", "u_core.flush_req*", "u_core.host_block*", "u_core.u_host_fifo.hold_ack_hclk*", "u_core.u_host_fifo.flush_ack_hclk*"]
 modes = ["func", "bist"]
-reason = "hold, flush and block levels of the host port handshake, each held until its acknowledge returns"
+reason = "hold, flush and block levels of the host port handshake, each held until its acknowledge returns. The block register takes the name of its output net (host_block) in the final netlist"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,213 @@
+# POST-ROUTE REPAIR
+# Slew, capacitance and setup are repaired once more on the extracted routes,
+# and the touched nets are routed again. The stage runs as the route stage's
+# last hook, or alone on a routed database (make eco-route), which it then
+# overwrites.
+source $::env(SCRIPTS_DIR)/load.tcl
+set standalone [expr {[ord::get_db_block] eq "NULL"}]
+if {$standalone} {
+  load_design 5_2_route.odb 5_1_grt.sdc
+}
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+proc extract_routes {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) eco_route.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc report_repair {stage} {
+  set slews [sta::max_slew_violation_count]
+  set capacitances [sta::max_capacitance_violation_count]
+  puts "eco_route $stage: setup [format %.3f [sta::worst_slack_cmd max]] ns,\
+    slew violations $slews, capacitance violations $capacitances"
+}
+
+# NET SIGNATURES
+# A net whose pins, cells or places change loses its wires, so that the
+# detailed router routes it again.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# The clock edits go in before extraction, since moving a pin to another
+# net under read parasitics stopped the timer.
+# CLOCK FANOUT
+# A clock buffer over the fanout limit gets a twin beside it, with the same
+# input, which takes half of its loads.
+set twins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType [$net getSigType]
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $twin_net
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  foreach touched [list $net $input] {
+    if {[$touched getWire] ne "NULL"} {
+      odb::dbWire_destroy [$touched getWire]
+    }
+  }
+  incr twins
+}
+puts "eco_route: $twins clock buffers twinned"
+
+# CLOCK PIN SLEW
+# Sinks at the far end of a long clock wire get a buffer among them, and the
+# routes are extracted again.
+extract_routes
+set clock_slew_limit 0.18
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  puts "eco_route: clock pin [get_full_name $pin] slew [get_property $pin slew_max]"
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend far_sinks [[$iterm getNet] getName] [list $pin $iterm]
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
+foreach name [dict keys $far_sinks] {
+  set net [$block findNet $name]
+  set x 0
+  set y 0
+  set sinks [dict get $far_sinks $name]
+  foreach sink $sinks {
+    lassign [[[lindex $sink 1] getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $sinks]
+  set buffer [odb::dbInst_create $block $buffer_master "clock_far_buffer_$index"]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block "clock_far_net_$index"]
+  $far_net setSigType CLOCK
+  foreach sink $sinks {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr index
+}
+puts "eco_route: clock buffers for [dict size $far_sinks] nets with sinks over $clock_slew_limit ns"
+global_connect
+
+extract_routes
+report_repair before
+
+set before [net_signatures $block]
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+detailed_placement
+check_placement
+
+# ROUTER MARKERS
+# Nets that the detailed router left with a violation are routed again too.
+set marked {}
+set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {[file exists $report]} {
+  set file [open $report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+    if {[string match net:* $name]} continue
+    lappend marked $name
+  }
+  close $file
+}
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before $name]} {
+    incr changed
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+  }
+  if {[lsort $pins] ne [dict get $before $name]} {
+    incr changed
+  }
+}
+puts "eco_route: $changed nets changed, [llength [lsort -unique $marked]] nets with router markers"
+global_route -end_incremental -allow_congestion
+
+# Removing the wires of the changed nets alone left non-orthogonal pieces
+# that the router refused (DRT-1010) on nets the repair had split. Every
+# signal wire is removed, and the nets are routed again along their guides.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr removed
+}
+puts "eco_route: wires removed from $removed nets"
+
+set detail_args [list -output_drc [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt]]
+append_env_var detail_args dbProcessNode -db_process_node 1
+append_env_var detail_args OR_SEED -or_seed 1
+append_env_var detail_args OR_K -or_k 1
+append_env_var detail_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var detail_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var detail_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var detail_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var detail_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$detail_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$detail_args
+}
+global_connect
+check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+
+extract_routes
+report_repair after
+
+if {$standalone} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
