@@ -22,3 +22,5 @@ r13_tree_zones,2026-12-24,222f237,4_cts + 5_1_grt (30 iterations; stopped by the
 r13_zone_scan_chains,2026-12-24,e5063b5,5_1_grt (no overflow after 18 iterations),-1.20,-13.02,-0.25,0,-,814639,-
 r13_route_metal4_open,2026-12-24,e5063b5,5_2_route (stopped at iteration 17),-,-,-,0,146,-,-
 r13_route_metal4_closed,2026-12-24,c914615,5_2_route (20 iterations; antenna rounds unfinished),-,-,-,0,48,-,-
+r14a_metal4_closed,2026-12-24,c7963a2 (global_route.tcl without the Metal5 rows),6_final + signoff,-1.29,-96.82,-0.008,0,79,-,-
+r14b_metal5_edge_rows,2026-12-24,c7963a2,5_2_route + eco_route + 6_final (sign-off not finished),-,-,-,0,32,-,-

@@ -18,12 +18,14 @@ west, the band memories in the east by the video pads, and the empty
 400 x 400 um keep-out in the northeast corner. doc/floorplan.png shows the
 same floorplan as blocks.
 
-**Status: SIGNOFF OPEN, not signed off.** The chip is synthesized, placed,
-clock-tree built and globally routed without overflow at full size
-(runs/r12). Detailed routing ran its first pass to 48 violations, about 50
-of them shorts to the SRAMs' supply pins, and was in its antenna repair
-rounds when these records were written (runs/r13). There is no routed database,
-GDS or full `signoff` run yet. **RTL freeze: commit `9351003`.** The RTL
+**Status: SIGNOFF FAIL, not signed off.** The chip is routed, filled and
+sealed (runs/r14). The first complete `signoff` run (r14a database, before
+the post-route repair) failed 13 groups, listed in runs/r14 with their
+causes; the repaired r14b database was built but its sign-off run did not
+finish. Open: setup after routing (-1.29 ns on r14a), 32 router markers at
+band1 and band2 pin edges after the repair, two DOTCLK divider flops in the
+scan chains (DOTCLK stops dividing in shift), antenna, the ports on TopMetal2
+(tool), and mutants. **RTL freeze: commit `9351003`.** The RTL
 has not changed since; a later change needs a reason from a report, a
 review or a failing test.
 
