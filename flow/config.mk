@@ -54,6 +54,8 @@ export PDN_TCL = $(JBD_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(JBD_ROOT)/flow/macro_obstructions.tcl
 export MAKE_TRACKS = $(JBD_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(JBD_ROOT)/flow/fastroute.tcl
+# Via resistances as the kit's technology view gives them (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(JBD_ROOT)/flow/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -69,6 +71,12 @@ export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/post_global_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# Margins for the detours of detailed routing. On r14a the flow had met setup
+# and repaired every slew and capacitance limit at global route, and sign-off
+# then read 218 slew and 68 capacitance violations on the routed chip.
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JBD_ROOT)/flow/post_cts.tcl
 

@@ -15,18 +15,26 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 
 proc extract_routes {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) eco_route.spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  set odb [file join $::env(RESULTS_DIR) eco_route_extract.odb]
+  set slow [file join $::env(RESULTS_DIR) eco_route_slow.spef]
+  set fast [file join $::env(RESULTS_DIR) eco_route_fast.spef]
+  write_db $odb
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF_SLOW) $slow
+  set ::env(ECO_EXTRACT_SPEF_FAST) $fast
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+    $::env(JBD_ROOT)/flow/extract_routes.tcl \
+    >& [file join $::env(LOG_DIR) 5_2_eco_extract.log]
+  read_spef -corner slow $slow
+  read_spef -corner fast $fast
+  file delete $odb $slow $fast
 }
 
 proc report_repair {stage} {
   set slews [sta::max_slew_violation_count]
   set capacitances [sta::max_capacitance_violation_count]
-  puts "eco_route $stage: setup [format %.3f [sta::worst_slack_cmd max]] ns,\
+  # The timer's own unit is the second.
+  puts "eco_route $stage: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
     slew violations $slews, capacitance violations $capacitances"
 }
 
@@ -47,8 +55,11 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# The clock edits go in before extraction, since moving a pin to another
-# net under read parasitics stopped the timer.
+# The incremental global route starts before the clock edits, so that the
+# nets they add get guides: started after them, it left eight clock nets of
+# r14b unrouted. The clock edits go in before extraction, since moving a pin
+# to another net under read parasitics stopped the timer.
+global_route -start_incremental
 # CLOCK FANOUT
 # A clock buffer over the fanout limit gets a twin beside it, with the same
 # input, which takes half of its loads.
@@ -138,31 +149,26 @@ report_repair before
 
 set before [net_signatures $block]
 
-global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
 
-# ROUTER MARKERS
-# Nets that the detailed router left with a violation are routed again too.
-set marked {}
-set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-if {[file exists $report]} {
-  set file [open $report]
-  foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {[string match net:* $name]} continue
-    lappend marked $name
-  }
-  close $file
-}
+source $::env(JBD_ROOT)/flow/route_markers.tcl
 
-set changed 0
+# CHANGED NETS
+# A net whose pins changed or moved, a new net, and a net that the detailed
+# router left with a marker lose their wires and are routed again. Every other
+# wire stays. (On r14b, with the repair's extraction in the same session, the
+# router refused the kept wires as non-orthogonal, and every wire had to go;
+# that route left 32 markers where the stage had left 8.)
+set reroute {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $before $name]} {
-    incr changed
+    lappend reroute $net
     continue
   }
   set pins {}
@@ -171,24 +177,33 @@ foreach net [$block getNets] {
     lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
   }
   if {[lsort $pins] ne [dict get $before $name]} {
-    incr changed
+    lappend reroute $net
   }
 }
-puts "eco_route: $changed nets changed, [llength [lsort -unique $marked]] nets with router markers"
+set changed [llength $reroute]
+set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+set marked 0
+if {[file exists $report]} {
+  foreach name [marked_nets $report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $reroute} {
+      lappend reroute $net
+      incr marked
+    }
+  }
+}
+puts "eco_route: $changed nets changed, $marked more with router markers"
 global_route -end_incremental -allow_congestion
 
-# Removing the wires of the changed nets alone left non-orthogonal pieces
-# that the router refused (DRT-1010) on nets the repair had split. Every
-# signal wire is removed, and the nets are routed again along their guides.
 set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+foreach net $reroute {
+  if {[$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr removed
 }
 puts "eco_route: wires removed from $removed nets"
 
-set detail_args [list -output_drc [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt]]
+set detail_args {}
 append_env_var detail_args dbProcessNode -db_process_node 1
 append_env_var detail_args OR_SEED -or_seed 1
 append_env_var detail_args OR_K -or_k 1
@@ -197,14 +212,20 @@ append_env_var detail_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var detail_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var detail_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var detail_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$detail_args
+set eco_report [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt]
+detailed_route {*}$detail_args -output_drc $eco_report
 if {[check_antennas]} {
   repair_antennas
-  detailed_route {*}$detail_args
+  detailed_route {*}$detail_args -output_drc $eco_report
 }
+# Routing the marked nets again alone, with every other wire kept, did not
+# converge: on r15 the markers went from 34 to 54 in one round, on r14b from
+# 8 to 6. The stage leaves them to the report.
 global_connect
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
+# The figures after the repair come from an extracted copy; this session's
+# wires keep the router's patches.
 extract_routes
 report_repair after
 

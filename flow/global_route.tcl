@@ -36,16 +36,25 @@ puts "global_route: Metal4 closed over $closed macros"
 # closed over that part of the row, so that stacks and turns stay outside the
 # macro. The gcells are 7.2 um from the die's origin, which the stage checks
 # after routing.
+#
+# The closure also takes the next two rows of gcells inside each edge. With
+# only the straddling row closed (r15), the global router still ran Metal5
+# along the first row inside a pin edge, and the detailed router joined such
+# a run to the wires outside by a short Metal4 piece through the macro's
+# edge: 18 markers on two nets after routing, 34 on four after the post-route
+# repair, all Metal4 pieces 2 to 6 um inside the gray3, band1 and band2 pin
+# edges, none on a guide.
 set gcell [ord::microns_to_dbu 7.2]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set strips 0
+set inner_rows 2
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set lower [$box yMin]
   set upper [$box yMax]
-  set lower_row_top [expr {($lower / $gcell + 1) * $gcell}]
-  set upper_row_bottom [expr {($upper / $gcell) * $gcell}]
+  set lower_row_top [expr {($lower / $gcell + 1 + $inner_rows) * $gcell}]
+  set upper_row_bottom [expr {($upper / $gcell - $inner_rows) * $gcell}]
   if {$lower_row_top > $lower} {
     odb::dbObstruction_create [ord::get_db_block] $metal5 \
       [$box xMin] $lower [$box xMax] $lower_row_top

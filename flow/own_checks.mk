@@ -12,7 +12,7 @@ EM_NETS ?= VDD VSS
 EM_CURRENTS ?= $(foreach net,$(EM_NETS),$(SIGNOFF_OUT)/ir/$(net).current.csv)
 EM_ODB ?= $(RESULTS)/6_final.odb
 
-.PHONY: scan-sim xprop-sim em-check own-checks
+.PHONY: scan-sim xprop-sim em-check top-layer-check own-checks
 
 $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/write_place_netlist.tcl
@@ -28,4 +28,10 @@ xprop-sim: $(XPROP_NETLIST)
 em-check:
 	$(PIN) python3 scripts/em_check.py --odb $(EM_ODB) --nets $(EM_NETS) -- $(EM_CURRENTS)
 
-own-checks: scan-sim xprop-sim em-check
+# No signal or clock wire above Metal5 in the final DEF. It stands in for
+# sign-off's top_layer item, which counts the ports on the bond pads
+# (signoff/pending). tests/cases/top_layer_bad.def must fail it.
+top-layer-check:
+	python3 scripts/top_layer_check.py $(RESULTS)/6_final.def
+
+own-checks: scan-sim xprop-sim em-check top-layer-check
