@@ -30,7 +30,7 @@ em-check:
 
 # No signal or clock wire above Metal5 in the final DEF. It stands in for
 # sign-off's top_layer item, which counts the ports on the bond pads
-# (signoff/pending). tests/cases/top_layer_bad.def must fail it.
+# (tb/pending). tests/cases/top_layer_bad.def must fail it.
 top-layer-check:
 	python3 scripts/top_layer_check.py $(RESULTS)/6_final.def
 
