@@ -87,5 +87,18 @@ while {[reset_removal_slack $reset_pins] < 0.25} {
 }
 report_checks -path_delay min -through [lindex $reset_pins 0] -format end
 
-# The delay cells and the repair buffers join the supply nets.
+# The delay cells and the repair buffers join the supply nets. global_connect
+# leaves a dont-touch instance alone (the delay cells of r17 reached sign-off
+# with their supply pins on no net), so the delay cells are released for it.
+set delay_cells [get_cells reset_delay_*]
+foreach cell $delay_cells { unset_dont_touch $cell }
 global_connect
+foreach cell $delay_cells { set_dont_touch $cell }
+foreach cell $delay_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  foreach supply {VDD VSS} {
+    if {[[$inst findITerm $supply] getNet] eq "NULL"} {
+      error "post_cts: [get_full_name $cell]/$supply is on no net"
+    }
+  }
+}
