@@ -11,8 +11,10 @@ specification. The last column names the testbench run or flow run that
 covers it. Every bench run named here passes. The floorplan check runs in
 CI, the func and shift modes have been timed after the clock tree at both
 corners (runs/r08), and the scan shift and four-state simulations have run on
-the placed and clock-tree netlists (runs/own-checks.rst). Routing, the power
-grid analysis and the final sign-off have not been reached (runs/r09).
+the placed and clock-tree netlists (runs/own-checks.rst). The routed chip
+(r17) has had one full sign-off run, which failed on setup, hold, clock and
+electrical limits, antenna and the grid (runs/r15_signoff_parasitics.rst);
+its gate-level simulation passed, and its power grid drop was not measured.
 
 Ordinary operation
 ==================

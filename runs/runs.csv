@@ -24,3 +24,6 @@ r13_route_metal4_open,2026-12-24,e5063b5,5_2_route (stopped at iteration 17),-,-
 r13_route_metal4_closed,2026-12-24,c914615,5_2_route (20 iterations; antenna rounds unfinished),-,-,-,0,48,-,-
 r14a_metal4_closed,2026-12-24,c7963a2 (global_route.tcl without the Metal5 rows),6_final + signoff,-1.29,-96.82,-0.008,0,79,-,-
 r14b_metal5_edge_rows,2026-12-24,c7963a2,5_2_route + eco_route + 6_final (sign-off not finished),-,-,-,0,32,-,-
+r15_via_resistance,2026-12-24,bbfe845 working tree (layer_rc.tcl with via resistances only),5_2_route; eco_route stopped in its marker rounds (WNS from the repair's extraction before repair),-1.664,-,-,0,34,2421496,-
+r16_corner_capacitance,2026-12-24,bbfe845 working tree (global_route.tcl with the straddling row only),5_2_route; eco_route stopped in its detailed route (WNS after the repair's estimate),-0.487,-7.4,-,0,4,2437723,-
+r17_edge_rows_inside,2026-12-24,bbfe845 to 5_2_route; 9673e44 eco_route; 17fffe5 sign-off,6_final + sealed GDS + signoff (FAIL),-0.975,-66.56,-0.046,0,0,2447696,-

@@ -9,40 +9,40 @@ finished lines to the engine's video input. It is built in IHP SG13G2 at
 ring, from SystemVerilog RTL to layout on OpenROAD-flow-scripts with our own Tcl
 hooks.
 
-![Placed chip](doc/layout_placed.png)
+![Routed chip](doc/layout_routed.png)
 
-The picture is the placed chip of commit `e5063b5` (runs/r12), the
-database that then routed globally without overflow: pattern memories
-along the north edge, the context memory and the gray-image column in the
-west, the band memories in the east by the video pads, and the empty
-400 x 400 um keep-out in the northeast corner. doc/floorplan.png shows the
-same floorplan as blocks.
+The picture is the routed, filled and sealed chip of run r17
+(runs/r15_signoff_parasitics.rst): pattern memories along the north edge,
+the context memory and the gray-image column in the west, the band memories
+in the east by the video pads, and the empty 400 x 400 um keep-out in the
+northeast corner. doc/layout_placed.png is the placed chip of runs/r12,
+doc/floorplan.png the floorplan as blocks.
 
-**Status: SIGNOFF FAIL, not signed off.** The chip is routed, filled and
-sealed (runs/r14). The first complete `signoff` run (r14a database, before
-the post-route repair) failed 13 groups, listed in runs/r14 with their
-causes; the repaired r14b database was built but its sign-off run did not
-finish. Open: setup after routing (-1.29 ns on r14a), 32 router markers at
-band1 and band2 pin edges after the repair, two DOTCLK divider flops in the
-scan chains (DOTCLK stops dividing in shift), antenna, the ports on TopMetal2
-(tool), and mutants. **RTL freeze: commit `9351003`.** The RTL
-has not changed since; a later change needs a reason from a report, a
-review or a failing test.
+**Status: SIGNOFF FAIL, not signed off.** The full `signoff` run on r17
+(scripts of commit `17fffe5`, recorded in runs/signoff.csv) is the last
+one: 21 groups passed, LVS and gate-level simulation among them, and routing
+fails only on the bond-pad ports (a pending 'tool:' row).
+Setup at the slow corner misses by 0.97 ns; the other misses are listed
+under "What is closed and what is open". **RTL freeze: commit `9351003`.**
+The RTL has not changed since; a later change needs a reason from a report,
+a review or a failing test.
 
 ## Targets and measured results
 
-Figures name their run; runs/runs.csv has every run. Timing figures rest on
-the kit's SRAM Liberty and on estimated wires (placement parasitics), so they
-are estimates until the chip is routed and extracted.
+Figures name their run; runs/runs.csv has every run. Rows marked r17 come
+from the full sign-off run on the routed chip, with sign-off's own
+extraction and the kit's SRAM Liberty at each corner (the SRAMs' fast view
+is at -55 C, standing in at -40 C). Rows before the routed chip rest on
+estimated wires and are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met | r07 (9351003) |
 | timing after the clock tree, func and bist | no violation, slow and fast corners | slow: WNS -0.47 ns, TNS -9.09 ns, hold +0.15 ns; fast: setup +0.76 ns, hold -0.02 ns; not met | r12 (e5063b5), placement parasitics |
 | timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +6.56 ns, hold -0.02 ns; fast: setup +7.52 ns, hold -0.02 ns | r12 (e5063b5), placement parasitics |
-| global route | no overflow | 0 after 18 congestion iterations, 5,218,372 um of wire | r12, r13 (e5063b5) |
-| setup and hold after routing, extracted | no violation | not reached | open |
-| detailed route | no violation | 48 after the first 20 iterations, about 50 shorts to SRAM supply pins among the last ones; antenna repair rounds not finished | r13 (c914615) |
+| global route | no overflow | 0 overflow, 5,395,514 um of wire | r17 (bbfe845) |
+| setup and hold after routing, extracted | no violation, every mode and corner | func and bist: slow setup -0.975 ns (157 endpoints, TNS -66.56 ns), fast hold -0.046 ns (2 endpoints); shift: setup met, fast hold -0.046 ns (2 endpoints); recovery and removal met; not met | r17 sign-off (17fffe5) |
+| detailed route | no violation | 0 markers after 20 iterations and after the post-route repair; sign-off's routing check: no open, short or rule marker (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | r17 sign-off (17fffe5) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
 | cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four | bench workload |
 | lanes | 2 to 4, nearest 31,000 cells | 2 | synth-lanes |
@@ -52,14 +52,17 @@ are estimates until the chip is routed and extracted.
 | core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.89% by the specification's definition; die 2,812.32 um (7.909 mm2) | CI floorplan check |
 | keep-out | 400 x 400 um northeast, no cells, rows or Metal1-5 | clean | CI floorplan check |
 | pads | 48: 26 signal, 6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS | 48 in pad-list order on every side | CI floorplan check |
-| scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,344, 1,344, 1,344 and 1,345 flops, each flushed through (`make scan-sim`); 10 flops left out (DOTCLK_DIV and falling-edge SPI registers) | own-checks (placed and tree netlists) |
-| four-state simulation | no control output unknown after reset | pass (`make xprop-sim`) | own-checks (placed and tree netlists) |
+| scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,343, 1,344, 1,344 and 1,344 flops on the final netlist, each flushed through (`make scan-sim`); 12 flops left out (DOTCLK_DIV registers, the two divider flops and the falling-edge SPI registers) | own-checks on r17 |
+| four-state simulation | no control output unknown after reset | pass on the final netlist (`make xprop-sim`) | own-checks on r17 |
 | bench | every run passes | 9 of 9 runs, also from 20 random starts and all ones | CI |
 | coverage | 90% of lines and branches | 98.04% lines, 96.19% branches, no exclusion | CI |
 | mutants | 85% of 30, 70% of 20 in control | 23 of 30 (77%, open); control 19 of 20 | CI |
 | BIST fail path | a macro fault clears its pass bit | planted stuck bit caught by the bist run | CI (faults) |
-| IR drop, EM, DRC, LVS, antenna | per specification | not reached | open |
-| seal ring and fill | kit rules, density | stage written, density and the kit's fill and seal ring rules clean on a placed die; not run on a routed one | finish-gds |
+| LVS | clean | pass, 26 of 26 items | r17 sign-off (17fffe5) |
+| antenna | kit rules | 3 nets over (ratios 248 to 360, limit 200) | r17 sign-off (17fffe5) |
+| IR drop, EM | within 3%, no segment over its limit | not measured: the four reset delay cells had no supply connection, so sign-off's ir check stopped and em-check has no current file (fixed in flow/post_cts.tcl at e7f40c2, not rebuilt) | r17 sign-off (17fffe5) |
+| DRC | kit rules | 1 marker: NW.b1 at (2036.66, 753.30), 0.92 um below band1's lower edge; the fill spacing and Metal2 coverage markers of r14a are gone | r17 sign-off (17fffe5) |
+| seal ring and fill | kit rules, density | seal ring and fill on the routed GDS (scripts/finish_gds.py), judged by the DRC row | r17 |
 
 ## What is closed and what is open
 
@@ -81,30 +84,52 @@ Closed:
   the pad ring, floorplan, dead-gap blockages, keep-out, power grid, scan
   replacement and stitching, video port registers and reset removal
   (constraints/, flow/), with the floorplan and constraint checks in CI.
-- Global routing without overflow (runs/r12): Metal5 over the SRAMs opened
-  to the global router, channel port buffers, clock tree buffers moved by
-  zone, and scan chains stitched zone by zone.
-- Own checks beside sign-off: scan shift simulation, four-state simulation,
-  grid electromigration against the technology LEF's limits
-  (flow/own_checks.mk, runs/own-checks.rst), and the seal ring and fill stage
-  (flow/finish.mk, runs/finish-gds.rst).
+- Global routing without overflow (runs/r12, r17).
+- The routed chip (r17, runs/r15_signoff_parasitics.rst): detailed routing
+  and the post-route repair end without a router marker; sign-off's routing
+  check finds no open, short or rule marker, and LVS passes. The flow now
+  estimates and extracts with sign-off's via resistances and corner
+  capacitance factors, and its post-route repair's last figure (-0.975 ns)
+  equals sign-off's.
+- Gate-level simulation passes (18 of 18 items); the DOTCLK divider is out
+  of the scan chains.
+- Own checks beside sign-off: scan shift simulation and four-state
+  simulation on the final netlist, the top-layer check (scripts/
+  top_layer_check.py), grid electromigration against the technology LEF's
+  limits (flow/own_checks.mk, runs/own-checks.rst), and the seal ring and
+  fill stage (flow/finish.mk, runs/finish-gds.rst).
 
-Open, each with its reason:
+Open, each with its reason (the r17 sign-off run, commit `17fffe5`):
 
-- Detailed routing leaves about 50 shorts between signal wires and the
-  SRAMs' Metal4 supply pins, where nets that cross a macro on Metal5 turn to
-  Metal4 inside its edge (runs/r13). A fix is proposed there and not yet
-  tried.
-- Timing misses at the slow corner after the tree (func and bist WNS
-  -0.47 ns before routing's repair, placement parasitics; runs/r12).
-- The routed database, GDS with seal ring and fill, the full `signoff`
-  run, the own checks on the final netlist and the electromigration check
-  on sign-off's current files have not been reached.
+- Setup at the slow corner: -0.975 ns, 157 endpoints, TNS -66.56 ns, in
+  func and bist. The worst paths run from the gray column and the grid
+  unit into u_pattern_fetch through a gray channel port buffer
+  (runs/r17_worst_paths.rst).
+- Hold at the fast corner: -0.046 ns on two scan inputs of band port
+  registers (every mode).
+- Electrical: A_BIST_REN of band2 and band3 at 1.74 ns of slew (limit
+  0.60 ns at the slow corner), eight repair buffers with a fanout of 10
+  (limit 8), and MISO's pad at 10.25 pF, past the 10 pF end of the
+  tri-state pad's delay tables: the board's 10 pF and the pad's own
+  0.25 pF. No tri-state pad of the kit has longer tables.
+- Clocks: 15 clock pins over 150 ps at typical (worst 261 ps), and the
+  shift mode's port registers 1.40 ns from their mean (limit 1.2 ns).
+- Antenna: three nets over the ratio of 200 (248 to 360).
+- Grid and IR drop: the four reset delay cells were dont-touch, which
+  global_connect skips, so their supply pins were on no net and sign-off's
+  ir check could not run; em-check then has no current file. Fixed in
+  flow/post_cts.tcl (`e7f40c2`), not yet rebuilt.
+- DRC: one NW.b1 marker (PWell under 1.8 um between NWell regions) at
+  (2036.66, 753.30), just below band1's lower edge, at the same place as on
+  r14a. Not yet diagnosed.
+- routing top_layer (tool): sign-off counts the 26 signal ports, which
+  stand on the bond pads' TopMetal2; the top-layer check finds no signal
+  wire above Metal5 (tb/pending).
 - Mutants: 23 of 30 caught, listed in `tb/pending` with each survivor's
   cause.
-- A clean `make signoff` from a fresh checkout has not been run. The
-  databases of runs/r12 and r13 were built stage by stage with the
-  committed scripts, at 8 threads up to the clock tree and 14 for routing.
+- A clean `make signoff` from a fresh checkout has not been run. r17 was
+  built stage by stage with the committed scripts (runs/runs.csv names the
+  stages and thread counts).
 
 ## Limits as locked
 
@@ -120,7 +145,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 `$PDK_ROOT`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
-The test command is `.ci/run`. It installs pytest, runs the model tests, checks
+The test command is `.ci/run`. It installs pytest, runs the model tests,
+checks that the top-layer check fails on its bad case, checks
 that the committed cases match their generator, runs
 `signoff run signoff/jbd_chip.toml --only lock,design,bench,coverage,mutants,faults`,
 and runs the flow through global placement with the floorplan and constraint
@@ -131,6 +157,6 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make picture-routed` (the routed, sealed chip), and
 `make signoff`, which rebuilds the chip, runs `signoff run
 signoff/jbd_chip.toml` on it and then the own checks (`scan-sim`,
-`xprop-sim`, `em-check`, `check-floorplan`, `check-flow`), failing if any of
-them fails. Flow runs use 8 threads (`NUM_CORES`) by default; runs/r12
-and r13 name the counts of their stages.
+`xprop-sim`, `em-check`, `top-layer-check`, `check-floorplan`, `check-flow`), failing if any of
+them fails. Flow runs use 8 threads (`NUM_CORES`) by default; runs/runs.csv
+and the run records name the counts of their stages.
