@@ -95,5 +95,77 @@ foreach {column macros x0 x1 side} $columns {
 }
 puts "channel_ports: $added buffers on $split_nets nets"
 
+# MACRO PIN BUFFERS
+# A macro input pin far from its net's driver gets a buffer in front of it.
+# The macros' inputs allow 0.595 ns of slew at the slow corner, and on r17
+# the BIST read enable of band2 and band3, driven by one channel port buffer
+# 400 um away at the spine, reached sign-off with 447 fF on the net and
+# 1.74 ns of slew, which the flow's repair did not mend. Pins of one net
+# within one zone of a column share a buffer at their centre, 6 um into the
+# channel: the row that abuts a macro edge is left alone, since the macro's
+# N-well reaches its edge (the NW.b1 marker of r17 lay between band1 and two
+# buffers in that row).
+set pin_buffer sg13g2_buf_4
+set pin_reach [ord::microns_to_dbu 250.0]
+set pin_inset [ord::microns_to_dbu 6.0]
+set pin_buffers 0
+set pin_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} continue
+    if {[dict exists $clock_nets [$net getName]]} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} continue
+    set driver_type [[[$driver getInst] getMaster] getType]
+    if {$driver_type eq "CORE_TIEHIGH" || $driver_type eq "CORE_TIELOW"} continue
+    lassign [point_of $driver] dx dy
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($px - $dx) + abs($py - $dy) <= $pin_reach} continue
+    # The pin's side of its macro sets the inset
+    set macro_box [$inst getBBox]
+    if {$py - [$macro_box yMin] < [$macro_box yMax] - $py} {
+      set by [expr {[$macro_box yMin] - $pin_inset}]
+    } else {
+      set by [expr {[$macro_box yMax] + $pin_inset}]
+    }
+    set zone "open"
+    foreach {column macros x0 x1 side} $columns {
+      set z [zone_of $px $by $macros $x0 $x1]
+      if {$z ne "spine"} { set zone "$column $z" }
+    }
+    dict lappend pin_groups [list [$net getName] $zone] [list $iterm $px $by]
+  }
+}
+foreach key [dict keys $pin_groups] {
+  lassign $key net_name zone
+  set entries [dict get $pin_groups $key]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    lassign $entry iterm px by
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    incr sum_x $px
+    incr sum_y $by
+  }
+  set x [expr {$sum_x / [llength $entries]}]
+  set y [expr {$sum_y / [llength $entries]}]
+  set name "macro_pin_buffer_$pin_buffers"
+  insert_buffer -buffer_cell $pin_buffer -net [get_nets $net_name] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+  puts "channel_ports: $name before [llength $pins] macro pins of $net_name ($zone)"
+  incr pin_buffers
+}
+puts "channel_ports: $pin_buffers macro pin buffers"
+
 # The new buffers join the supply nets.
 global_connect

@@ -69,7 +69,12 @@ export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/post_global_place.tcl
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Repeaters every 200 um: at 100 the register tree's top levels had four
+# buf_16 repeaters a segment; at 200, with the same tree moved by
+# flow/tree_zones.tcl, the median register clock arrives 0.34 ns earlier and
+# the 95th percentile 0.34 ns earlier (placement estimate, slow corner, on
+# r17's placement).
+export CTS_BUF_DISTANCE = 200
 export HOLD_SLACK_MARGIN = 0.05
 # Margins for the detours of detailed routing. On r14a the flow had met setup
 # and repaired every slew and capacitance limit at global route, and sign-off

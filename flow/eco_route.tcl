@@ -14,6 +14,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
+# The first index from which an instance and a net of these prefixes are both
+# free, so that the stage can run again on its own output.
+proc free_index {block inst_prefix net_prefix index} {
+  while {[$block findInst "$inst_prefix$index"] ne "NULL" || [$block findNet "$net_prefix$index"] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 proc extract_routes {} {
   set odb [file join $::env(RESULTS_DIR) eco_route_extract.odb]
   set slow [file join $::env(RESULTS_DIR) eco_route_slow.spef]
@@ -75,11 +84,16 @@ foreach net [$block getNets] {
   set inst [$driver getInst]
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
   set input [[$inst findITerm A] getNet]
-  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  set twin_name "[$inst getName]_twin"
+  set suffix [free_index $block "${twin_name}_" "[$net getName]_twin_" 0]
+  if {[$block findInst $twin_name] ne "NULL" || [$block findNet "[$net getName]_twin"] ne "NULL"} {
+    set twin_name "${twin_name}_$suffix"
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
   lassign [$inst getLocation] x y
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  set twin_net [odb::dbNet_create $block [string map [list [$inst getName] [$net getName]] $twin_name]]
   $twin_net setSigType [$net getSigType]
   [$twin findITerm A] connect $input
   [$twin findITerm X] connect $twin_net
@@ -112,46 +126,74 @@ foreach pin [all_registers -clock_pins] {
   dict lappend far_sinks [[$iterm getNet] getName] [list $pin $iterm]
 }
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+# Far sinks of one net that lie apart get a buffer for each group: on r17 one
+# buffer at the centre of six host FIFO sinks spread over 1,020 um left
+# three of them at 261 ps of slew (typical corner; the limit is 150).
+set group_reach [ord::microns_to_dbu 150.0]
 set index 0
+set groups_total 0
 foreach name [dict keys $far_sinks] {
   set net [$block findNet $name]
-  set x 0
-  set y 0
-  set sinks [dict get $far_sinks $name]
-  foreach sink $sinks {
+  set ranked {}
+  foreach sink [dict get $far_sinks $name] {
     lassign [[[lindex $sink 1] getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
+    lappend ranked [list $inst_y $inst_x $sink]
   }
-  set count [llength $sinks]
-  set buffer [odb::dbInst_create $block $buffer_master "clock_far_buffer_$index"]
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $buffer setPlacementStatus PLACED
-  set far_net [odb::dbNet_create $block "clock_far_net_$index"]
-  $far_net setSigType CLOCK
-  foreach sink $sinks {
-    set iterm [lindex $sink 1]
-    $iterm disconnect
-    $iterm connect $far_net
+  set ranked [lsort -integer -index 0 $ranked]
+  set groups {}
+  set group {}
+  foreach entry $ranked {
+    if {[llength $group]} {
+      lassign [lindex $group 0] first_y first_x
+      if {abs([lindex $entry 0] - $first_y) + abs([lindex $entry 1] - $first_x) > $group_reach} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $entry
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far_net
+  lappend groups $group
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach entry $group {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 0]
+    }
+    set count [llength $group]
+    set index [free_index $block clock_far_buffer_ clock_far_net_ $index]
+    set buffer [odb::dbInst_create $block $buffer_master "clock_far_buffer_$index"]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block "clock_far_net_$index"]
+    $far_net setSigType CLOCK
+    foreach entry $group {
+      set iterm [lindex $entry 2 1]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    incr index
+    incr groups_total
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr index
 }
-puts "eco_route: clock buffers for [dict size $far_sinks] nets with sinks over $clock_slew_limit ns"
+puts "eco_route: $groups_total clock buffers for [dict size $far_sinks] nets with sinks over $clock_slew_limit ns"
 global_connect
 
 # SLOW DRIVERS
-# A signal pin whose slew exceeds 1.5 ns at the slow corner drives a long
+# A signal pin whose slew exceeds the limit at the slow corner drives a long
 # wire with a small cell. repair_design could not buffer some of them
 # (RSZ-0075, makeBufferedNet failed), where the wire crosses a macro: on r16
 # a nor2_2 drove 0.63 pF at 4.06 ns slew into a channel port buffer, 2.9 ns of
 # a -2.95 ns path into band0. Each gets a sg13g2_buf_16 at the pin, which
-# takes all of its loads, and the legalizer places it.
-set driver_slew_limit 1.5
+# takes all of its loads, and the legalizer places it. The limit was 1.5 ns
+# on r17, whose worst path still had a nand3_1 at 1.44 ns of slew on 105 fF
+# (1.45 ns of its -0.975 ns); it is 1.2 ns since.
+set driver_slew_limit 1.2
 set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
 set slow_drivers {}
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
@@ -162,6 +204,8 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   if {[llength [$net getBTerms]] > 0} continue
+  # A net into a dont-touch cell (the DOTCLK divider's output buffer) stays.
+  if {[llength [lmap load [$net getITerms] { if {[[$load getInst] isDoNotTouch]} { set load } else { continue } }]]} continue
   lappend slow_drivers [list $iterm $net [get_full_name $pin] $slew]
 }
 set index 0
@@ -169,6 +213,7 @@ foreach entry $slow_drivers {
   lassign $entry iterm net name slew
   puts "eco_route: slow driver $name slew $slew"
   set box [$iterm getBBox]
+  set index [free_index $block slow_driver_buffer_ slow_driver_net_ $index]
   set buffer [odb::dbInst_create $block $strong_master "slow_driver_buffer_$index"]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
@@ -196,6 +241,53 @@ set before [net_signatures $block]
 repair_design -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# HOLD ENDPOINTS LEFT BY THE REPAIR
+# repair_timing -hold stops on an endpoint that it cannot mend (RSZ-0064) and
+# leaves others: on r17 two scan inputs of band port 3 reached sign-off
+# 0.046 ns short at the fast corner. Each endpoint still within the margin,
+# and no more than 0.3 ns short, with at least 0.8 ns of setup slack, gets a
+# delay cell in front of it. Misses deeper than 0.3 ns are left for the
+# report: on r17 the one such endpoint (the video output register, -2.2 ns)
+# met hold in every sign-off mode, so its miss belongs to the flow's merged
+# constraints.
+# (A path end lives until the next timing query: endpoints and slacks are
+# read first. Reset and set pins are left to the reset delay cells.)
+set hold_cells 0
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05] {
+  lappend hold_ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+foreach hold_end $hold_ends {
+  lassign $hold_end pin slack
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
+  if {$slack < -0.3} {
+    puts "eco_route: hold at [get_full_name $pin] left, $slack ns"
+    continue
+  }
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+  set setup [get_property $pin slack_max]
+  if {$setup ne "" && $setup < 0.8} {
+    puts "eco_route: hold at [get_full_name $pin] left, $slack ns, setup slack $setup ns"
+    continue
+  }
+  if {$hold_cells >= 100} {
+    puts "eco_route: hold at [get_full_name $pin] left, $slack ns, over 100 delay cells"
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set hold_index [free_index $block hold_delay_ hold_delay_net_ $hold_cells]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_delay_$hold_index -net_name hold_delay_net_$hold_index
+  puts "eco_route: delay cell before [get_full_name $pin], hold slack was $slack ns"
+  incr hold_cells
+}
+puts "eco_route: $hold_cells hold delay cells"
+
+source $::env(JBD_ROOT)/flow/fanout_split.tcl
+split_fanout 8 fanout_split_eco
+global_connect
 detailed_placement
 check_placement
 
@@ -258,7 +350,8 @@ append_env_var detail_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var detail_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set eco_report [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt]
 detailed_route {*}$detail_args -output_drc $eco_report
-if {[check_antennas]} {
+# Up to three rounds of diodes: on r17 one round left 3 nets over the ratio.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$detail_args -output_drc $eco_report
 }

@@ -7,6 +7,10 @@ source $::env(JBD_ROOT)/flow/tree_zones.tcl
 detailed_placement
 source $::env(JBD_ROOT)/flow/channel_ports.tcl
 detailed_placement
+source $::env(JBD_ROOT)/flow/fanout_split.tcl
+split_fanout 8 fanout_split_cts
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
