@@ -184,53 +184,16 @@ foreach name [dict keys $far_sinks] {
 puts "eco_route: $groups_total clock buffers for [dict size $far_sinks] nets with sinks over $clock_slew_limit ns"
 global_connect
 
-# SLOW DRIVERS
-# A signal pin whose slew exceeds the limit at the slow corner drives a long
-# wire with a small cell. repair_design could not buffer some of them
-# (RSZ-0075, makeBufferedNet failed), where the wire crosses a macro: on r16
-# a nor2_2 drove 0.63 pF at 4.06 ns slew into a channel port buffer, 2.9 ns of
-# a -2.95 ns path into band0. Each gets a sg13g2_buf_16 at the pin, which
-# takes all of its loads, and the legalizer places it. The limit was 1.5 ns
-# on r17, whose worst path still had a nand3_1 at 1.44 ns of slew on 105 fF
-# (1.45 ns of its -0.975 ns); it is 1.2 ns since.
-set driver_slew_limit 1.2
-set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
-set slow_drivers {}
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $driver_slew_limit} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} continue
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  if {[llength [$net getBTerms]] > 0} continue
-  # A net into a dont-touch cell (the DOTCLK divider's output buffer) stays.
-  if {[llength [lmap load [$net getITerms] { if {[[$load getInst] isDoNotTouch]} { set load } else { continue } }]]} continue
-  lappend slow_drivers [list $iterm $net [get_full_name $pin] $slew]
-}
-set index 0
-foreach entry $slow_drivers {
-  lassign $entry iterm net name slew
-  puts "eco_route: slow driver $name slew $slew"
-  set box [$iterm getBBox]
-  set index [free_index $block slow_driver_buffer_ slow_driver_net_ $index]
-  set buffer [odb::dbInst_create $block $strong_master "slow_driver_buffer_$index"]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  set far_net [odb::dbNet_create $block "slow_driver_net_$index"]
-  foreach load [$net getITerms] {
-    if {$load eq $iterm} continue
-    $load disconnect
-    $load connect $far_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far_net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr index
-}
-puts "eco_route: buffers for [llength $slow_drivers] signal pins over $driver_slew_limit ns"
+# SLOW DRIVERS (flow/slow_drivers.tcl)
+# The limit was 1.5 ns on r17, whose worst path still had a nand3_1 at 1.44 ns
+# of slew on 105 fF (1.45 ns of its -0.975 ns). At 1.2 ns here, r19 and the
+# clean-checkout build of 95308fa took 390 and 402 buffers, 5,811 and 5,939
+# nets changed, and the repair's detailed route had not converged after 13
+# iterations (its last ones on one thread, 10 to 16 minutes each). The same limit now applies
+# after global routing (flow/post_global_route.tcl), so that the main detailed
+# route takes most of them, and the repair buffers only what extraction adds.
+source $::env(JBD_ROOT)/flow/slow_drivers.tcl
+buffer_slow_drivers 1.2 slow_driver
 global_connect
 
 extract_routes
