@@ -15,6 +15,8 @@ the placed and clock-tree netlists (runs/own-checks.rst). The routed chip
 (r17) has had one full sign-off run, which failed on setup, hold, clock and
 electrical limits, antenna and the grid (runs/r15_signoff_parasitics.rst);
 its gate-level simulation passed, and its power grid drop was not measured.
+The builds with the clock tree placed by zones since (runs/r19_clock_tree_zones.rst)
+have not yet reached sign-off.
 
 Ordinary operation
 ==================

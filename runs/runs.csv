@@ -27,3 +27,5 @@ r14b_metal5_edge_rows,2026-12-24,c7963a2,5_2_route + eco_route + 6_final (sign-o
 r15_via_resistance,2026-12-24,bbfe845 working tree (layer_rc.tcl with via resistances only),5_2_route; eco_route stopped in its marker rounds (WNS from the repair's extraction before repair),-1.664,-,-,0,34,2421496,-
 r16_corner_capacitance,2026-12-24,bbfe845 working tree (global_route.tcl with the straddling row only),5_2_route; eco_route stopped in its detailed route (WNS after the repair's estimate),-0.487,-7.4,-,0,4,2437723,-
 r17_edge_rows_inside,2026-12-24,bbfe845 to 5_2_route; 9673e44 eco_route; 17fffe5 sign-off,6_final + sealed GDS + signoff (FAIL),-0.975,-66.56,-0.046,0,0,2447696,-
+r19_tree_zones,2026-12-24,95308fa working tree (same files),4_cts repair (last line); 5_1_grt end; 5_2_route before the post-route repair; repair stopped in its detailed route (450 markers after 11 iterations),-0.330,-,-,0,-,2418720,50311
+base_95308fa_clean_checkout,2026-12-24,95308fa (fresh clone; make signoff),4_cts; 5_1_grt; 5_2_route before the post-route repair; repair's detailed route at 299 markers after 13 iterations when the round ended,-0.799,-,-,0,-,2426640,50796

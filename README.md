@@ -18,14 +18,18 @@ in the east by the video pads, and the empty 400 x 400 um keep-out in the
 northeast corner. doc/layout_placed.png is the placed chip of runs/r12,
 doc/floorplan.png the floorplan as blocks.
 
-**Status: SIGNOFF FAIL, not signed off.** The full `signoff` run on r17
-(scripts of commit `17fffe5`, recorded in runs/signoff.csv) is the last
-one: 21 groups passed, LVS and gate-level simulation among them, and routing
-fails only on the bond-pad ports (a pending 'tool:' row).
-Setup at the slow corner misses by 0.97 ns; the other misses are listed
-under "What is closed and what is open". **RTL freeze: commit `9351003`.**
-The RTL has not changed since; a later change needs a reason from a report,
-a review or a failing test.
+**Status: SIGNOFF FAIL, not signed off.** The last full `signoff` run is
+r17's (scripts of commit `17fffe5`, recorded in runs/signoff.csv): 21 groups
+passed, LVS and gate-level simulation among them, and setup at the slow
+corner missed by 0.975 ns. Each of its misses stands in `tb/pending` with its
+figure. Commits `95308fa` and `99467ba` move the clock tree's buffers so that
+the gray column's branch no longer crosses the column back and forth, and add
+the repairs that the other misses called for. The builds made with them (r19,
+r20, and a clean-checkout `make signoff` of `95308fa`) read better at every
+stage they reached, but none reached sign-off in this round: their post-route
+repair was still routing when the round ended (runs/r19_clock_tree_zones.rst).
+**RTL freeze: commit `9351003`.** The RTL has not changed since; a later
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -40,7 +44,9 @@ estimated wires and are estimates.
 | CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met | r07 (9351003) |
 | timing after the clock tree, func and bist | no violation, slow and fast corners | slow: WNS -0.47 ns, TNS -9.09 ns, hold +0.15 ns; fast: setup +0.76 ns, hold -0.02 ns; not met | r12 (e5063b5), placement parasitics |
 | timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +6.56 ns, hold -0.02 ns; fast: setup +7.52 ns, hold -0.02 ns | r12 (e5063b5), placement parasitics |
-| global route | no overflow | 0 overflow, 5,395,514 um of wire | r17 (bbfe845) |
+| timing after the clock tree and its repair, func and bist | no violation | slow setup -0.215 ns, 58 endpoints, TNS -1.5 ns (the tree of r16, which r17 kept: -0.922 ns, 190 endpoints, TNS -20.5 ns); the last line of the flow's repair, placement parasitics | r19 (95308fa) |
+| global route | no overflow | 0 overflow, 5,297,968 um of wire; setup at the stage's end -0.533 ns, TNS -5.04 ns (r17: -0.897 ns, TNS -102.03 ns), global-route parasitics | r19 (95308fa) |
+| setup after detailed routing, before the post-route repair | no violation | -0.330 ns (r19) and -0.799 ns (clean-checkout build of 95308fa), against -1.371 ns on r17; the repair's own extraction with sign-off's via and corner factors | r19, base (95308fa) |
 | setup and hold after routing, extracted | no violation, every mode and corner | func and bist: slow setup -0.975 ns (157 endpoints, TNS -66.56 ns), fast hold -0.046 ns (2 endpoints); shift: setup met, fast hold -0.046 ns (2 endpoints); recovery and removal met; not met | r17 sign-off (17fffe5) |
 | detailed route | no violation | 0 markers after 20 iterations and after the post-route repair; sign-off's routing check: no open, short or rule marker (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | r17 sign-off (17fffe5) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
@@ -99,37 +105,61 @@ Closed:
   limits (flow/own_checks.mk, runs/own-checks.rst), and the seal ring and
   fill stage (flow/finish.mk, runs/finish-gds.rst).
 
-Open, each with its reason (the r17 sign-off run, commit `17fffe5`):
+Open, each with its reason. Figures are from the r17 sign-off run (commit
+`17fffe5`) unless named; every sign-off miss has its row in `tb/pending`.
 
 - Setup at the slow corner: -0.975 ns, 157 endpoints, TNS -66.56 ns, in
-  func and bist. The worst paths run from the gray column and the grid
-  unit into u_pattern_fetch through a gray channel port buffer
-  (runs/r17_worst_paths.rst).
+  func and bist. The cause, read from the reports and the tree's database:
+  the register tree's branch to the gray column crossed the column four
+  times (3,960 um from level 4 to the leaf) and launched 2.02 ns after the
+  capture registers (runs/r17_worst_paths.rst). flow/tree_zones.tcl of
+  `95308fa` moves those buffers to the column's spine instead, and repeaters
+  stand every 200 um: after the tree's repair r19 read -0.215 ns where the
+  old tree read -0.922 ns, and -0.330 ns after detailed routing where r17
+  read -1.371 ns (runs/r19_clock_tree_zones.rst). Not yet signed off.
 - Hold at the fast corner: -0.046 ns on two scan inputs of band port
-  registers (every mode).
+  registers (every mode). Since `95308fa` the post-route repair puts a delay
+  cell before each endpoint that repair_timing leaves within 0.3 ns.
 - Electrical: A_BIST_REN of band2 and band3 at 1.74 ns of slew (limit
-  0.60 ns at the slow corner), eight repair buffers with a fanout of 10
-  (limit 8), and MISO's pad at 10.25 pF, past the 10 pF end of the
-  tri-state pad's delay tables: the board's 10 pF and the pad's own
-  0.25 pF. No tri-state pad of the kit has longer tables.
-- Clocks: 15 clock pins over 150 ps at typical (worst 261 ps), and the
-  shift mode's port registers 1.40 ns from their mean (limit 1.2 ns).
-- Antenna: three nets over the ratio of 200 (248 to 360).
-- Grid and IR drop: the four reset delay cells were dont-touch, which
-  global_connect skips, so their supply pins were on no net and sign-off's
-  ir check could not run; em-check then has no current file. Fixed in
-  flow/post_cts.tcl (`e7f40c2`), not yet rebuilt.
+  0.60 ns at the slow corner) and eight repair buffers with a fanout of 10
+  (limit 8); since `95308fa` macro inputs far from their driver get a buffer
+  (flow/channel_ports.tcl) and every driver over 8 loads is split
+  (flow/fanout_split.tcl). MISO's pad at 10.25 pF, past the 10 pF end of
+  the tri-state pad's delay tables: the board's 10 pF and the pad's own
+  0.25 pF. No tri-state pad of the kit has longer tables, so this stays
+  until the specification settles the board load or the pad.
+- Clocks: 15 clock pins over 150 ps at typical (worst 261 ps, six host FIFO
+  sinks 1,020 um apart behind one buffer; grouped by 150 um since
+  `95308fa`), and the shift mode's port registers 1.40 ns from their mean
+  (limit 1.2 ns), the same gray-column branch as the setup miss.
+- Antenna: three nets over the ratio of 200 (248 to 360); up to three
+  antenna rounds in the post-route repair since `95308fa`.
+- Grid and IR drop: the four reset delay cells' supply pins were on no net,
+  so sign-off's ir check could not run and em-check has no current file.
+  Fixed in flow/post_cts.tcl (`e7f40c2`); the builds since have the cells
+  on the supplies but have not reached sign-off.
 - DRC: one NW.b1 marker (PWell under 1.8 um between NWell regions) at
-  (2036.66, 753.30), just below band1's lower edge, at the same place as on
-  r14a. Not yet diagnosed.
+  (2036.66, 753.30), between band1's lower edge, whose N-well reaches the
+  macro's boundary, and two repair buffers in the row that abuts it. The
+  macro pin buffers of `95308fa` stand 6 um from the edge, out of that row;
+  the repair's own buffers can still land there.
+- Post-route repair run time: with slow drivers buffered at 1.2 ns in the
+  repair alone, r19 and the clean-checkout build took about 400 buffers and
+  5,800 to 5,900 changed nets, and the repair's detailed route had not
+  converged after 13 iterations (the last on one thread, 10 to 16 minutes
+  each). `99467ba` buffers them after global routing as well (211 pins on
+  r19's global routes); r20, built from r19's global route with it, was
+  routing when the round ended.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
   stand on the bond pads' TopMetal2; the top-layer check finds no signal
   wire above Metal5 (tb/pending).
 - Mutants: 23 of 30 caught, listed in `tb/pending` with each survivor's
   cause.
-- A clean `make signoff` from a fresh checkout has not been run. r17 was
-  built stage by stage with the committed scripts (runs/runs.csv names the
-  stages and thread counts).
+- Clean-checkout `make signoff`: started on a fresh clone of `95308fa` with
+  an empty build folder (8 threads). It rebuilt synthesis, floorplan,
+  placement, the tree and global routing without a manual step and was in
+  the post-route repair's detailed route when the round ended, so its
+  sign-off and own checks have not run.
 
 ## Limits as locked
 
