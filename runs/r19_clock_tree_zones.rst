@@ -144,8 +144,12 @@ again; the repair's detailed route then needed many more iterations, and
 its late ones ran on one thread. Commit ``99467ba`` applies the same limit
 after global routing (flow/post_global_route.tcl, 211 pins on r19's global
 routes), so that the main detailed route takes those buffers. r20 is r19's
-global route with that hook run on it, routed at 7 threads; it was in its
-main detailed route when the round ended.
+global route with that hook run on it, routed at 7 threads: its main
+detailed route and antenna round ended at 0 markers within an hour; the
+post-route repair then read -0.410 ns before its repairs, still found 205
+pins over 1.2 ns on the extracted routes (the extraction's slews differ from
+the global routes'), and changed 4,213 nets, a quarter fewer than r19. Its
+detailed route was running when the round ended.
 
 Not yet known
 -------------

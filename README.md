@@ -25,9 +25,10 @@ corner missed by 0.975 ns. Each of its misses stands in `tb/pending` with its
 figure. Commits `95308fa` and `99467ba` move the clock tree's buffers so that
 the gray column's branch no longer crosses the column back and forth, and add
 the repairs that the other misses called for. The builds made with them (r19,
-r20, and a clean-checkout `make signoff` of `95308fa`) read better at every
-stage they reached, but none reached sign-off in this round: their post-route
-repair was still routing when the round ended (runs/r19_clock_tree_zones.rst).
+r20, and a clean-checkout `make signoff` of `95308fa`) read better than r17 at
+every stage they reached, but none reached sign-off in this round: their
+post-route repair was still routing, or had been stopped, when the round
+ended (runs/r19_clock_tree_zones.rst).
 **RTL freeze: commit `9351003`.** The RTL has not changed since; a later
 change needs a reason from a report, a review or a failing test.
 
@@ -46,7 +47,7 @@ estimated wires and are estimates.
 | timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +6.56 ns, hold -0.02 ns; fast: setup +7.52 ns, hold -0.02 ns | r12 (e5063b5), placement parasitics |
 | timing after the clock tree and its repair, func and bist | no violation | slow setup -0.215 ns, 58 endpoints, TNS -1.5 ns (the tree of r16, which r17 kept: -0.922 ns, 190 endpoints, TNS -20.5 ns); the last line of the flow's repair, placement parasitics | r19 (95308fa) |
 | global route | no overflow | 0 overflow, 5,297,968 um of wire; setup at the stage's end -0.533 ns, TNS -5.04 ns (r17: -0.897 ns, TNS -102.03 ns), global-route parasitics | r19 (95308fa) |
-| setup after detailed routing, before the post-route repair | no violation | -0.330 ns (r19) and -0.799 ns (clean-checkout build of 95308fa), against -1.371 ns on r17; the repair's own extraction with sign-off's via and corner factors | r19, base (95308fa) |
+| setup after detailed routing, before the post-route repair | no violation | -0.330 ns (r19), -0.799 ns (clean-checkout build of 95308fa) and -0.410 ns (r20), against -1.371 ns on r17; the repair's own extraction with sign-off's via and corner factors | r19, base (95308fa), r20 (99467ba) |
 | setup and hold after routing, extracted | no violation, every mode and corner | func and bist: slow setup -0.975 ns (157 endpoints, TNS -66.56 ns), fast hold -0.046 ns (2 endpoints); shift: setup met, fast hold -0.046 ns (2 endpoints); recovery and removal met; not met | r17 sign-off (17fffe5) |
 | detailed route | no violation | 0 markers after 20 iterations and after the post-route repair; sign-off's routing check: no open, short or rule marker (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | r17 sign-off (17fffe5) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
@@ -148,8 +149,10 @@ Open, each with its reason. Figures are from the r17 sign-off run (commit
   5,800 to 5,900 changed nets, and the repair's detailed route had not
   converged after 13 iterations (the last on one thread, 10 to 16 minutes
   each). `99467ba` buffers them after global routing as well (211 pins on
-  r19's global routes); r20, built from r19's global route with it, was
-  routing when the round ended.
+  r19's global routes). r20, built from r19's global route with it, routed
+  clean in the main detailed route; its repair still found 205 pins over
+  1.2 ns on the extracted routes and changed 4,213 nets (r19: 5,811), and
+  was routing them when the round ended.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
   stand on the bond pads' TopMetal2; the top-layer check finds no signal
   wire above Metal5 (tb/pending).
