@@ -128,7 +128,7 @@ via resistances and corner capacitance factors (flow/layer_rc.tcl).
      - 0 markers after 12 iterations; the whole repair took about 45 minutes
      - 450 markers after 11 iterations; stopped in its 12th, to free its cores for r20
      - 299 markers after 13 iterations, the last two on one thread (12 and
-       16 minutes); still running when the round ended
+       16 minutes), 175 after 15; stopped when the round ended
 
 The release build's global-route figure (-2.823 ns) is one path; its TNS
 is a sixth of r17's, and after detailed routing it read -0.799 ns. The

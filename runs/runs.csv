@@ -28,5 +28,5 @@ r15_via_resistance,2026-12-24,bbfe845 working tree (layer_rc.tcl with via resist
 r16_corner_capacitance,2026-12-24,bbfe845 working tree (global_route.tcl with the straddling row only),5_2_route; eco_route stopped in its detailed route (WNS after the repair's estimate),-0.487,-7.4,-,0,4,2437723,-
 r17_edge_rows_inside,2026-12-24,bbfe845 to 5_2_route; 9673e44 eco_route; 17fffe5 sign-off,6_final + sealed GDS + signoff (FAIL),-0.975,-66.56,-0.046,0,0,2447696,-
 r19_tree_zones,2026-12-24,95308fa working tree (same files),4_cts repair (last line); 5_1_grt end; 5_2_route before the post-route repair; repair stopped in its detailed route (450 markers after 11 iterations),-0.330,-,-,0,-,2418720,50311
-base_95308fa_clean_checkout,2026-12-24,95308fa (fresh clone; make signoff),4_cts; 5_1_grt; 5_2_route before the post-route repair; repair's detailed route at 299 markers after 13 iterations when the round ended,-0.799,-,-,0,-,2426640,50796
+base_95308fa_clean_checkout,2026-12-24,95308fa (fresh clone; make signoff),4_cts; 5_1_grt; 5_2_route before the post-route repair; repair's detailed route at 175 markers after 15 iterations when the round ended,-0.799,-,-,0,-,2426640,50796
 r20_slow_drivers_after_grt,2026-12-25,99467ba (r19's 5_1_grt with flow/post_global_route.tcl of 99467ba run on it),5_2_route main route and antenna round 0 markers; post-route repair before its repairs (205 slow drivers; 4213 nets changed); repair's detailed route running when the round ended,-0.410,-,-,0,0,-,-
