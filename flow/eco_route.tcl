@@ -14,6 +14,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
+# Each placed cell's master before the repair: a cell that keeps it keeps its
+# place (see LEGALIZATION).
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 # The first index from which an instance and a net of these prefixes are both
 # free, so that the stage can run again on its own output.
 proc free_index {block inst_prefix net_prefix index} {
@@ -251,7 +260,26 @@ puts "eco_route: $hold_cells hold delay cells"
 source $::env(JBD_ROOT)/flow/fanout_split.tcl
 split_fanout 8 fanout_split_eco
 global_connect
+# LEGALIZATION
+# Only new and resized cells move: every other placed cell is LOCKED while the
+# detailed placer runs, and PLACED again after it. On r20, with every cell
+# free, legalizing some 400 new cells moved their neighbours, 4,213 nets
+# lost their wires, and the repair's detailed route had 38,674 markers after
+# its first iteration.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco_route: [llength $locked] cells held in place, [expr {[dict size $masters_before] - [llength $locked]}] cells resized or removed"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 source $::env(JBD_ROOT)/flow/route_markers.tcl
