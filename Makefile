@@ -26,7 +26,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: synth floorplan place global-place cts grt route eco-route final gds picture-routed \
+.PHONY: synth floorplan place global-place cts grt route eco-route eco final gds picture-routed \
 	check-floorplan check-flow early picture model-check ci signoff clean-flow
 
 # SRAM VIEWS FOR THE FLOW
@@ -62,6 +62,14 @@ route: $(SRAM_LEFS)
 # The route stage's last step alone, on its routed database
 eco-route: $(SRAM_LEFS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+
+# ECO ROUND ON THE ROUTED CHIP
+# The post-route repair once more on the routed database, with the extracted
+# routes of the first round, then fill, GDS and the sealed GDS again. After
+# 'make signoff', 'make eco' and then 'make signoff' judge the chip again.
+eco: $(SRAM_LEFS)
+	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory final sealed-gds
 
 final: $(SRAM_LEFS)
 	$(ORFS) finish

@@ -122,6 +122,58 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $twins clock buffers twinned"
 
+# CLOCK GATE OUTPUT BUFFERS
+# The kit's clock gate (sg13g2_slgcp_1) comes in one size only, and the tree
+# builder puts the root of each gated tree at the centre of its sinks, away
+# from the gate. On the clean-checkout sign-off of 043fd7a the write clock
+# gate of render lane 1 drove 260 fF at 1.63 ns of slew (1.39 ns of delay,
+# slow corner), so that the lane's registers were clocked at 4.35 to 4.50 ns
+# against a mean of 2.80 ns (shift port skew 1.71 ns, limit 1.2), and the
+# capture gate of band3's collar drove 109 fF in 0.93 ns, so that a scan
+# input of the collar missed hold by 0.170 ns. Each clock gate whose output
+# reaches a load more than 20 um away gets a sg13g2_buf_16 beside it, which
+# takes all of its loads.
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_reach [ord::microns_to_dbu 20.0]
+set gate_buffers 0
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gclk [$inst findITerm GCLK]
+  set net [$gclk getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set far 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $gclk} continue
+    lappend loads $iterm
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > $gate_reach} { set far 1 }
+  }
+  if {!$far || [llength $loads] == 0} continue
+  set gate_index [free_index $block clock_gate_buffer_ clock_gate_net_ $gate_index]
+  set buffer [odb::dbInst_create $block $gate_buffer_master "clock_gate_buffer_$gate_index"]
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block "clock_gate_net_$gate_index"]
+  $gate_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $gate_net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_route: buffer after clock gate [$inst getName], [llength $loads] loads"
+  incr gate_index
+  incr gate_buffers
+}
+puts "eco_route: $gate_buffers clock gate output buffers"
+global_connect
+
 # CLOCK PIN SLEW
 # Sinks at the far end of a long clock wire get a buffer among them, and the
 # routes are extracted again.
