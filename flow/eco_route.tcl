@@ -130,28 +130,42 @@ puts "eco_route: $twins clock buffers twinned"
 # slow corner), so that the lane's registers were clocked at 4.35 to 4.50 ns
 # against a mean of 2.80 ns (shift port skew 1.71 ns, limit 1.2), and the
 # capture gate of band3's collar drove 109 fF in 0.93 ns, so that a scan
-# input of the collar missed hold by 0.170 ns. Each clock gate whose output
-# reaches a load more than 20 um away gets a sg13g2_buf_16 beside it, which
-# takes all of its loads.
+# input of the collar missed hold by 0.170 ns. The clock multiplexers
+# (rtl/jbd_clock_mux.sv) are alike: after the gate buffers (r23), the HCLK
+# multiplexer, in shift mode on CLK, drove 237 fF at 0.76 ns of slew (0.96 ns
+# of delay) to its tree's root, and the host FIFO's HCLK registers were
+# clocked at up to 4.18 ns against a mean of 2.74 ns (port skew 1.44 ns).
+# Each clock gate or clock multiplexer whose output reaches a load more than
+# 20 um away gets a sg13g2_buf_16 beside it, which takes all of its loads.
 set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set gate_reach [ord::microns_to_dbu 20.0]
 set gate_buffers 0
 set gate_index 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set gclk [$inst findITerm GCLK]
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "sg13g2_slgcp_1"} {
+    set gclk [$inst findITerm GCLK]
+  } elseif {$master_name eq "sg13g2_mux2_2" && [string match *_mux.u_mux [$inst getName]]} {
+    set gclk [$inst findITerm X]
+  } else {
+    continue
+  }
   set net [$gclk getNet]
   if {$net eq "NULL"} continue
   lassign [$inst getLocation] gate_x gate_y
   set far 0
   set loads {}
+  set buffered 0
   foreach iterm [$net getITerms] {
     if {$iterm eq $gclk} continue
+    if {[string match clock_gate_buffer_* [[$iterm getInst] getName]]} { set buffered 1 }
     lappend loads $iterm
     lassign [[$iterm getInst] getLocation] load_x load_y
     if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > $gate_reach} { set far 1 }
   }
-  if {!$far || [llength $loads] == 0} continue
+  # A gate buffered by an earlier round keeps its buffer, wherever the
+  # detailed placer put it.
+  if {$buffered || !$far || [llength $loads] == 0} continue
   set gate_index [free_index $block clock_gate_buffer_ clock_gate_net_ $gate_index]
   set buffer [odb::dbInst_create $block $gate_buffer_master "clock_gate_buffer_$gate_index"]
   $buffer setLocation $gate_x $gate_y
@@ -167,11 +181,11 @@ foreach inst [$block getInsts] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco_route: buffer after clock gate [$inst getName], [llength $loads] loads"
+  puts "eco_route: buffer after clock cell [$inst getName], [llength $loads] loads"
   incr gate_index
   incr gate_buffers
 }
-puts "eco_route: $gate_buffers clock gate output buffers"
+puts "eco_route: $gate_buffers clock gate and multiplexer output buffers"
 global_connect
 
 # CLOCK PIN SLEW
