@@ -12,11 +12,11 @@ covers it. Every bench run named here passes. The floorplan check runs in
 CI, the func and shift modes have been timed after the clock tree at both
 corners (runs/r08), and the scan shift and four-state simulations have run on
 the placed and clock-tree netlists (runs/own-checks.rst). The routed chip
-(r17) has had one full sign-off run, which failed on setup, hold, clock and
-electrical limits, antenna and the grid (runs/r15_signoff_parasitics.rst);
-its gate-level simulation passed, and its power grid drop was not measured.
-The builds with the clock tree placed by zones since (runs/r19_clock_tree_zones.rst)
-have not yet reached sign-off.
+has had three full sign-off runs: r17 (runs/r15_signoff_parasitics.rst),
+the clean-checkout build of ``043fd7a`` (SIGNOFF FAIL on setup, hold, clock
+slew and port skew; runs/r21_repair_in_place.rst) and r24, three ECO rounds
+on that build (SIGNOFF OPEN: timing, clocks, grid, IR drop, antenna, LVS
+and gate-level simulation pass; runs/r22_eco_rounds.rst).
 
 Ordinary operation
 ==================

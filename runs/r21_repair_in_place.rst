@@ -101,3 +101,55 @@ antenna round had no DRT-0352).
      - 57 min
    * - finish report (the flow's own extraction and merged constraints)
      - WNS -0.26 ns, TNS -7.08 ns
+
+Its sign-off
+------------
+
+``signoff run signoff/jbd_chip.toml`` inside ``make signoff`` (every group,
+every mode and corner): **SIGNOFF FAIL**. Five groups failed only because
+a pending row had nothing left under it (grid pins, antenna nets, IR run,
+BIST enable slew, fanout: each r17 miss now met; the rows are gone since
+``ddb5b2a``), and ``record`` because the recorded figures were r17's. The
+misses (each under a pending row), from the run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, func and bist, slow corner
+     - -0.670 ns, 85 of 13,110 endpoints, TNS -34.26 ns; worst path
+       ``u_band_ctrl.height_known`` to ``u_drain.next_word[57]`` (r17:
+       -0.975 ns, 157 endpoints, TNS -66.56 ns)
+   * - setup, typical and fast; shift at every corner
+     - +0.643 and +0.992 ns; shift +6.900, +7.425, +7.671 ns
+   * - hold, every mode
+     - -0.170 ns (slow), -0.122 ns (typical), -0.076 ns (fast): band port 3's
+       ``captured[30]`` to ``u_collar_band3.captured[30]/SCD``, 5 to 7
+       endpoints. The collar's capture clock gate (sg13g2_slgcp_1) drove
+       109 fF in 0.93 ns, so the capture clock came 0.88 ns after the launch
+   * - clock slew, typical
+     - 183 ps at ``u_band_ctrl.job_band_top[16]`` (1 of 5,387 pins; r17: 15,
+       worst 261 ps)
+   * - shift port skew
+     - 1.707 ns: ``lanes[0].lane_wdata[18]`` at 4.503 ns against a mean of
+       2.796 ns, behind lane 0's write clock gate; lane 1's gate drove 260 fF
+       at 1.63 ns of slew (1.39 ns of delay)
+   * - MISO pad capacitance
+     - 10.25 pF, as on r17 (specification conflict)
+   * - DRC
+     - 1 marker, NW.b1 at (2036.66, 753.30), as on r17: two buffers of the
+       placement repair in the R0 row under band1 (tb/pending)
+   * - routing top_layer
+     - the 26 bond-pad ports ('tool:' row)
+   * - mutants
+     - 23 of 30 (pending row)
+
+Passed: LVS (26 of 26), gate-level simulation (18 of 18), antenna, grid,
+IR drop 1.20% (14.4 mV; limit 3%), power 61.7 mW, routing (no open, short
+or rule marker; 4,403,412 um of wire), BIST enable slew and fanout, and
+the other groups. Not applicable: lock (the clone stood where no
+specification lock folder was beside it; CI compares the lock), frozen,
+rebuilt, levels. The own checks after it all passed: scan shift through
+the four chains (1,343, 1,344, 1,344, 1,344 flops), four-state simulation,
+grid electromigration, top-layer check, floorplan and constraint checks.

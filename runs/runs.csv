@@ -30,3 +30,8 @@ r17_edge_rows_inside,2026-12-24,bbfe845 to 5_2_route; 9673e44 eco_route; 17fffe5
 r19_tree_zones,2026-12-24,95308fa working tree (same files),4_cts repair (last line); 5_1_grt end; 5_2_route before the post-route repair; repair stopped in its detailed route (450 markers after 11 iterations),-0.330,-,-,0,-,2418720,50311
 base_95308fa_clean_checkout,2026-12-24,95308fa (fresh clone; make signoff),4_cts; 5_1_grt; 5_2_route before the post-route repair; repair's detailed route at 175 markers after 15 iterations when the round ended,-0.799,-,-,0,-,2426640,50796
 r20_slow_drivers_after_grt,2026-12-25,99467ba (r19's 5_1_grt with flow/post_global_route.tcl of 99467ba run on it),5_2_route main route and antenna round 0 markers; post-route repair before its repairs (205 slow drivers; 4213 nets changed); repair's detailed route running when the round ended,-0.410,-,-,0,0,-,-
+r21t_repair_in_place,2026-12-25,043fd7a then a94fbc0 (make eco-route on a copy of r17's routed database),post-route repair alone: 626 nets changed; its detailed route 0 markers in 6 min 41 s; antenna round stopped on DRT-0352 (fixed in a94fbc0); after three antenna rounds -4.046 (a detoured two-pin net),-4.046,-,-,-,-,-,-
+base_043fd7a_clean_checkout,2026-12-25,043fd7a (fresh clone; empty build; make signoff at 8 threads),6_final + sealed GDS + signoff (FAIL) + own checks (all pass),-0.670,-34.26,-0.170,0,1,2450060,51218
+r22_eco_round,2026-12-25,a94fbc0 (make eco-route and make final sealed-gds on the clean checkout's routed database; 7 threads),post-route repair again: 140 nets changed; 6_final + sealed GDS; no sign-off,0.021,-,-,-,0,-,-
+r23_clock_gate_buffers,2026-12-25,5a42852 (make eco-route and make final sealed-gds on r22; 7 threads),9 clock gate buffers; 169 nets changed; 6_final + sealed GDS + signoff (FAIL: stale pending rows; port skew 1.443),0.061,-,0.046,0,1,2452896,51325
+r24_clock_mux_buffers,2026-12-25,e420ba9 (make eco on r23; 7 threads); sign-off with ea1c926,2 clock multiplexer buffers; 12 nets changed; 6_final + sealed GDS + signoff (setup and hold met; record stale) + own checks (all pass),0.003,0,0.048,0,1,2453009,51328
