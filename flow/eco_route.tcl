@@ -332,10 +332,59 @@ global_connect
 # free, legalizing some 400 new cells moved their neighbours, 4,213 nets
 # lost their wires, and the repair's detailed route had 38,674 markers after
 # its first iteration.
+#
+# ROWS AGAINST A MACRO'S N-WELL EDGE
+# A macro whose N-well reaches its edge faces the row beyond its 2 um halo.
+# Where that row has the same orientation (R0 below an R0 macro, MX above an
+# MX one), a cell's N-well ends within 1.8 um of the macro's: the NW.b1
+# marker of r17, the clean checkout and r24 lay between band1 and two
+# sg13g2_buf_8 of the placement repair in the R0 row under it. Such a row
+# gets a hard placement blockage along the macro, and the cells in it are
+# left free, so that the detailed placer moves them out.
+set edge_reach [ord::microns_to_dbu 2.5]
+set edge_boxes {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  set macro_orient [$macro getOrient]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row getOrient] ne $macro_orient} continue
+    if {[$row_box xMax] <= [$macro_box xMin] || [$row_box xMin] >= [$macro_box xMax]} continue
+    if {$macro_orient eq "R0"} {
+      set gap [expr {[$macro_box yMin] - [$row_box yMax]}]
+    } elseif {$macro_orient eq "MX"} {
+      set gap [expr {[$row_box yMin] - [$macro_box yMax]}]
+    } else {
+      continue
+    }
+    if {$gap < 0 || $gap > $edge_reach} continue
+    set x0 [expr {max([$row_box xMin], [$macro_box xMin])}]
+    set x1 [expr {min([$row_box xMax], [$macro_box xMax])}]
+    odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
+    lappend edge_boxes [list $x0 [$row_box yMin] $x1 [$row_box yMax]]
+    puts "eco_route: row [$row getName] against [$macro getName] blocked from [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
+  }
+}
+set edge_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  foreach edge $edge_boxes {
+    lassign $edge x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      dict set edge_cells [$inst getName] 1
+      break
+    }
+  }
+}
+puts "eco_route: [dict size $edge_cells] cells to move out of the blocked rows"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
+  if {[dict exists $edge_cells $name]} continue
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
