@@ -390,7 +390,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "eco_route: [llength $locked] cells held in place, [expr {[dict size $masters_before] - [llength $locked]}] cells resized or removed"
+puts "eco_route: [llength $locked] cells held in place, [expr {[dict size $masters_before] - [llength $locked] - [dict size $edge_cells]}] cells resized or removed, [dict size $edge_cells] free to leave the blocked rows"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
