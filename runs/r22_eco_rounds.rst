@@ -69,3 +69,84 @@ every mode and corner, so their pending rows failed with 'remove the row'.
 Shift port skew 1.443 ns (10 of 5,385 port registers over, all in the host
 FIFO's HCLK side). Electrical: only the MISO pad (pending). IR drop, grid,
 antenna, LVS (26 of 26) and gate-level simulation passed.
+
+Sign-off of r24
+---------------
+
+``signoff run signoff/jbd_chip.toml`` (every group, 7 threads) on r24, with
+the pending list of ``ea1c926`` (the rows for setup, hold, clock slew and
+port skew removed): SIGNOFF FAIL, and the only failed group was
+``record``, since runs/signoff.csv still held r17's figures (setup
+-0.975 ns, power 63.6 mW). Every other group passed or failed only under a
+pending row. runs/signoff.csv now holds r24's figures, and the run was
+repeated in full at ``c9c449f`` (11 threads): **SIGNOFF OPEN**, 27
+groups passed (record 23 of 23 among them), open: mutants, routing
+(top_layer), drc (NW.b1) and electrical (MISO), each under its pending row;
+not applicable: frozen, rebuilt, levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - typical
+     - fast
+   * - setup, func and bist (worst of all groups; worst on CLK)
+     - +0.003 ns (LVALID output, DOTCLK); +0.118 ns
+     - +0.626 ns
+     - +0.983 ns
+   * - setup, shift
+     - +6.860 ns
+     - +7.413 ns
+     - +7.671 ns
+   * - hold, every mode
+     - +0.247 ns
+     - +0.137 ns
+     - +0.048 ns
+
+Clock slew 139 ps at worst (limit 150); shift port skew 1.062 ns (limit
+1.2); clock skew 1.756 ns; IR drop 1.20% (14.37 mV); LVS 26 of 26;
+gate-level simulation 18 of 18; antenna and grid pass; power 61.8 mW;
+4,407,333 um of wire, 392,554 vias, 51,328 placed cells, 56.3% utilisation
+(sign-off's figure). Open under pending rows: the MISO pad load, NW.b1,
+mutants, top_layer ('tool:').
+
+Worst paths of each mode (sign-off's setup and hold reports, r24; slack in
+ns, path group, start and end):
+
+::
+
+  func and bist, slow, setup   0.0029  DOTCLK  u_drain.lvalid -> LVALID
+                               0.0882  DOTCLK  u_drain.vdo -> VDO
+                               0.1181  CLK     u_parser.decode_gray -> u_gray_accum.write_data[63]
+  func and bist, slow, hold    0.2468  CLK     u_collar_ctx_a.captured[20] -> u_collar_ctx_a.byte_mismatch[2]
+  func and bist, fast, hold    0.0476  CLK     u_band_ctrl.next_line_end[16] -> u_band_ctrl.job_band_top[16]
+                               0.0588  CLK     lanes[1].op_high -> lanes[0].op_bank
+  shift, slow, setup           6.8598  async   RSTn -> u_spi.shift_out[2]
+  shift, fast, hold            0.0476  CLK     u_band_ctrl.next_line_end[16] -> u_band_ctrl.job_band_top[16]
+
+Own checks on r24 (``make own-checks`` with sign-off's current files): scan
+shift through the four chains, four-state simulation, electromigration and
+the top-layer check all pass.
+
+r25: the rows against a macro's N-well edge (stopped)
+-----------------------------------------------------
+
+The NW.b1 marker at (2036.66, 753.30) stood on r17, the clean checkout and
+r24 alike: two sg13g2_buf_8 of the placement repair (``wire7132``,
+``wire7120``) in the R0 row from 748.44 to 752.22 um, under band1 (R0,
+lower edge at 754.22 um, 2.0 um halo). Of the eleven macros only band1 and
+gray1 (both R0) have an R0 row directly beyond their halo. Commit
+``59b769b`` gives each such row a hard placement blockage along the macro
+and leaves its cells free in the post-route repair's legalization.
+
+r25 = ``make eco`` on r24 with it, 4 threads: both rows blocked (ROW_102_2
+under band1, ROW_86 under gray1), 299 cells moved out (no placement
+failure, largest move 60.6 um), 492 nets changed; the detailed route ended
+at 0 markers and two antenna rounds (31 and 2 diodes) at 0 antenna
+violations. The stage then stopped before its last extraction and before
+writing its database, with ``Error: eco_route.tcl, 504 invalid command name
+"not"``, a line inside a comment: the script file had been changed (commit
+``bcddfdb``, one log line) while the run was reading it. r25 has no
+database and no sign-off; the row blockage is in the post-route repair but
+has not been judged by sign-off.

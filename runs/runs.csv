@@ -35,3 +35,4 @@ base_043fd7a_clean_checkout,2026-12-25,043fd7a (fresh clone; empty build; make s
 r22_eco_round,2026-12-25,a94fbc0 (make eco-route and make final sealed-gds on the clean checkout's routed database; 7 threads),post-route repair again: 140 nets changed; 6_final + sealed GDS; no sign-off,0.021,-,-,-,0,-,-
 r23_clock_gate_buffers,2026-12-25,5a42852 (make eco-route and make final sealed-gds on r22; 7 threads),9 clock gate buffers; 169 nets changed; 6_final + sealed GDS + signoff (FAIL: stale pending rows; port skew 1.443),0.061,-,0.046,0,1,2452896,51325
 r24_clock_mux_buffers,2026-12-25,e420ba9 (make eco on r23; 7 threads); sign-off with ea1c926,2 clock multiplexer buffers; 12 nets changed; 6_final + sealed GDS + signoff (setup and hold met; record stale) + own checks (all pass),0.003,0,0.048,0,1,2453009,51328
+r25_edge_rows,2026-12-25,59b769b (make eco on r24; 4 threads),row blockage against band1 and gray1: 299 cells moved; 492 nets changed; detailed route 0 markers; two antenna rounds to 0; stopped before its last extraction (script edited during the run); no database,-,-,-,-,0,-,-

@@ -32,8 +32,10 @@ chip:
   met). Every own check passed (runs/r21_repair_in_place.rst).
 - **ECO rounds.** Three rounds of the post-route repair on that routed
   database (`make eco`, with the scripts of `a94fbc0`, `5a42852` and
-  `e420ba9`; runs/r22_eco_rounds.rst) gave r24. Its sign-off, with the
-  pending list of `ea1c926`: **SIGNOFF OPEN**. Setup, hold, clock slew and
+  `e420ba9`; runs/r22_eco_rounds.rst) gave r24. Its full sign-off at
+  `c9c449f` (runs/signoff.csv holding r24's figures; a first run at
+  `ea1c926` failed on the record alone): **SIGNOFF OPEN**, 27 groups
+  passed, LVS and gate-level simulation among them. Setup, hold, clock slew and
   port skew are met in every mode and corner; what stays open is the MISO
   pad load (a conflict between the specification's board load and the
   kit's pad), one NW.b1 DRC marker, the mutation score (23 of 30) and the
@@ -136,9 +138,12 @@ Open, each with its reason; every sign-off miss has its row in `tb/pending`.
   (2036.66, 753.30), the same on r17, the clean-checkout build and r24:
   two sg13g2_buf_8 of the placement repair (wire7132, wire7120) in the R0
   row that abuts band1's 2 um halo, whose N-well reaches the macro's edge.
-  The placement is the same in every build since r17, so the marker is too.
-  The fix, a placement blockage over that row under each R0 macro with an
-  R0 row below (band1 and gray1), needs a new placement and is not made.
+  Since `59b769b` the post-route repair blocks such a row (an R0 row under
+  an R0 macro, an MX row over an MX one: band1 and gray1 here) and moves
+  its cells out. Its one trial, r25, moved 299 cells and routed to 0
+  markers and 0 antenna violations, but stopped before writing its
+  database, because its script was edited while it ran; so the fix has no
+  sign-off yet (runs/r22_eco_rounds.rst).
 - Mutants: 23 of 30 caught (limit 85%), listed in `tb/pending` with each
   survivor's cause.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
