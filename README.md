@@ -189,7 +189,9 @@ and runs the flow through global placement with the floorplan and constraint
 checks and `signoff run --early` on the placed database (`make ci`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make final`, `make sealed-gds`, `make picture`,
+`make grt`, `make route`, `make eco-route` (the post-route repair alone on the
+routed database), `make eco` (that, then fill, GDS and seal again), `make final`,
+`make sealed-gds`, `make picture`,
 `make picture-routed` (the routed, sealed chip), and
 `make signoff`, which rebuilds the chip, runs `signoff run
 signoff/jbd_chip.toml` on it and then the own checks (`scan-sim`,
