@@ -27,7 +27,7 @@ MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 .PHONY: synth floorplan place global-place cts grt route eco-route eco final gds picture-routed \
-	check-floorplan check-flow early picture model-check ci signoff clean-flow
+	check-floorplan check-floorplan-bad check-flow early picture model-check ci signoff clean-flow
 
 # SRAM VIEWS FOR THE FLOW
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -87,6 +87,18 @@ check-floorplan: global-place
 	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The floorplan check must fail on a copy with a row put back against a
+# macro's N-well edge.
+check-floorplan-bad: global-place
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(RESULTS)/floorplan_bad.odb \
+	openroad -no_init -exit scripts/floorplan_bad_case.tcl
+	PLACED_ODB=$(RESULTS)/floorplan_bad.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+	PAD_LIST=doc/pads.csv MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	openroad -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_bad.txt 2>&1; \
+	status=$$?; grep '^FAIL\|^CHECK' $(REPORTS)/check_floorplan_bad.txt; \
+	test $$status -ne 0 && grep -q "^FAIL no row of a macro's orientation" $(REPORTS)/check_floorplan_bad.txt
+
 check-flow: global-place
 	for mode in $(MODES); do \
 	  PLACED_ODB=$(RESULTS)/3_3_place_gp.odb LIB_FILES="$(SLOW_LIBS)" \
@@ -111,7 +123,7 @@ model-check:
 
 ci: model-check
 	signoff run $(SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
-	$(MAKE) --no-print-directory check-floorplan check-flow early
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-flow early
 
 # SIGN-OFF
 # The sign-off command judges the routed chip. Our own checks run after it

@@ -98,7 +98,7 @@ sides and from the south end of the east and west sides.
      - out
      - south 9
      - SCLK
-     - SPI data out, three-state (``sg13g2_IOPadTriOut16mA``), driven while CSn is low or TEST is 1. Scan chain output 1
+     - SPI data out, push-pull (``sg13g2_IOPadOut16mA``), driven at all times; 0 while CSn is high and TEST is 0. Scan chain output 1
    * - IRQ
      - out
      - south 12
@@ -135,7 +135,7 @@ sides and from the south end of the east and west sides.
      - DOTCLK
      - line valid
 
-Outputs other than MISO use ``sg13g2_IOPadOut16mA``. The supply pads and
+Every output, MISO included, uses ``sg13g2_IOPadOut16mA``. The supply pads and
 the exact pad order are in the pad list of the plan (section Pins and pads).
 
 Clocks
@@ -238,8 +238,11 @@ starts with CSn falling and ends with CSn rising. The first byte is
 
 MISO is 0 in every bit except the data byte of a read frame. MISO changes on
 SCLK falling edges, so the first bit of the read data appears at the 16th
-falling edge. MISO is driven while CSn is low or TEST is 1 and is high
-impedance otherwise.
+falling edge. MISO is driven at all times: the SPI port is point-to-point,
+one chip on its own bus, and MISO is never released. While CSn is high and
+TEST is 0, MISO is 0 (the frame logic is held in reset, and its shift
+register with it). With TEST at 1, MISO carries scan chain output 1 whatever
+CSn is.
 
 The SCLK-side frame logic is reset asynchronously while CSn is high. RSTn sets
 a flag that holds the frame logic, and the flag clears only while CSn is high.
@@ -280,7 +283,7 @@ below.
    * - MISO held after SCLK falling
      - 0 ns
      -
-   * - MISO driven after CSn falling, released after CSn rising
+   * - MISO at 0 after CSn rising (TEST at 0)
      -
      - 20 ns
 
@@ -806,7 +809,7 @@ Resets
    * - CSn high
      - SPI frame logic
      - a write or read already passed to the CLK domain
-     - MISO high impedance
+     - MISO 0 (TEST at 0)
 
 Soft reset in order:
 

@@ -83,6 +83,8 @@ export SETUP_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+# Output buffers of the clock gates and clock multiplexers, before the tree
+export PRE_CTS_TCL = $(JBD_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(JBD_ROOT)/flow/post_cts.tcl
 
 # ROUTING

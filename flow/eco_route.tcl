@@ -14,14 +14,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
-# Each placed cell's master before the repair: a cell that keeps it keeps its
-# place (see LEGALIZATION).
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-}
+source $::env(JBD_ROOT)/flow/clock_cell_buffers.tcl
+source $::env(JBD_ROOT)/flow/slow_drivers.tcl
+source $::env(JBD_ROOT)/flow/fanout_split.tcl
+source $::env(JBD_ROOT)/flow/route_markers.tcl
 
 # The first index from which an instance and a net of these prefixes are both
 # free, so that the stage can run again on its own output.
@@ -52,8 +48,11 @@ proc report_repair {stage} {
   set slews [sta::max_slew_violation_count]
   set capacitances [sta::max_capacitance_violation_count]
   # The timer's own unit is the second.
-  puts "eco_route $stage: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  puts "eco_route $stage: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
     slew violations $slews, capacitance violations $capacitances"
+  return [dict create setup $setup hold $hold slews $slews capacitances $capacitances]
 }
 
 # NET SIGNATURES
@@ -73,389 +72,6 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# The incremental global route starts before the clock edits, so that the
-# nets they add get guides: started after them, it left eight clock nets of
-# r14b unrouted. The clock edits go in before extraction, since moving a pin
-# to another net under read parasitics stopped the timer.
-global_route -start_incremental
-# CLOCK FANOUT
-# A clock buffer over the fanout limit gets a twin beside it, with the same
-# input, which takes half of its loads.
-set twins 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-  }
-  if {$driver eq "" || [llength $loads] <= 8} continue
-  set inst [$driver getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set input [[$inst findITerm A] getNet]
-  set twin_name "[$inst getName]_twin"
-  set suffix [free_index $block "${twin_name}_" "[$net getName]_twin_" 0]
-  if {[$block findInst $twin_name] ne "NULL" || [$block findNet "[$net getName]_twin"] ne "NULL"} {
-    set twin_name "${twin_name}_$suffix"
-  }
-  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
-  lassign [$inst getLocation] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block [string map [list [$inst getName] [$net getName]] $twin_name]]
-  $twin_net setSigType [$net getSigType]
-  [$twin findITerm A] connect $input
-  [$twin findITerm X] connect $twin_net
-  set loads [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} $loads]
-  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  foreach touched [list $net $input] {
-    if {[$touched getWire] ne "NULL"} {
-      odb::dbWire_destroy [$touched getWire]
-    }
-  }
-  incr twins
-}
-puts "eco_route: $twins clock buffers twinned"
-
-# CLOCK GATE OUTPUT BUFFERS
-# The kit's clock gate (sg13g2_slgcp_1) comes in one size only, and the tree
-# builder puts the root of each gated tree at the centre of its sinks, away
-# from the gate. On the clean-checkout sign-off of 043fd7a the write clock
-# gate of render lane 1 drove 260 fF at 1.63 ns of slew (1.39 ns of delay,
-# slow corner), so that the lane's registers were clocked at 4.35 to 4.50 ns
-# against a mean of 2.80 ns (shift port skew 1.71 ns, limit 1.2), and the
-# capture gate of band3's collar drove 109 fF in 0.93 ns, so that a scan
-# input of the collar missed hold by 0.170 ns. The clock multiplexers
-# (rtl/jbd_clock_mux.sv) are alike: after the gate buffers (r23), the HCLK
-# multiplexer, in shift mode on CLK, drove 237 fF at 0.76 ns of slew (0.96 ns
-# of delay) to its tree's root, and the host FIFO's HCLK registers were
-# clocked at up to 4.18 ns against a mean of 2.74 ns (port skew 1.44 ns).
-# Each clock gate or clock multiplexer whose output reaches a load more than
-# 20 um away gets a sg13g2_buf_16 beside it, which takes all of its loads.
-set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set gate_reach [ord::microns_to_dbu 20.0]
-set gate_buffers 0
-set gate_index 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {$master_name eq "sg13g2_slgcp_1"} {
-    set gclk [$inst findITerm GCLK]
-  } elseif {$master_name eq "sg13g2_mux2_2" && [string match *_mux.u_mux [$inst getName]]} {
-    set gclk [$inst findITerm X]
-  } else {
-    continue
-  }
-  set net [$gclk getNet]
-  if {$net eq "NULL"} continue
-  lassign [$inst getLocation] gate_x gate_y
-  set far 0
-  set loads {}
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $gclk} continue
-    if {[string match clock_gate_buffer_* [[$iterm getInst] getName]]} { set buffered 1 }
-    lappend loads $iterm
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > $gate_reach} { set far 1 }
-  }
-  # A gate buffered by an earlier round keeps its buffer, wherever the
-  # detailed placer put it.
-  if {$buffered || !$far || [llength $loads] == 0} continue
-  set gate_index [free_index $block clock_gate_buffer_ clock_gate_net_ $gate_index]
-  set buffer [odb::dbInst_create $block $gate_buffer_master "clock_gate_buffer_$gate_index"]
-  $buffer setLocation $gate_x $gate_y
-  $buffer setPlacementStatus PLACED
-  set gate_net [odb::dbNet_create $block "clock_gate_net_$gate_index"]
-  $gate_net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $gate_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $gate_net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco_route: buffer after clock cell [$inst getName], [llength $loads] loads"
-  incr gate_index
-  incr gate_buffers
-}
-puts "eco_route: $gate_buffers clock gate and multiplexer output buffers"
-global_connect
-
-# CLOCK PIN SLEW
-# Sinks at the far end of a long clock wire get a buffer among them, and the
-# routes are extracted again.
-extract_routes
-set clock_slew_limit 0.18
-set far_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
-  puts "eco_route: clock pin [get_full_name $pin] slew [get_property $pin slew_max]"
-  set iterm [sta::sta_to_db_pin $pin]
-  dict lappend far_sinks [[$iterm getNet] getName] [list $pin $iterm]
-}
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-# Far sinks of one net that lie apart get a buffer for each group: on r17 one
-# buffer at the centre of six host FIFO sinks spread over 1,020 um left
-# three of them at 261 ps of slew (typical corner; the limit is 150).
-set group_reach [ord::microns_to_dbu 150.0]
-set index 0
-set groups_total 0
-foreach name [dict keys $far_sinks] {
-  set net [$block findNet $name]
-  set ranked {}
-  foreach sink [dict get $far_sinks $name] {
-    lassign [[[lindex $sink 1] getInst] getLocation] inst_x inst_y
-    lappend ranked [list $inst_y $inst_x $sink]
-  }
-  set ranked [lsort -integer -index 0 $ranked]
-  set groups {}
-  set group {}
-  foreach entry $ranked {
-    if {[llength $group]} {
-      lassign [lindex $group 0] first_y first_x
-      if {abs([lindex $entry 0] - $first_y) + abs([lindex $entry 1] - $first_x) > $group_reach} {
-        lappend groups $group
-        set group {}
-      }
-    }
-    lappend group $entry
-  }
-  lappend groups $group
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach entry $group {
-      incr x [lindex $entry 1]
-      incr y [lindex $entry 0]
-    }
-    set count [llength $group]
-    set index [free_index $block clock_far_buffer_ clock_far_net_ $index]
-    set buffer [odb::dbInst_create $block $buffer_master "clock_far_buffer_$index"]
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $buffer setPlacementStatus PLACED
-    set far_net [odb::dbNet_create $block "clock_far_net_$index"]
-    $far_net setSigType CLOCK
-    foreach entry $group {
-      set iterm [lindex $entry 2 1]
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $far_net
-    incr index
-    incr groups_total
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco_route: $groups_total clock buffers for [dict size $far_sinks] nets with sinks over $clock_slew_limit ns"
-global_connect
-
-# SLOW DRIVERS (flow/slow_drivers.tcl)
-# The limit was 1.5 ns on r17, whose worst path still had a nand3_1 at 1.44 ns
-# of slew on 105 fF (1.45 ns of its -0.975 ns). At 1.2 ns here, r19 and the
-# clean-checkout build of 95308fa took 390 and 402 buffers, 5,811 and 5,939
-# nets changed, and the repair's detailed route had not converged after 13
-# iterations (its last ones on one thread, 10 to 16 minutes each). The same limit now applies
-# after global routing (flow/post_global_route.tcl), so that the main detailed
-# route takes most of them, and the repair buffers only what extraction adds.
-source $::env(JBD_ROOT)/flow/slow_drivers.tcl
-buffer_slow_drivers 1.2 slow_driver
-global_connect
-
-extract_routes
-report_repair before
-
-set before [net_signatures $block]
-
-repair_design -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-
-# HOLD ENDPOINTS LEFT BY THE REPAIR
-# repair_timing -hold stops on an endpoint that it cannot mend (RSZ-0064) and
-# leaves others: on r17 two scan inputs of band port 3 reached sign-off
-# 0.046 ns short at the fast corner. Each endpoint still within the margin,
-# and no more than 0.3 ns short, with at least 0.8 ns of setup slack, gets a
-# delay cell in front of it. Misses deeper than 0.3 ns are left for the
-# report: on r17 the one such endpoint (the video output register, -2.2 ns)
-# met hold in every sign-off mode, so its miss belongs to the flow's merged
-# constraints.
-# (A path end lives until the next timing query: endpoints and slacks are
-# read first. Reset and set pins are left to the reset delay cells.)
-set hold_cells 0
-set hold_ends {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05] {
-  lappend hold_ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
-}
-foreach hold_end $hold_ends {
-  lassign $hold_end pin slack
-  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
-  if {$slack < -0.3} {
-    puts "eco_route: hold at [get_full_name $pin] left, $slack ns"
-    continue
-  }
-  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
-  set setup [get_property $pin slack_max]
-  if {$setup ne "" && $setup < 0.8} {
-    puts "eco_route: hold at [get_full_name $pin] left, $slack ns, setup slack $setup ns"
-    continue
-  }
-  if {$hold_cells >= 100} {
-    puts "eco_route: hold at [get_full_name $pin] left, $slack ns, over 100 delay cells"
-    continue
-  }
-  lassign [[$iterm getInst] getLocation] x y
-  set hold_index [free_index $block hold_delay_ hold_delay_net_ $hold_cells]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name hold_delay_$hold_index -net_name hold_delay_net_$hold_index
-  puts "eco_route: delay cell before [get_full_name $pin], hold slack was $slack ns"
-  incr hold_cells
-}
-puts "eco_route: $hold_cells hold delay cells"
-
-source $::env(JBD_ROOT)/flow/fanout_split.tcl
-split_fanout 8 fanout_split_eco
-global_connect
-# LEGALIZATION
-# Only new and resized cells move: every other placed cell is LOCKED while the
-# detailed placer runs, and PLACED again after it. On r20, with every cell
-# free, legalizing some 400 new cells moved their neighbours, 4,213 nets
-# lost their wires, and the repair's detailed route had 38,674 markers after
-# its first iteration.
-#
-# ROWS AGAINST A MACRO'S N-WELL EDGE
-# A macro whose N-well reaches its edge faces the row beyond its 2 um halo.
-# Where that row has the same orientation (R0 below an R0 macro, MX above an
-# MX one), a cell's N-well ends within 1.8 um of the macro's: the NW.b1
-# marker of r17, the clean checkout and r24 lay between band1 and two
-# sg13g2_buf_8 of the placement repair in the R0 row under it. Such a row
-# gets a hard placement blockage along the macro, and the cells in it are
-# left free, so that the detailed placer moves them out.
-set edge_reach [ord::microns_to_dbu 2.5]
-set edge_boxes {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set macro_box [$macro getBBox]
-  set macro_orient [$macro getOrient]
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row getOrient] ne $macro_orient} continue
-    if {[$row_box xMax] <= [$macro_box xMin] || [$row_box xMin] >= [$macro_box xMax]} continue
-    if {$macro_orient eq "R0"} {
-      set gap [expr {[$macro_box yMin] - [$row_box yMax]}]
-    } elseif {$macro_orient eq "MX"} {
-      set gap [expr {[$row_box yMin] - [$macro_box yMax]}]
-    } else {
-      continue
-    }
-    if {$gap < 0 || $gap > $edge_reach} continue
-    set x0 [expr {max([$row_box xMin], [$macro_box xMin])}]
-    set x1 [expr {min([$row_box xMax], [$macro_box xMax])}]
-    odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
-    lappend edge_boxes [list $x0 [$row_box yMin] $x1 [$row_box yMax]]
-    puts "eco_route: row [$row getName] against [$macro getName] blocked from [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
-  }
-}
-set edge_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set box [$inst getBBox]
-  foreach edge $edge_boxes {
-    lassign $edge x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      dict set edge_cells [$inst getName] 1
-      break
-    }
-  }
-}
-puts "eco_route: [dict size $edge_cells] cells to move out of the blocked rows"
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $edge_cells $name]} continue
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco_route: [llength $locked] cells held in place, [expr {[dict size $masters_before] - [llength $locked] - [dict size $edge_cells]}] cells resized or removed, [dict size $edge_cells] free to leave the blocked rows"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-source $::env(JBD_ROOT)/flow/route_markers.tcl
-
-# CHANGED NETS
-# A net whose pins changed or moved, a new net, and a net that the detailed
-# router left with a marker lose their wires and are routed again. Every other
-# wire stays. (On r14b, with the repair's extraction in the same session, the
-# router refused the kept wires as non-orthogonal, and every wire had to go;
-# that route left 32 markers where the stage had left 8.)
-set reroute {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before $name]} {
-    lappend reroute $net
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
-  }
-  if {[lsort $pins] ne [dict get $before $name]} {
-    lappend reroute $net
-  }
-}
-set changed [llength $reroute]
-set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-set marked 0
-if {[file exists $report]} {
-  foreach name [marked_nets $report] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && $net ni $reroute} {
-      lappend reroute $net
-      incr marked
-    }
-  }
-}
-puts "eco_route: $changed nets changed, $marked more with router markers"
-global_route -end_incremental -allow_congestion
-
-set removed 0
-foreach net $reroute {
-  if {[$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr removed
-}
-puts "eco_route: wires removed from $removed nets"
-
-set detail_args {}
-append_env_var detail_args dbProcessNode -db_process_node 1
-append_env_var detail_args OR_SEED -or_seed 1
-append_env_var detail_args OR_K -or_k 1
-append_env_var detail_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var detail_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var detail_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var detail_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var detail_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set eco_report [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt]
-detailed_route {*}$detail_args -output_drc $eco_report
 # GUIDES MARKED CONGESTED
 # repair_antennas routes the nets that get diodes again in the global router,
 # which marks their guides congested where the router's grid overflows; the
@@ -493,22 +109,481 @@ proc unmark_congested_guides {block} {
   puts "eco_route: $guides congested guides on $nets nets unmarked"
 }
 
-# Up to three rounds of diodes: on r17 one round left 3 nets over the ratio.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  unmark_congested_guides $block
-  detailed_route {*}$detail_args -output_drc $eco_report
-}
-# Routing the marked nets again alone, with every other wire kept, did not
-# converge: on r15 the markers went from 34 to 54 in one round, on r14b from
-# 8 to 6. The stage leaves them to the report.
-global_connect
-check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
-# The figures after the repair come from an extracted copy; this session's
-# wires keep the router's patches.
-extract_routes
-report_repair after
+
+# DETOURS
+# A net that the round routed again and whose extracted wire capacitance
+# exceeds three times that of its pins' half perimeter at 0.23 fF/um (the
+# median of r24's nets at the slow corner) plus 0.1 pF. On r21t, a repair
+# whose incremental global route had overflowed brought one two-pin net back
+# at 0.444 pF, and the round ended at -4.046 ns. Seven of r24's 50,950 nets
+# are over this bound, none of them on a failing path.
+proc detoured_nets {block names} {
+  set scene [sta::cmd_scene]
+  set detoured {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] placed x y
+      if {!$placed} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set half_perimeter [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} continue
+    set capacitance [expr {[$sta_net wire_capacitance $scene max] * 1e12}]
+    if {$capacitance > 3 * 0.00023 * $half_perimeter + 0.1} {
+      lappend detoured [list $name $capacitance $half_perimeter]
+    }
+  }
+  return $detoured
+}
+
+# A detoured net that limits timing: its driver's setup or hold slack is
+# negative.
+proc failing_detours {block detoured} {
+  set failing {}
+  foreach entry $detoured {
+    set sta_net [sta::find_net [lindex $entry 0]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} continue
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[get_property $pin direction] ne "output"} continue
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {($setup ne "" && $setup < 0) || ($hold ne "" && $hold < 0)} {
+        lappend failing $entry
+      }
+    }
+  }
+  return $failing
+}
+
+# REPAIR ROUND
+proc repair_round {round detoured} {
+  set block [ord::get_db_block]
+  # Each placed cell's master before the repair: a cell that keeps it keeps its
+  # place (see LEGALIZATION).
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
+  # The incremental global route starts before the clock edits, so that the
+  # nets they add get guides: started after them, it left eight clock nets of
+  # r14b unrouted. The clock edits go in before extraction, since moving a pin
+  # to another net under read parasitics stopped the timer.
+  global_route -start_incremental
+  # CLOCK FANOUT
+  # A clock buffer over the fanout limit gets a twin beside it, with the same
+  # input, which takes half of its loads.
+  set twins 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set twin_name "[$inst getName]_twin"
+    set suffix [free_index $block "${twin_name}_" "[$net getName]_twin_" 0]
+    if {[$block findInst $twin_name] ne "NULL" || [$block findNet "[$net getName]_twin"] ne "NULL"} {
+      set twin_name "${twin_name}_$suffix"
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block [string map [list [$inst getName] [$net getName]] $twin_name]]
+    $twin_net setSigType [$net getSigType]
+    [$twin findITerm A] connect $input
+    [$twin findITerm X] connect $twin_net
+    set loads [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    foreach touched [list $net $input] {
+      if {[$touched getWire] ne "NULL"} {
+        odb::dbWire_destroy [$touched getWire]
+      }
+    }
+    incr twins
+  }
+  puts "eco_route: $twins clock buffers twinned"
+
+
+  # CLOCK GATE AND MULTIPLEXER OUTPUT BUFFERS (flow/clock_cell_buffers.tcl)
+  # They go in before the clock tree. Any that this round still adds is a
+  # gate or multiplexer that the tree stage left unbuffered.
+  set gate_buffers [buffer_clock_cells $block]
+  global_connect
+
+  # CLOCK PIN SLEW
+  # Sinks at the far end of a long clock wire get a buffer among them, and the
+  # routes are extracted again.
+  extract_routes
+  set clock_slew_limit 0.18
+  set far_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    puts "eco_route: clock pin [get_full_name $pin] slew [get_property $pin slew_max]"
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far_sinks [[$iterm getNet] getName] [list $pin $iterm]
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  # Far sinks of one net that lie apart get a buffer for each group: on r17 one
+  # buffer at the centre of six host FIFO sinks spread over 1,020 um left
+  # three of them at 261 ps of slew (typical corner; the limit is 150).
+  set group_reach [ord::microns_to_dbu 150.0]
+  set index 0
+  set groups_total 0
+  foreach name [dict keys $far_sinks] {
+    set net [$block findNet $name]
+    set ranked {}
+    foreach sink [dict get $far_sinks $name] {
+      lassign [[[lindex $sink 1] getInst] getLocation] inst_x inst_y
+      lappend ranked [list $inst_y $inst_x $sink]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set groups {}
+    set group {}
+    foreach entry $ranked {
+      if {[llength $group]} {
+        lassign [lindex $group 0] first_y first_x
+        if {abs([lindex $entry 0] - $first_y) + abs([lindex $entry 1] - $first_x) > $group_reach} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach entry $group {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 0]
+      }
+      set count [llength $group]
+      set index [free_index $block clock_far_buffer_ clock_far_net_ $index]
+      set buffer [odb::dbInst_create $block $buffer_master "clock_far_buffer_$index"]
+      $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $buffer setPlacementStatus PLACED
+      set far_net [odb::dbNet_create $block "clock_far_net_$index"]
+      $far_net setSigType CLOCK
+      foreach entry $group {
+        set iterm [lindex $entry 2 1]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far_net
+      incr index
+      incr groups_total
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_route: $groups_total clock buffers for [dict size $far_sinks] nets with sinks over $clock_slew_limit ns"
+  global_connect
+
+  # SLOW DRIVERS (flow/slow_drivers.tcl)
+  # The limit was 1.5 ns on r17, whose worst path still had a nand3_1 at 1.44 ns
+  # of slew on 105 fF (1.45 ns of its -0.975 ns). At 1.2 ns here, r19 and the
+  # clean-checkout build of 95308fa took 390 and 402 buffers, 5,811 and 5,939
+  # nets changed, and the repair's detailed route had not converged after 13
+  # iterations (its last ones on one thread, 10 to 16 minutes each). The same limit now applies
+  # after global routing (flow/post_global_route.tcl), so that the main detailed
+  # route takes most of them, and the repair buffers only what extraction adds.
+  buffer_slow_drivers 1.2 slow_driver
+  global_connect
+
+  extract_routes
+  report_repair before
+
+  set before [net_signatures $block]
+
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+
+  # HOLD ENDPOINTS LEFT BY THE REPAIR
+  # repair_timing -hold stops on an endpoint that it cannot mend (RSZ-0064) and
+  # leaves others: on r17 two scan inputs of band port 3 reached sign-off
+  # 0.046 ns short at the fast corner. Each endpoint still within the margin,
+  # and no more than 0.3 ns short, with at least 0.8 ns of setup slack, gets a
+  # delay cell in front of it. Misses deeper than 0.3 ns are left for the
+  # report: on r17 the one such endpoint (the video output register, -2.2 ns)
+  # met hold in every sign-off mode, so its miss belongs to the flow's merged
+  # constraints.
+  # (A path end lives until the next timing query: endpoints and slacks are
+  # read first. Reset and set pins are left to the reset delay cells.)
+  set hold_cells 0
+  set hold_ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05] {
+    lappend hold_ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach hold_end $hold_ends {
+    lassign $hold_end pin slack
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
+    if {$slack < -0.3} {
+      puts "eco_route: hold at [get_full_name $pin] left, $slack ns"
+      continue
+    }
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 0.8} {
+      puts "eco_route: hold at [get_full_name $pin] left, $slack ns, setup slack $setup ns"
+      continue
+    }
+    if {$hold_cells >= 100} {
+      puts "eco_route: hold at [get_full_name $pin] left, $slack ns, over 100 delay cells"
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set hold_index [free_index $block hold_delay_ hold_delay_net_ $hold_cells]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_delay_$hold_index -net_name hold_delay_net_$hold_index
+    puts "eco_route: delay cell before [get_full_name $pin], hold slack was $slack ns"
+    incr hold_cells
+  }
+  puts "eco_route: $hold_cells hold delay cells"
+
+
+  split_fanout 8 fanout_split_eco
+  global_connect
+  # LEGALIZATION
+  # Only new and resized cells move: every other placed cell is LOCKED while the
+  # detailed placer runs, and PLACED again after it. On r20, with every cell
+  # free, legalizing some 400 new cells moved their neighbours, 4,213 nets
+  # lost their wires, and the repair's detailed route had 38,674 markers after
+  # its first iteration.
+  #
+  # ROWS AGAINST A MACRO'S N-WELL EDGE
+  # A macro whose N-well reaches its edge faces the row beyond its 2 um halo.
+  # Where that row has the same orientation (R0 below an R0 macro, MX above an
+  # MX one), a cell's N-well ends within 1.8 um of the macro's: the NW.b1
+  # marker of r17, the clean checkout and r24 lay between band1 and two
+  # sg13g2_buf_8 of the placement repair in the R0 row under it. Such a row
+  # gets a hard placement blockage along the macro, and the cells in it are
+  # left free, so that the detailed placer moves them out.
+  set edge_reach [ord::microns_to_dbu 2.5]
+  set edge_boxes {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set macro_box [$macro getBBox]
+    set macro_orient [$macro getOrient]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row getOrient] ne $macro_orient} continue
+      if {[$row_box xMax] <= [$macro_box xMin] || [$row_box xMin] >= [$macro_box xMax]} continue
+      if {$macro_orient eq "R0"} {
+        set gap [expr {[$macro_box yMin] - [$row_box yMax]}]
+      } elseif {$macro_orient eq "MX"} {
+        set gap [expr {[$row_box yMin] - [$macro_box yMax]}]
+      } else {
+        continue
+      }
+      if {$gap < 0 || $gap > $edge_reach} continue
+      set x0 [expr {max([$row_box xMin], [$macro_box xMin])}]
+      set x1 [expr {min([$row_box xMax], [$macro_box xMax])}]
+      odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
+      lappend edge_boxes [list $x0 [$row_box yMin] $x1 [$row_box yMax]]
+      puts "eco_route: row [$row getName] against [$macro getName] blocked from [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
+    }
+  }
+  set edge_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach edge $edge_boxes {
+      lassign $edge x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        dict set edge_cells [$inst getName] 1
+        break
+      }
+    }
+  }
+  puts "eco_route: [dict size $edge_cells] cells to move out of the blocked rows"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $edge_cells $name]} continue
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco_route: [llength $locked] cells held in place, [expr {[dict size $masters_before] - [llength $locked] - [dict size $edge_cells]}] cells resized or removed, [dict size $edge_cells] free to leave the blocked rows"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # CHANGED NETS
+  # A net whose pins changed or moved, a new net, and a net that the detailed
+  # router left with a marker lose their wires and are routed again. Every other
+  # wire stays. (On r14b, with the repair's extraction in the same session, the
+  # router refused the kept wires as non-orthogonal, and every wire had to go;
+  # that route left 32 markers where the stage had left 8.)
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name]} {
+      lappend reroute $net
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    if {[lsort $pins] ne [dict get $before $name]} {
+      lappend reroute $net
+    }
+  }
+  set changed [llength $reroute]
+  # Markers of the main route in the first round, of the round before after it
+  set report [file join $::env(REPORTS_DIR) [expr {$round == 1 ? "5_route_drc.rpt" : "5_route_eco_drc.rpt"}]]
+  set marked 0
+  if {[file exists $report]} {
+    foreach name [marked_nets $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $net ni $reroute} {
+        lappend reroute $net
+        incr marked
+      }
+    }
+  }
+  set detour_count 0
+  foreach entry $detoured {
+    set net [$block findNet [lindex $entry 0]]
+    if {$net ne "NULL" && $net ni $reroute} {
+      lappend reroute $net
+      incr detour_count
+    }
+  }
+  puts "eco_route: $changed nets changed, $marked more with router markers, $detour_count detoured in the round before"
+  # INCREMENTAL GLOBAL ROUTE
+  # The router writes its congestion report only when it ends with overflow.
+  set congestion_report [file join $::env(REPORTS_DIR) eco_route_congestion_$round.rpt]
+  file delete $congestion_report
+  grt::set_congestion_report_file $congestion_report
+  global_route -end_incremental -allow_congestion
+  set overflow [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
+  if {$overflow} {
+    puts "eco_route: round $round, the incremental global route ended with overflow ($congestion_report)"
+  }
+
+  set removed 0
+  foreach net $reroute {
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  puts "eco_route: wires removed from $removed nets"
+
+  set detail_args {}
+  append_env_var detail_args dbProcessNode -db_process_node 1
+  append_env_var detail_args OR_SEED -or_seed 1
+  append_env_var detail_args OR_K -or_k 1
+  append_env_var detail_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var detail_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var detail_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var detail_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var detail_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set eco_report [file join $::env(REPORTS_DIR) 5_route_eco_drc.rpt]
+  detailed_route {*}$detail_args -output_drc $eco_report
+  # Up to three rounds of diodes: on r17 one round left 3 nets over the ratio.
+  for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
+    repair_antennas
+    unmark_congested_guides $block
+    detailed_route {*}$detail_args -output_drc $eco_report
+  }
+  # Routing the marked nets again alone, with every other wire kept, did not
+  # converge: on r15 the markers went from 34 to 54 in one round, on r14b from
+  # 8 to 6. The stage leaves them to the report.
+  global_connect
+  check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+
+  # The figures after the repair come from an extracted copy; this session's
+  # wires keep the router's patches.
+  extract_routes
+  set figures [report_repair "round $round"]
+
+  set detoured [detoured_nets $block [lmap net $reroute {$net getName}]]
+  foreach entry $detoured {
+    lassign $entry name capacitance half_perimeter
+    puts "eco_route: round $round, net $name detoured, [format %.3f $capacitance] pF over a half perimeter of [format %.0f $half_perimeter] um"
+  }
+  dict set figures changed [llength $reroute]
+  dict set figures overflow $overflow
+  dict set figures detoured $detoured
+  dict set figures gate_buffers $gate_buffers
+  return $figures
+}
+
+# ROUNDS
+# The round repeats on freshly extracted routes until its own extraction,
+# with sign-off's corner factors, shows no setup, hold, slew or capacitance
+# violation, or a round gains nothing. Detoured nets of a round are routed
+# again in the next, and one left on a failing path stops the stage. Three rounds of r22 to r24 closed the
+# clean-checkout chip of 043fd7a; a fourth is the limit, since each round
+# costs 15 to 40 minutes of routing.
+set round_limit 4
+set detoured {}
+set last {}
+for {set round 1} {$round <= $round_limit} {incr round} {
+  set figures [repair_round $round $detoured]
+  set detoured [dict get $figures detoured]
+  puts "eco_route: round $round, [dict get $figures changed] nets routed again, [dict get $figures gate_buffers] clock cell buffers added,\
+    overflow [dict get $figures overflow], [llength $detoured] detoured nets"
+  set clean [expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 &&
+                   [dict get $figures slews] == 0 && [dict get $figures capacitances] == 0}]
+  if {$clean} {
+    puts "eco_route: round $round clean"
+    break
+  }
+  if {[llength $last] &&
+      [dict get $figures setup] <= [dict get $last setup] + 0.005 &&
+      [dict get $figures hold] <= [dict get $last hold] + 0.005 &&
+      [dict get $figures slews] >= [dict get $last slews] &&
+      [dict get $figures capacitances] >= [dict get $last capacitances]} {
+    puts "eco_route: round $round gained nothing, repair ends"
+    break
+  }
+  set last $figures
+}
+
+# A detour that is left on a failing path stops the stage.
+set failing [failing_detours [ord::get_db_block] $detoured]
+if {[llength $failing]} {
+  error "eco_route: [llength $failing] detoured nets on failing paths after the last round: [lmap entry $failing {lindex $entry 0}]"
+}
 
 if {$standalone} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

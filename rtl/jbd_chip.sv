@@ -44,7 +44,6 @@ module jbd_chip (
   logic [3:0] scan_out;
   logic       hready_pad;
   logic       miso_pad;
-  logic       miso_pad_enable;
   logic       irq_pad;
   logic       busy_pad;
 
@@ -84,8 +83,6 @@ module jbd_chip (
   sg13g2_mux2_2 u_scan_mux_irq    (.X(irq_pad),    .A0(irq),    .A1(scan_out[2]), .S(test_mode));
   sg13g2_mux2_2 u_scan_mux_busy   (.X(busy_pad),   .A0(busy),   .A1(scan_out[3]), .S(test_mode));
 
-  assign miso_pad_enable = ~csn | test_mode;
-
   // WEST PADS
   (* keep *) sg13g2_IOPadVss u_pad_vss_w0 ();
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_w0 ();
@@ -110,7 +107,7 @@ module jbd_chip (
   sg13g2_IOPadIn         u_pad_csn  (.pad(CSn),  .p2c(csn));
   sg13g2_IOPadIn         u_pad_sclk (.pad(SCLK), .p2c(sclk));
   sg13g2_IOPadIn         u_pad_mosi (.pad(MOSI), .p2c(mosi));
-  sg13g2_IOPadTriOut16mA u_pad_miso (.pad(MISO), .c2p(miso_pad), .c2p_en(miso_pad_enable));
+  sg13g2_IOPadOut16mA    u_pad_miso (.pad(MISO), .c2p(miso_pad));
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s0 ();
   sg13g2_IOPadOut16mA    u_pad_irq  (.pad(IRQ),  .c2p(irq_pad));

@@ -197,6 +197,34 @@ foreach inst [$block getInsts] {
 }
 rule {[dict size $seen] == 11} "all eleven macros found ([dict size $seen])"
 
+# N-WELL EDGES
+# No row of a macro's own orientation lies within 2.5 um beyond the edge
+# where the macro's N-well ends (below an R0 macro, above an MX one), so no
+# cell's N-well comes within NW.b1's 1.8 um of it.
+set edge_reach [ord::microns_to_dbu 2.5]
+set facing {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row getOrient] ne $orient} continue
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    if {$orient eq "R0"} {
+      set gap [expr {[$box yMin] - [$row_box yMax]}]
+    } elseif {$orient eq "MX"} {
+      set gap [expr {[$row_box yMin] - [$box yMax]}]
+    } else {
+      continue
+    }
+    if {$gap >= 0 && $gap <= $edge_reach} {
+      lappend facing "[$row getName] at [[$inst getMaster] getName] [$inst getName]"
+    }
+  }
+}
+rule {![llength $facing]} "no row of a macro's orientation within 2.5 um of its N-well edge ([llength $facing] found: [lrange $facing 0 3])"
+
 # ROUTING LAYERS
 rule {$::env(MIN_ROUTING_LAYER) eq "Metal2" && $::env(MAX_ROUTING_LAYER) eq "Metal5"} \
   "signal routing on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (Metal2 to Metal5 planned)"

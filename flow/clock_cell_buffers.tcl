@@ -1,0 +1,62 @@
+# CLOCK GATE AND MULTIPLEXER OUTPUT BUFFERS
+# The kit's clock gate (sg13g2_slgcp_1) comes in one size, and the tree
+# builder roots each gated tree at the centre of its sinks, away from the
+# gate. On the clean-checkout sign-off of 043fd7a the write gate of render
+# lane 1 drove 260 fF in 1.39 ns (slow corner), and the clock multiplexers
+# (rtl/jbd_clock_mux.sv) were alike (the HCLK one drove 237 fF in 0.96 ns in
+# shift mode). Each clock gate or clock multiplexer with a load more than
+# 20 um away gets a sg13g2_buf_16 beside it, which takes all of its loads.
+# Run before the clock tree, so that the tree starts at the buffer and is
+# balanced with it; a gate that already drives such a buffer is left alone.
+proc buffer_clock_cells {block} {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set reach [ord::microns_to_dbu 20.0]
+  set added 0
+  set index 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "sg13g2_slgcp_1"} {
+      set output [$inst findITerm GCLK]
+    } elseif {$master_name eq "sg13g2_mux2_2" && [string match *_mux.u_mux [$inst getName]]} {
+      set output [$inst findITerm X]
+    } else {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set far 0
+    set buffered 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      if {[string match clock_gate_buffer_* [[$iterm getInst] getName]]} { set buffered 1 }
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > $reach} { set far 1 }
+    }
+    if {$buffered || !$far || ![llength $loads]} continue
+
+    while {[$block findInst clock_gate_buffer_$index] ne "NULL" || [$block findNet clock_gate_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master clock_gate_buffer_$index]
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block clock_gate_net_$index]
+    $buffer_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "clock_cell_buffers: [$buffer getName] after [$inst getName], [llength $loads] loads"
+    incr added
+  }
+  puts "clock_cell_buffers: $added clock gate and multiplexer output buffers"
+  return $added
+}
