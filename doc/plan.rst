@@ -347,7 +347,10 @@ VDD and a VSS pad, and the video pads face the mouths of the lane channels.
      - 3 VDD, 3 VSS, 2 IOVDD, 2 IOVSS
      - 11
 
-Outputs use ``sg13g2_IOPadOut16mA`` and MISO uses ``sg13g2_IOPadTriOut16mA``.
+Every output, MISO included, uses ``sg13g2_IOPadOut16mA``. MISO was first planned
+on the tri-state pad, whose delay tables end at 10 pF, below MISO's 10.25 pF
+with the pad's own pin. The SPI port is point-to-point, so MISO is driven at
+all times.
 The board load of 10 pF is above the pads' Liberty max_capacitance at the
 slow corner (about 2.2 pF), so each output pad's PAD pin is listed as a
 [[timing.macro_pin]] and timed from the pad's delay tables, which reach 15 pF.
@@ -356,7 +359,7 @@ At 10 pF the output pad takes about 4.4 ns at the slow corner (kit Liberty).
 Scan shares pins. Chains 0 to 3 enter at HDATA[0] to HDATA[3] and leave through
 a ``sg13g2_mux2_2`` in the paths of HREADY, MISO, IRQ and BUSY
 (``u_scan_mux_hready``, ``u_scan_mux_miso``, ``u_scan_mux_irq``,
-``u_scan_mux_busy``), selected by TEST. MISO's pad is enabled in test mode.
+``u_scan_mux_busy``), selected by TEST.
 
 Timing budgets
 ==============
@@ -419,7 +422,7 @@ MOSI, CSn and MISO against SCLK accordingly.
 * MOSI is sampled on the rising edge with 10 ns of setup and hold at the pins.
   Pad and tree delays of about 1.2 ns (estimate) leave more than 8 ns each.
 * MISO is launched on the falling edge and must be valid 20 ns later. Its path
-  (pad 0.4, tree 0.8, register 0.4, scan mux and wire 0.6, tristate pad into
+  (pad 0.4, tree 0.8, register 0.4, scan mux and wire 0.6, output pad into
   10 pF 4.4) is about 6.6 ns (estimate), a slack of about 13.4 ns.
 * CSn is synchronous to SCLK in mode 0: it falls half a period before the first
   rising edge and rises half a period after the last falling edge. Its

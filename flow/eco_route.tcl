@@ -18,6 +18,7 @@ source $::env(JBD_ROOT)/flow/clock_cell_buffers.tcl
 source $::env(JBD_ROOT)/flow/slow_drivers.tcl
 source $::env(JBD_ROOT)/flow/fanout_split.tcl
 source $::env(JBD_ROOT)/flow/route_markers.tcl
+source $::env(JBD_ROOT)/flow/facing_rows.tcl
 
 # The first index from which an instance and a net of these prefixes are both
 # free, so that the stage can run again on its own output.
@@ -394,38 +395,21 @@ proc repair_round {round detoured} {
   # lost their wires, and the repair's detailed route had 38,674 markers after
   # its first iteration.
   #
-  # ROWS AGAINST A MACRO'S N-WELL EDGE
-  # A macro whose N-well reaches its edge faces the row beyond its 2 um halo.
-  # Where that row has the same orientation (R0 below an R0 macro, MX above an
-  # MX one), a cell's N-well ends within 1.8 um of the macro's: the NW.b1
-  # marker of r17, the clean checkout and r24 lay between band1 and two
-  # sg13g2_buf_8 of the placement repair in the R0 row under it. Such a row
-  # gets a hard placement blockage along the macro, and the cells in it are
-  # left free, so that the detailed placer moves them out.
-  set edge_reach [ord::microns_to_dbu 2.5]
+  # ROWS AGAINST A MACRO'S N-WELL EDGE (flow/facing_rows.tcl)
+  # The floorplan cuts them (flow/rows.tcl), so this finds nothing on a chip
+  # built from it. On an older database such a row gets a hard placement
+  # blockage along the macro, and its cells are left free, so that the
+  # detailed placer moves them out.
   set edge_boxes {}
-  foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
+  foreach pair [facing_rows $block] {
+    lassign $pair row macro
+    set row_box [$row getBBox]
     set macro_box [$macro getBBox]
-    set macro_orient [$macro getOrient]
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {[$row getOrient] ne $macro_orient} continue
-      if {[$row_box xMax] <= [$macro_box xMin] || [$row_box xMin] >= [$macro_box xMax]} continue
-      if {$macro_orient eq "R0"} {
-        set gap [expr {[$macro_box yMin] - [$row_box yMax]}]
-      } elseif {$macro_orient eq "MX"} {
-        set gap [expr {[$row_box yMin] - [$macro_box yMax]}]
-      } else {
-        continue
-      }
-      if {$gap < 0 || $gap > $edge_reach} continue
-      set x0 [expr {max([$row_box xMin], [$macro_box xMin])}]
-      set x1 [expr {min([$row_box xMax], [$macro_box xMax])}]
-      odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
-      lappend edge_boxes [list $x0 [$row_box yMin] $x1 [$row_box yMax]]
-      puts "eco_route: row [$row getName] against [$macro getName] blocked from [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
-    }
+    set x0 [expr {max([$row_box xMin], [$macro_box xMin])}]
+    set x1 [expr {min([$row_box xMax], [$macro_box xMax])}]
+    odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
+    lappend edge_boxes [list $x0 [$row_box yMin] $x1 [$row_box yMax]]
+    puts "eco_route: row [$row getName] against [$macro getName] blocked from [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
   }
   set edge_cells {}
   foreach inst [$block getInsts] {

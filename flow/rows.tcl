@@ -25,43 +25,26 @@ foreach row [$block getRows] {
 }
 
 # ROWS AGAINST A MACRO'S N-WELL EDGE
-# A macro's N-well reaches its edge, and the row beyond its 2 um halo faces
-# it. Where that row has the macro's orientation (R0 below an R0 macro, MX
-# above an MX one), a cell's N-well would end within 1.8 um of the macro's
-# (NW.b1), so the row is cut along the macro's width.
-set edge_reach [ord::microns_to_dbu 2.5]
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+# Cut along the macro's width (flow/facing_rows.tcl).
+source $::env(JBD_ROOT)/flow/facing_rows.tcl
+foreach pair [facing_rows $block] {
+  lassign $pair row macro
   set macro_box [$macro getBBox]
-  set macro_orient [$macro getOrient]
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row getOrient] ne $macro_orient} continue
-    if {[$row_box xMax] <= [$macro_box xMin] || [$row_box xMin] >= [$macro_box xMax]} continue
-    if {$macro_orient eq "R0"} {
-      set gap [expr {[$macro_box yMin] - [$row_box yMax]}]
-    } elseif {$macro_orient eq "MX"} {
-      set gap [expr {[$row_box yMin] - [$macro_box yMax]}]
-    } else {
-      continue
-    }
-    if {$gap < 0 || $gap > $edge_reach} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    lassign [$row getOrigin] x y
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_end [$row_box xMax]
-    set left_sites [expr {max(0, ([$macro_box xMin] - $x) / $site_width)}]
-    set right_start [expr {$x + (([$macro_box xMax] - $x + $site_width - 1) / $site_width) * $site_width}]
-    set right_sites [expr {($row_end - $right_start) / $site_width}]
-    odb::dbRow_destroy $row
-    if {$left_sites > 0} {
-      odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $left_sites $site_width
-    }
-    if {$right_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $site_width
-    }
-    puts "rows: $name cut under [$macro getName] from [ord::dbu_to_microns [$macro_box xMin]] to [ord::dbu_to_microns [$macro_box xMax]] um"
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_end [[$row getBBox] xMax]
+  set left_sites [expr {max(0, ([$macro_box xMin] - $x) / $site_width)}]
+  set right_start [expr {$x + (([$macro_box xMax] - $x + $site_width - 1) / $site_width) * $site_width}]
+  set right_sites [expr {($row_end - $right_start) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$left_sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $left_sites $site_width
   }
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $site_width
+  }
+  puts "rows: $name cut under [$macro getName] from [ord::dbu_to_microns [$macro_box xMin]] to [ord::dbu_to_microns [$macro_box xMax]] um"
 }

@@ -9,7 +9,7 @@ set box [$inst getBBox]
 set row [lindex [$block getRows] 0]
 set site [$row getSite]
 set y [expr {[$box yMin] - [ord::microns_to_dbu 0.5] - [$site getHeight]}]
-set sites [expr {[$box dx] / [$site getWidth]}]
+set sites [expr {[$box getDX] / [$site getWidth]}]
 odb::dbRow_create $block ROW_NWELL_BAD $site [$box xMin] $y R0 HORIZONTAL $sites [$site getWidth]
 puts "floorplan_bad_case: row under [$inst getName]"
 write_db $::env(BAD_ODB)

@@ -1,0 +1,168 @@
+foreach name {ODB SPEF LIB_FILES MODE MODE_SDC CORNER ROWS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+
+# DESIGN AND PARASITICS
+# The SDC comes before the SPEF, because a load set after read_spef is timed
+# wrongly until the SPEF is read again.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# UNANNOTATED DRIVERS
+# Ports and the bond-pad nets behind them carry no wire, so only drivers
+# inside the chip count. Every net on a clock path must have parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set sections 0
+foreach line [split $annotation "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+    incr sections
+  } elseif {$sections > 0} {
+    dict set unannotated $line 1
+  } else {
+    error "unexpected line in the annotation report: $line"
+  }
+}
+if {$sections != 2} {
+  error "the annotation report has $sections sections, not 2"
+}
+
+sta::find_timing
+
+# CLOCK OF EACH SOURCE
+set source_clock {}
+foreach clock [all_clocks] {
+  foreach pin [$clock sources] {
+    dict lappend source_clock [get_full_name $pin] $clock
+  }
+}
+
+# Every register and macro clock pin of the chip acts on its rising edge.
+# The late arrival of that edge is taken less the time of the clock edge that
+# launched it, so that a falling-edge register behind an inverter and a
+# divided clock with its source latency both read as insertion delay from
+# the clock's pad. Arrivals that start at no clock source are data, for
+# example from a port whose clock is missing, and are skipped. When a pin to
+# pass through is given, only arrivals whose path passes it count.
+proc insertion_delays {pins clock_name {through ""}} {
+  global source_clock unannotated
+  set delays {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set iterator [$vertex path_iterator rise max]
+    set latest ""
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      set start [$path start_path]
+      set start_name [get_full_name [$start pin]]
+      if {![dict exists $source_clock $start_name]} continue
+      set clock ""
+      foreach candidate [dict get $source_clock $start_name] {
+        if {[get_name $candidate] eq $clock_name} {
+          set clock $candidate
+        }
+      }
+      if {$clock eq ""} continue
+      set path_names {}
+      foreach path_pin [$path pins] {
+        lappend path_names [get_full_name $path_pin]
+      }
+      if {$through ne "" && $through ni $path_names} continue
+      foreach name $path_names {
+        if {[dict exists $unannotated $name] && [string first "/" $name] >= 0} {
+          error "$name on the clock path to [get_full_name $pin] has no parasitics"
+        }
+      }
+      set edge_index [expr {[$start edge] in {"^" "rise"} ? 0 : 1}]
+      set edge_time [lindex [$clock waveform] $edge_index]
+      set delay [expr {([$path arrival] - $edge_time) * 1e9}]
+      if {$latest eq "" || $delay > $latest} {
+        set latest $delay
+      }
+    }
+    $iterator finish
+    if {$latest ne ""} {
+      lappend delays $latest
+    }
+  }
+  return $delays
+}
+
+set rows [open $::env(ROWS) w]
+set empty_groups {}
+proc report_group {group delays} {
+  global rows empty_groups
+  set count [llength $delays]
+  if {$count == 0} {
+    lappend empty_groups $group
+    puts $rows [join [list $group $::env(CORNER) $::env(MODE) 0 - - - -] "\t"]
+    return
+  }
+  set sorted [lsort -real $delays]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    set median [lindex $sorted $middle]
+  } else {
+    set median [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
+  }
+  set figures [lmap value [list $low $median $high [expr {$high - $low}]] {format %.3f $value}]
+  puts $rows [join [list $group $::env(CORNER) $::env(MODE) $count {*}$figures] "\t"]
+}
+
+# PINS
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+proc mux_output {name} {
+  set mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *$name*]
+  if {[llength $mux] != 1} {
+    error "[llength $mux] cells match the clock mux $name"
+  }
+  return [get_full_name [get_pins -of_objects $mux -filter "direction == output"]]
+}
+
+# GROUPS OF EACH MODE
+switch $::env(MODE) {
+  func {
+    report_group "CLK registers" [insertion_delays $register_pins CLK]
+    report_group "CLK macro pins" [insertion_delays [get_pins -of_objects $macros -filter "name =~ ?_CLK"] CLK]
+    report_group "HCLK registers" [insertion_delays $register_pins HCLK]
+    report_group "SCLK registers" [insertion_delays $register_pins SCLK]
+    report_group "DOTCLK_DIV registers" [insertion_delays $register_pins DOTCLK_DIV]
+  }
+  bist {
+    report_group "BIST macro pins" [insertion_delays [get_pins -of_objects $macros -filter "name =~ ?_BIST_CLK"] CLK]
+  }
+  shift {
+    report_group "CLK registers" [insertion_delays $register_pins CLK]
+    report_group "HCLK registers on CLK" [insertion_delays $register_pins CLK [mux_output u_hclk_mux]]
+    report_group "SCLK registers on CLK" [insertion_delays $register_pins CLK [mux_output u_sclk_mux]]
+  }
+  default {
+    error "unknown mode $::env(MODE)"
+  }
+}
+close $rows
+
+if {[llength $empty_groups]} {
+  puts "Error: no clock pins in [join $empty_groups {, }]"
+  exit 1
+}
+puts "CLOCK REPORT WRITTEN"
