@@ -26,7 +26,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: synth floorplan place global-place cts grt route eco-route eco final gds picture-routed \
+.PHONY: synth floorplan place global-place cts grt route route-rounds eco-route eco final gds picture-routed \
 	check-floorplan check-floorplan-bad check-flow early picture model-check ci signoff clean-flow
 
 # SRAM VIEWS FOR THE FLOW
@@ -59,9 +59,30 @@ grt: $(SRAM_LEFS)
 route: $(SRAM_LEFS)
 	$(ORFS) route
 
-# The route stage's last step alone, on its routed database
+# REPAIR ROUNDS AFTER ROUTING
+# The route stage's last hook is the first round of the post-route repair.
+# Each further round runs in a session of its own while the round before
+# wrote 'continue' to its status (flow/eco_route.tcl), up to the limit.
+ECO_ROUND_LIMIT ?= 4
+ROUNDS_DONE := $(RESULTS)/5_2_route_rounds.done
+ECO_STATUS := $(REPORTS)/eco_route_status.txt
+
+route-rounds: $(SRAM_LEFS)
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	if [ ! $(ROUNDS_DONE) -nt $(RESULTS)/5_2_route.odb ]; then \
+	  test -s $(ECO_STATUS) || { echo "route-rounds: no status in $(ECO_STATUS)"; exit 1; }; \
+	  while [ "$$(head -n 1 $(ECO_STATUS))" = continue ]; do \
+	    round=$$(( $$(sed -n 2p $(ECO_STATUS) | awk '{print $$2}') + 1 )); \
+	    ECO_ROUND=$$round ECO_ROUND_LIMIT=$(ECO_ROUND_LIMIT) \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$round || exit 1; \
+	  done; \
+	  echo "route-rounds: $$(head -n 1 $(ECO_STATUS)) after round $$(sed -n 2p $(ECO_STATUS) | awk '{print $$2}')"; \
+	  touch $(ROUNDS_DONE); \
+	fi
+
+# The route stage's last step alone, on its routed database, as round 1
 eco-route: $(SRAM_LEFS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	ECO_ROUND_LIMIT=$(ECO_ROUND_LIMIT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
 # ECO ROUND ON THE ROUTED CHIP
 # The post-route repair once more on the routed database, with the extracted
@@ -71,10 +92,10 @@ eco: $(SRAM_LEFS)
 	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory final sealed-gds
 
-final: $(SRAM_LEFS)
+final: route-rounds
 	$(ORFS) finish
 
-$(RESULTS)/6_final.gds: $(SRAM_LEFS)
+$(RESULTS)/6_final.gds: route-rounds
 	$(ORFS) finish
 
 gds: final

@@ -310,6 +310,30 @@ testbench starts each run with TEST at 1 while RSTn falls, so that every
 reset net sees a falling edge from a random simulator start, and lowers TEST
 before RSTn rises.
 
+Clock tree
+----------
+
+CLK enters at the north pad and splits at the root into two trees: one for
+the macros' clock pins (the functional and BIST clocks of the eleven SRAMs)
+and one for the registers. Each clock gate (``sg13g2_slgcp_1``, the kit's only
+size) and each clock multiplexer of the HCLK and SCLK domains drives a
+``sg13g2_buf_16`` placed beside it before the tree is built, and the tree
+builder grows a subtree from each of these buffers. The DOTCLK_DIV tree has
+two registers behind the divider. The tree uses ``sg13g2_buf_16`` throughout,
+leaf clusters of at most 8 sinks (the kit's fanout limit), and repeaters
+every 200 um.
+
+The tree is built to these figures at the slow corner with sign-off's
+extraction:
+
+* clock pin slew at most 150 ps at the typical corner (sign-off's limit),
+* port registers of each mode within 1.2 ns of their mean arrival (port
+  skew),
+* no clock edit left for the post-route repair.
+
+The measured insertion delay and skew of each clock group come from
+``make clock-report`` and are recorded with each run in runs/.
+
 Pins and pads
 =============
 

@@ -547,41 +547,66 @@ proc repair_round {round detoured} {
 }
 
 # ROUNDS
-# The round repeats on freshly extracted routes until its own extraction,
+# The repair repeats on freshly extracted routes until its own extraction,
 # with sign-off's corner factors, shows no setup, hold, slew or capacitance
-# violation, or a round gains nothing. Detoured nets of a round are routed
-# again in the next, and one left on a failing path stops the stage. Three rounds of r22 to r24 closed the
-# clean-checkout chip of 043fd7a; a fourth is the limit, since each round
-# costs 15 to 40 minutes of routing.
-set round_limit 4
-set detoured {}
+# violation, or a round gains nothing. Each round after the first runs in a
+# session of its own (the Makefile's route-rounds), since a second round in
+# the route stage's session stopped in repair_design on the global router's
+# stale routes of nets that the antenna repair had changed (RSZ-0074 on
+# r26e). Three rounds of r22 to r24 closed the clean-checkout chip of
+# 043fd7a; a fourth is the limit, since each round costs 15 to 40 minutes of
+# routing. The round's figures and its verdict go to eco_route_status.txt:
+# continue, clean, no gain or limit.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set round_limit [expr {[info exists ::env(ECO_ROUND_LIMIT)] ? $::env(ECO_ROUND_LIMIT) : 4}]
+set status_file [file join $::env(REPORTS_DIR) eco_route_status.txt]
 set last {}
-for {set round 1} {$round <= $round_limit} {incr round} {
-  set figures [repair_round $round $detoured]
-  set detoured [dict get $figures detoured]
-  puts "eco_route: round $round, [dict get $figures changed] nets routed again, [dict get $figures gate_buffers] clock cell buffers added,\
-    overflow [dict get $figures overflow], [llength $detoured] detoured nets"
-  set clean [expr {[dict get $figures setup] >= 0 && [dict get $figures hold_misses] == 0 &&
-                   [dict get $figures slews] == 0 && [dict get $figures capacitances] == 0}]
-  if {$clean} {
-    puts "eco_route: round $round clean"
-    break
+set detoured {}
+if {$round > 1} {
+  if {![file exists $status_file]} {
+    error "eco_route: round $round without the status of round [expr {$round - 1}] ($status_file)"
   }
-  if {[llength $last] &&
-      [dict get $figures setup] <= [dict get $last setup] + 0.005 &&
-      [dict get $figures hold_misses] >= [dict get $last hold_misses] &&
-      [dict get $figures slews] >= [dict get $last slews] &&
-      [dict get $figures capacitances] >= [dict get $last capacitances]} {
-    puts "eco_route: round $round gained nothing, repair ends"
-    break
-  }
-  set last $figures
+  set channel [open $status_file]
+  set last [lindex [split [read $channel] \n] 1]
+  close $channel
+  set detoured [lmap name [dict get $last detoured] {list $name}]
 }
 
-# A detour that is left on a failing path stops the stage.
-set failing [failing_detours [ord::get_db_block] $detoured]
-if {[llength $failing]} {
-  error "eco_route: [llength $failing] detoured nets on failing paths after the last round: [lmap entry $failing {lindex $entry 0}]"
+set figures [repair_round $round $detoured]
+set detoured [dict get $figures detoured]
+puts "eco_route: round $round, [dict get $figures changed] nets routed again, [dict get $figures gate_buffers] clock cell buffers added,\
+  overflow [dict get $figures overflow], [llength $detoured] detoured nets"
+set clean [expr {[dict get $figures setup] >= 0 && [dict get $figures hold_misses] == 0 &&
+                 [dict get $figures slews] == 0 && [dict get $figures capacitances] == 0}]
+if {$clean} {
+  set verdict clean
+} elseif {[llength $last] &&
+          [dict get $figures setup] <= [dict get $last setup] + 0.005 &&
+          [dict get $figures hold_misses] >= [dict get $last hold_misses] &&
+          [dict get $figures slews] >= [dict get $last slews] &&
+          [dict get $figures capacitances] >= [dict get $last capacitances]} {
+  set verdict "no gain"
+} elseif {$round >= $round_limit} {
+  set verdict limit
+} else {
+  set verdict continue
+}
+puts "eco_route: round $round, $verdict"
+set channel [open $status_file w]
+puts $channel $verdict
+puts $channel [dict create round $round setup [dict get $figures setup] hold [dict get $figures hold] \
+  hold_misses [dict get $figures hold_misses] slews [dict get $figures slews] \
+  capacitances [dict get $figures capacitances] overflow [dict get $figures overflow] \
+  detoured [lmap entry $detoured {lindex $entry 0}]]
+close $channel
+
+# A detour that is left on a failing path after the last round stops the
+# stage.
+if {$verdict ne "continue"} {
+  set failing [failing_detours [ord::get_db_block] $detoured]
+  if {[llength $failing]} {
+    error "eco_route: [llength $failing] detoured nets on failing paths after the last round: [lmap entry $failing {lindex $entry 0}]"
+  }
 }
 
 if {$standalone} {
