@@ -153,11 +153,13 @@ include flow/own_checks.mk
 include flow/finish.mk
 include flow/views.mk
 include flow/clock_report.mk
+include flow/bist_load.mk
 
 signoff: final sealed-gds
 	status=0; \
 	$(PIN) signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory bist-load || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-flow || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
