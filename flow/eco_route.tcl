@@ -63,12 +63,19 @@ proc report_repair {stage} {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     if {[get_property $path_end slack] < -0.3} { incr deep_misses } else { incr hold_misses }
   }
+  set clock_slews 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.18} { incr clock_slews }
+  }
   # The timer's own unit is the second.
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts "eco_route $stage: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $hold_misses hold misses\
-    (and $deep_misses under -0.3 ns), slew violations $slews, capacitance violations $capacitances (output pads aside)"
-  return [dict create setup $setup hold $hold hold_misses $hold_misses slews $slews capacitances $capacitances]
+    (and $deep_misses under -0.3 ns), slew violations $slews, capacitance violations $capacitances (output pads aside),\
+    $clock_slews clock pins over 0.18 ns"
+  return [dict create setup $setup hold $hold hold_misses $hold_misses slews $slews capacitances $capacitances \
+    clock_slews $clock_slews]
 }
 
 # NET SIGNATURES
@@ -201,8 +208,11 @@ proc repair_round {round detoured} {
   # to another net under read parasitics stopped the timer.
   global_route -start_incremental
   # CLOCK FANOUT
-  # A clock buffer over the fanout limit gets a twin beside it, with the same
-  # input, which takes half of its loads.
+  # A clock buffer over the fanout limit gets a twin with the same input,
+  # which takes the eastern half of its loads and stands at their centre. On
+  # the candidate build of 8ad9117 (r26) a twin beside its original, a leaf
+  # buffer in the spine of the gray column, drove its five loads 650 um away
+  # at 356 ps of slew (typical corner; limit 150).
   set twins 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
@@ -220,18 +230,25 @@ proc repair_round {round detoured} {
     if {[$block findInst $twin_name] ne "NULL" || [$block findNet "[$net getName]_twin"] ne "NULL"} {
       set twin_name "${twin_name}_$suffix"
     }
+    set loads [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
     set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
-    lassign [$inst getLocation] x y
-    $twin setLocation $x $y
+    $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
     $twin setPlacementStatus PLACED
     set twin_net [odb::dbNet_create $block [string map [list [$inst getName] [$net getName]] $twin_name]]
     $twin_net setSigType [$net getSigType]
     [$twin findITerm A] connect $input
     [$twin findITerm X] connect $twin_net
-    set loads [lsort -command {apply {{a b} {
-      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-    }}} $loads]
-    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+    foreach iterm $moved {
       $iterm disconnect
       $iterm connect $twin_net
     }
@@ -384,6 +401,64 @@ proc repair_round {round detoured} {
     incr hold_cells
   }
   puts "eco_route: $hold_cells hold delay cells"
+
+  # MACRO INPUT SLEW
+  # The SRAMs' slow view limits an input's slew to 0.595 ns, and
+  # repair_design left one such pin over it in every round of r26 (band2's
+  # A_ADDR[6] at 0.617 ns, behind a channel port buffer). Each macro input
+  # over 0.5 ns gets a sg13g2_buf_8 at the pin.
+  set pin_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= 0.5} continue
+      set box [$iterm getBBox]
+      set pin_index [free_index $block macro_pin_buffer_ macro_pin_net_ $pin_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name macro_pin_buffer_$pin_index -net_name macro_pin_net_$pin_index
+      puts "eco_route: buffer before [get_full_name $pin], slew was $slew ns"
+      incr pin_buffers
+    }
+  }
+  puts "eco_route: $pin_buffers macro input buffers"
+
+  # WEAK STAGES ON FAILING PATHS
+  # repair_timing can leave a small cell driving a long wire on a failing
+  # path: on r26 a nand3_1 took 1.13 ns into 75 fF (1.05 ns of slew) on the
+  # one path that sign-off read at -0.067 ns, and three rounds gained
+  # nothing on it. Every cell on the worst path of a failing endpoint whose
+  # output slew exceeds 0.5 ns gets the next drive strength of its kind.
+  set upsized 0
+  set weak_stages {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= 0.5} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        lappend weak_stages [[$iterm getInst] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $weak_stages] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} continue
+    set stronger [[ord::get_db] findMaster ${kind}_[expr {$size * 2}]]
+    if {$stronger eq "NULL"} continue
+    $inst swapMaster $stronger
+    puts "eco_route: $name from $master to [$stronger getName]"
+    incr upsized
+  }
+  puts "eco_route: $upsized weak stages upsized"
 
 
   split_fanout 8 fanout_split_eco
@@ -577,14 +652,16 @@ set detoured [dict get $figures detoured]
 puts "eco_route: round $round, [dict get $figures changed] nets routed again, [dict get $figures gate_buffers] clock cell buffers added,\
   overflow [dict get $figures overflow], [llength $detoured] detoured nets"
 set clean [expr {[dict get $figures setup] >= 0 && [dict get $figures hold_misses] == 0 &&
-                 [dict get $figures slews] == 0 && [dict get $figures capacitances] == 0}]
+                 [dict get $figures slews] == 0 && [dict get $figures capacitances] == 0 &&
+                 [dict get $figures clock_slews] == 0}]
 if {$clean} {
   set verdict clean
 } elseif {[llength $last] &&
           [dict get $figures setup] <= [dict get $last setup] + 0.005 &&
           [dict get $figures hold_misses] >= [dict get $last hold_misses] &&
           [dict get $figures slews] >= [dict get $last slews] &&
-          [dict get $figures capacitances] >= [dict get $last capacitances]} {
+          [dict get $figures capacitances] >= [dict get $last capacitances] &&
+          [dict get $figures clock_slews] >= [dict get $last clock_slews]} {
   set verdict "no gain"
 } elseif {$round >= $round_limit} {
   set verdict limit
@@ -596,7 +673,7 @@ set channel [open $status_file w]
 puts $channel $verdict
 puts $channel [dict create round $round setup [dict get $figures setup] hold [dict get $figures hold] \
   hold_misses [dict get $figures hold_misses] slews [dict get $figures slews] \
-  capacitances [dict get $figures capacitances] overflow [dict get $figures overflow] \
+  capacitances [dict get $figures capacitances] clock_slews [dict get $figures clock_slews] overflow [dict get $figures overflow] \
   detoured [lmap entry $detoured {lindex $entry 0}]]
 close $channel
 
