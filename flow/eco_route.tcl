@@ -355,6 +355,42 @@ proc repair_round {round detoured} {
 
   set before [net_signatures $block]
 
+  # WEAK STAGES ON FAILING PATHS
+  # repair_timing can leave a small cell driving a long wire on a failing
+  # path: on r26 a nand3_1 took 1.13 ns into 75 fF (1.05 ns of slew) on the
+  # one path that sign-off read at -0.067 ns, and three rounds gained
+  # nothing on it. Every cell on the worst path of a failing endpoint whose
+  # output slew exceeds 0.5 ns gets the next drive strength of its kind.
+  # This runs on the extracted routes, ahead of repair_timing: after its pin
+  # swaps the timer reads the swapped nets from stale parasitics, and on r28
+  # it reported +0.102 ns where the round's extraction then read -0.059.
+  set upsized 0
+  set weak_stages {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= 0.5} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        lappend weak_stages [[$iterm getInst] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $weak_stages] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} continue
+    set stronger [[ord::get_db] findMaster ${kind}_[expr {$size * 2}]]
+    if {$stronger eq "NULL"} continue
+    $inst swapMaster $stronger
+    puts "eco_route: $name from $master to [$stronger getName]"
+    incr upsized
+  }
+  puts "eco_route: $upsized weak stages upsized"
+
   repair_design -verbose
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
@@ -427,38 +463,6 @@ proc repair_round {round detoured} {
   }
   puts "eco_route: $pin_buffers macro input buffers"
 
-  # WEAK STAGES ON FAILING PATHS
-  # repair_timing can leave a small cell driving a long wire on a failing
-  # path: on r26 a nand3_1 took 1.13 ns into 75 fF (1.05 ns of slew) on the
-  # one path that sign-off read at -0.067 ns, and three rounds gained
-  # nothing on it. Every cell on the worst path of a failing endpoint whose
-  # output slew exceeds 0.5 ns gets the next drive strength of its kind.
-  set upsized 0
-  set weak_stages {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-      set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= 0.5} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL"} {
-        lappend weak_stages [[$iterm getInst] getName]
-      }
-    }
-  }
-  foreach name [lsort -unique $weak_stages] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} continue
-    set stronger [[ord::get_db] findMaster ${kind}_[expr {$size * 2}]]
-    if {$stronger eq "NULL"} continue
-    $inst swapMaster $stronger
-    puts "eco_route: $name from $master to [$stronger getName]"
-    incr upsized
-  }
-  puts "eco_route: $upsized weak stages upsized"
 
 
   split_fanout 8 fanout_split_eco
