@@ -118,7 +118,7 @@ check-floorplan-bad: global-place
 	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	openroad -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_bad.txt 2>&1; \
 	status=$$?; grep '^FAIL\|^CHECK' $(REPORTS)/check_floorplan_bad.txt; \
-	test $$status -ne 0 && grep -q "^FAIL no row of a macro's orientation" $(REPORTS)/check_floorplan_bad.txt
+	test $$status -ne 0 && grep -q "^FAIL every row against a macro's N-well edge blocked" $(REPORTS)/check_floorplan_bad.txt
 
 check-flow: global-place
 	for mode in $(MODES); do \

@@ -475,17 +475,14 @@ proc repair_round {round detoured} {
   # its first iteration.
   #
   # ROWS AGAINST A MACRO'S N-WELL EDGE (flow/facing_rows.tcl)
-  # The floorplan cuts them (flow/rows.tcl), so this finds nothing on a chip
-  # built from it. On an older database such a row gets a hard placement
+  # The floorplan blocks them (flow/rows.tcl), so this finds nothing on a
+  # chip built from it. On an older database such a row gets a hard placement
   # blockage along the macro, and its cells are left free, so that the
   # detailed placer moves them out.
   set edge_boxes {}
-  foreach pair [facing_rows $block] {
-    lassign $pair row macro
+  foreach entry [facing_rows $block] {
+    lassign $entry row macro x0 x1
     set row_box [$row getBBox]
-    set macro_box [$macro getBBox]
-    set x0 [expr {max([$row_box xMin], [$macro_box xMin])}]
-    set x1 [expr {min([$row_box xMax], [$macro_box xMax])}]
     odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
     lappend edge_boxes [list $x0 [$row_box yMin] $x1 [$row_box yMax]]
     puts "eco_route: row [$row getName] against [$macro getName] blocked from [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"

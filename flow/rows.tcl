@@ -25,26 +25,12 @@ foreach row [$block getRows] {
 }
 
 # ROWS AGAINST A MACRO'S N-WELL EDGE
-# Cut along the macro's width (flow/facing_rows.tcl).
+# A hard placement blockage over each (flow/facing_rows.tcl). The rows stay,
+# so that the grid is the same as without the blockage.
 source $::env(JBD_ROOT)/flow/facing_rows.tcl
-foreach pair [facing_rows $block] {
-  lassign $pair row macro
-  set macro_box [$macro getBBox]
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  lassign [$row getOrigin] x y
-  set name [$row getName]
-  set orient [$row getOrient]
-  set row_end [[$row getBBox] xMax]
-  set left_sites [expr {max(0, ([$macro_box xMin] - $x) / $site_width)}]
-  set right_start [expr {$x + (([$macro_box xMax] - $x + $site_width - 1) / $site_width) * $site_width}]
-  set right_sites [expr {($row_end - $right_start) / $site_width}]
-  odb::dbRow_destroy $row
-  if {$left_sites > 0} {
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $left_sites $site_width
-  }
-  if {$right_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $site_width
-  }
-  puts "rows: $name cut under [$macro getName] from [ord::dbu_to_microns [$macro_box xMin]] to [ord::dbu_to_microns [$macro_box xMax]] um"
+foreach entry [facing_rows $block] {
+  lassign $entry row macro x0 x1
+  set row_box [$row getBBox]
+  odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
+  puts "rows: [$row getName] blocked under [$macro getName] from [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
 }

@@ -198,9 +198,12 @@ foreach inst [$block getInsts] {
 rule {[dict size $seen] == 11} "all eleven macros found ([dict size $seen])"
 
 # N-WELL EDGES
-# No row of a macro's own orientation lies within 2.5 um beyond the edge
-# where the macro's N-well ends (below an R0 macro, above an MX one), so no
-# cell's N-well comes within NW.b1's 1.8 um of it.
+# A row of a macro's own orientation within 2.5 um beyond the edge where
+# the macro's N-well ends (below an R0 macro, above an MX one) is covered by
+# a hard placement blockage over the macro's width and 2.5 um on each side,
+# so that no legalized cell's N-well comes within NW.b1's 1.8 um of it.
+# (Global placement still spreads cells over so thin a blockage; detailed
+# placement moves them out.)
 set edge_reach [ord::microns_to_dbu 2.5]
 set facing {}
 foreach inst [$block getInsts] {
@@ -210,7 +213,9 @@ foreach inst [$block getInsts] {
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row getOrient] ne $orient} continue
-    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    set x0 [expr {max([$row_box xMin], [$box xMin] - $edge_reach)}]
+    set x1 [expr {min([$row_box xMax], [$box xMax] + $edge_reach)}]
+    if {$x0 >= $x1} continue
     if {$orient eq "R0"} {
       set gap [expr {[$box yMin] - [$row_box yMax]}]
     } elseif {$orient eq "MX"} {
@@ -218,12 +223,21 @@ foreach inst [$block getInsts] {
     } else {
       continue
     }
-    if {$gap >= 0 && $gap <= $edge_reach} {
-      lappend facing "[$row getName] at [[$inst getMaster] getName] [$inst getName]"
+    if {$gap < 0 || $gap > $edge_reach} continue
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      set blockage_box [$blockage getBBox]
+      if {![$blockage isSoft] && [$blockage_box xMin] <= $x0 && [$blockage_box xMax] >= $x1 &&
+          [$blockage_box yMin] <= [$row_box yMin] && [$blockage_box yMax] >= [$row_box yMax]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      lappend facing "[$row getName] at [$inst getName]"
     }
   }
 }
-rule {![llength $facing]} "no row of a macro's orientation within 2.5 um of its N-well edge ([llength $facing] found: [lrange $facing 0 3])"
+rule {![llength $facing]} "every row against a macro's N-well edge blocked ([llength $facing] open: [lrange $facing 0 3])"
 
 # ROUTING LAYERS
 rule {$::env(MIN_ROUTING_LAYER) eq "Metal2" && $::env(MAX_ROUTING_LAYER) eq "Metal5"} \

@@ -1,15 +1,17 @@
-# Writes a copy of a placed database with one row put back under the first
-# R0 macro, 0.5 um below its edge, which check_floorplan.tcl must fail.
+# Writes a copy of a placed database without the hard placement blockages
+# of one row height, those over the rows against a macro's N-well edge,
+# which check_floorplan.tcl must fail.
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} break
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [[$blockage getBBox] getDY] > $row_height} continue
+  odb::dbBlockage_destroy $blockage
+  incr removed
 }
-set box [$inst getBBox]
-set row [lindex [$block getRows] 0]
-set site [$row getSite]
-set y [expr {[$box yMin] - [ord::microns_to_dbu 0.5] - [$site getHeight]}]
-set sites [expr {[$box getDX] / [$site getWidth]}]
-odb::dbRow_create $block ROW_NWELL_BAD $site [$box xMin] $y R0 HORIZONTAL $sites [$site getWidth]
-puts "floorplan_bad_case: row under [$inst getName]"
+puts "floorplan_bad_case: $removed row blockages removed"
+if {!$removed} {
+  error "floorplan_bad_case: no row blockage to remove"
+}
 write_db $::env(BAD_ODB)
