@@ -359,14 +359,17 @@ proc repair_round {round detoured} {
   # repair_timing can leave a small cell driving a long wire on a failing
   # path: on r26 a nand3_1 took 1.13 ns into 75 fF (1.05 ns of slew) on the
   # one path that sign-off read at -0.067 ns, and three rounds gained
-  # nothing on it. Every cell on the worst path of a failing endpoint whose
-  # output slew exceeds 0.5 ns gets the next drive strength of its kind.
+  # nothing on it. Every cell on the worst path of an endpoint within the
+  # setup margin (0.1 ns, as repair_timing's) whose output slew exceeds
+  # 0.5 ns gets the next drive strength of its kind. (On r29 the path stood
+  # at +0.009 ns when a round started, so that a search for failing
+  # endpoints found nothing, and at -0.058 ns when it ended.)
   # This runs on the extracted routes, ahead of repair_timing: after its pin
   # swaps the timer reads the swapped nets from stale parasitics, and on r28
   # it reported +0.102 ns where the round's extraction then read -0.059.
   set upsized 0
   set weak_stages {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.1] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
