@@ -7,16 +7,20 @@ through it and recomputing its budgets. Only faults that could be shown with a
 failing case were kept. The first review gave fifteen findings in three groups
 (ordinary operation OP, limits, errors and mode changes LM, budgets BU). A
 second review of the revised plan gave six more (S). Every one is fixed in the
-specification. The last column names the testbench run or flow run that
-covers it. Every bench run named here passes. The floorplan check runs in
+specification. The last column names the testbench run, check or flow run
+that covers it, or says that none has been run. Every bench run named here
+passed in r24's sign-off, on the RTL and on the final netlist (gate-level
+simulation 18 of 18; runs/r22_eco_rounds.rst). The floorplan check runs in
 CI, the func and shift modes have been timed after the clock tree at both
-corners (runs/r08), and the scan shift and four-state simulations have run on
-the placed and clock-tree netlists (runs/own-checks.rst). The routed chip
+corners (runs/r08), and the scan shift and four-state simulations pass on
+the placed, clock-tree and r24 final netlists (runs/own-checks.rst,
+runs/r22_eco_rounds.rst). The routed chip
 has had three full sign-off runs: r17 (runs/r15_signoff_parasitics.rst),
 the clean-checkout build of ``043fd7a`` (SIGNOFF FAIL on setup, hold, clock
 slew and port skew; runs/r21_repair_in_place.rst) and r24, three ECO rounds
 on that build (SIGNOFF OPEN: timing, clocks, grid, IR drop, antenna, LVS
-and gate-level simulation pass; runs/r22_eco_rounds.rst).
+and gate-level simulation pass; runs/r22_eco_rounds.rst). r24 predates the
+push-pull MISO pad of ``c51ad43``, which no sign-off has judged yet.
 
 Ordinary operation
 ==================
@@ -82,7 +86,7 @@ Limits, errors and mode changes
      - BIST could start under traffic. Write-backs were dropped, VDO carried March data, and a BIST_EN edge between an early A_CLK and A_BIST_CLK gave the array a second edge.
      - serious
      - A start is accepted only with the core idle, else refused with BIST_REFUSED. The datapath is held in reset with VDO and LVALID low. Both macro clock pins share one net and BIST_EN changes only while MEN and BIST_MEN are low.
-     - ``bench run bist`` (refused while busy, accepted when idle, page decoded after the run), clock tree report
+     - ``bench run bist`` (refused while busy, accepted when idle, page decoded after the run). The shared clock net is not held on r24: the clock tree puts A_CLK and A_BIST_CLK of band0, band3, gray0, gray1 and gray3, and B_CLK and B_BIST_CLK of the context memory, on different leaf nets (final netlist). ``make clock-report`` gives each pin group's insertion delay but not the delay between the two pins of one macro, and no run record holds its figures, so that half of the fix is not shown
    * - LM4
      - A half-band that was not ready was printed anyway (regions side by side, stacked regions without decode time, a grid too dense for the drain).
      - serious
@@ -115,22 +119,22 @@ Budgets
      - No kit output pad allows 10 pF at the slow corner (max_capacitance about 2.2 pF).
      - serious
      - The board load stays 10 pF. Each output pad's PAD pin is listed as a macro pin with its reason and timed from the pad's tables, which reach 15 pF.
-     - ``timing, func mode`` (electrical and port budgets at 10 pF)
+     - r24 sign-off: port budgets met at 10 pF in every mode and corner, electrical checks met on every output pad but MISO, whose tri-state pad reads 10.25 pF against tables that end at 10 pF. MISO is on the push-pull pad since ``c51ad43`` and its pending row has gone, but no sign-off has judged the new pad
    * - BU2
      - VDO launched by CLK against the forwarded DOTCLK with multicycle 0 paired the launch at 26.04 ns with the capture at 0, a false miss of 24 ns.
      - serious
      - VDO and LVALID registers run on the divided clock, a generated clock on a buffer after the divider, forwarded as DOTCLK, so the window check pairs like edges.
-     - ``timing, func mode`` and ``timing, bist mode`` (VDO and LVALID window)
+     - ``timing, func mode`` and ``timing, bist mode`` (VDO and LVALID window): met in r24's sign-off at every corner, worst +0.003 ns (LVALID at the slow corner)
    * - BU3
      - Two lanes did not fit in a 180 um channel (about 0.137 mm2 needed against 0.141 mm2).
      - serious
      - Lane bodies sit in the spine and the east region. The channels hold only capture and write registers, hold buffers and collars, and their widths are set from the first placement at 60% local density or less.
-     - ``floorplan check``, first placement density and congestion maps
+     - ``floorplan check`` in CI (facing pairs and macro orientation). The channels' local density has not been measured on any placement. The lanes route in the spine: no global-route overflow on the clean checkout and no router marker on r24
    * - BU4
      - EM and IR were judged at the workload only. BIST draws about 6.5 mA a macro, up to 120 times the workload's at a gray bank.
      - moderate
      - EM and IR are also run with the BIST activity, and each macro's Metal5 straps and vias are sized for 8.4 mA.
-     - ``power grid check, workload`` and ``power grid check, bist``
+     - Workload: sign-off's ir check on r24 (VDD drop 1.20%) and ``make em-check`` on its currents, both pass. BIST: ``make bist-load`` fails on r24 (runs/r30_bist_load.rst). A macro draws 7.2 to 9.7 mA from the slow to the fast corner (estimate) and its Metal5 straps stay under 15% of their limit, but the VDD drop is 40.2 mV (3.35%) at the typical corner and 46.9 mV at the fast one, and em-check flags pad-ring segments through its rule for a segment between two shapes
 
 Second review
 =============
@@ -153,7 +157,7 @@ Second review
      - BIST never tested write port B of the context memory, which the decoder uses for every write-back.
      - serious
      - A full March C- also runs on port B after the one on port A, within the same 5,120 cycles.
-     - ``bench run bist`` runs both marches and reads the ctx pass bit; a fault on port B cannot be planted from the bench, so the fail path of this port is not yet shown (open in tb/pending)
+     - ``bench run bist`` runs both marches and reads the ctx pass bit. A fault on port B cannot be planted from the bench, and the faults check plants its stuck bit in the 512 x 64 macros only, so the fail path of this port has not been shown. No pending row holds it, since it is not a sign-off miss
    * - S3
      - The band was cleared to the page default before the page information had given it.
      - serious
@@ -163,12 +167,12 @@ Second review
      - Host bytes were accepted and lost when BIST or soft reset started.
      - serious
      - A hold handshake stops HREADY before the datapath reset is asserted. A BIST start then rechecks idle and is refused if a byte arrived.
-     - ``bench run bist`` and ``bench run resets`` (start in each cycle of a host burst)
+     - ``bench run bist`` (the host offers bytes through the whole run and none is taken before the band clear ends, and a request while a dictionary streams in is refused) and ``bench run resets`` (soft reset in each of 32 cycles of a host burst, RSTn in each of 16)
    * - S5
      - Scan capture was untimed, so hold races between the clock domains merged in test mode signed off clean.
      - serious
      - Shift mode is timed with SE left free and every domain on CLK at 40 ns, with no functional crossing exceptions. The flow gives the tester inputs and RSTn the shift mode's 2 ns hold window.
-     - ``timing, shift mode`` after the clock tree (runs/r08: hold at least +0.02 ns at the slow and fast corners; RSTn removal at the reset synchronizers was -0.63 ns before the flow's delay cells)
+     - ``timing, shift mode`` after the clock tree (runs/r08: hold +0.05 ns at the slow and fast corners; RSTn removal at the reset synchronizers was -0.63 ns before the flow's delay cells) and in r24's sign-off (hold met in every mode, worst +0.048 ns at the fast corner)
    * - S6
      - The region's external combination operator was ignored.
      - serious

@@ -36,3 +36,10 @@ r22_eco_round,2026-12-25,a94fbc0 (make eco-route and make final sealed-gds on th
 r23_clock_gate_buffers,2026-12-25,5a42852 (make eco-route and make final sealed-gds on r22; 7 threads),9 clock gate buffers; 169 nets changed; 6_final + sealed GDS + signoff (FAIL: stale pending rows; port skew 1.443),0.061,-,0.046,0,1,2452896,51325
 r24_clock_mux_buffers,2026-12-25,e420ba9 (make eco on r23; 7 threads); sign-off with ea1c926,2 clock multiplexer buffers; 12 nets changed; 6_final + sealed GDS + signoff (setup and hold met; record stale) + own checks (all pass),0.003,0,0.048,0,1,2453009,51328
 r25_edge_rows,2026-12-25,59b769b (make eco on r24; 4 threads),row blockage against band1 and gray1: 299 cells moved; 492 nets changed; detailed route 0 markers; two antenna rounds to 0; stopped before its last extraction (script edited during the run); no database,-,-,-,-,0,-,-
+c1_clock_cells_before_tree,2026-12-25,c51ad43 working tree (CTS alone on the placement of 043fd7a; 4 threads),4_1_cts: 20 clock gate and multiplexer buffers before the tree; CLK insertion 1.50 to 4.42 ns against 1.47 to 4.70 ns; setup skew 2.21 against 2.43 ns (placement parasitics),-,-,-,-,-,-,-
+r26e_rounds_in_one_session,2026-12-25,236b860 (eco_route.tcl on a copy of r24's routed database; 4 threads),round 1: 492 nets; round 2 in the same session stopped in repair_design (RSZ-0074 on a net the antenna repair had changed),0.101,-,-,0,-,-,-
+c3_macro_clusters,2026-12-25,c51ad43 working tree (CTS alone on r26's placement with macro clusters of 100 um; 2 threads),4_1_cts: 91 clock pins over 0.18 ns against 81; dropped,-,-,-,-,-,-,-
+r26_candidate,2026-12-25,c51ad43 (fresh clone; empty build; 8 threads) with eco_route.tcl of 236b860; rounds 2 and 3 and make signoff at 8ad9117,6_final + sealed GDS + signoff (FAIL: drc NW.b1 and TM1.b; setup; clock slew; SRAM input slew; record) + own checks,-0.067,-0.067,0.041,0,4,828399,49996
+r28_aborted,2026-12-25,65f5766 (make eco on a copy of r26; 4 threads),stopped: the copy's SRAM views were written again and the flow started over from synthesis; no result,-,-,-,-,-,-,-
+f1_row_blockages,2026-12-25,040259b (floorplan and placement on r26's synthesis; 2 threads),3_place: 4 row blockages; grid the same as 043fd7a's (86777 boxes); 267 cells in the blocked spans after global placement and 0 after detailed placement; floorplan check pass and its bad case fail,-,-,-,-,-,-,-
+r30_bist_load,2026-12-25,the bist-load scripts committed with this row after b7de6ca (make bist-load on r24's database and sign-off output; 2 threads),grid at the BIST load: power 133.2/169.0/216.3 mW and VDD drop 35.75/40.21/46.93 mV at slow/typical/fast (3% is 36 mV; fails at typical and fast); em-check FAIL on pad-ring segments (a fault of em_check.py's width rule); no database,-,-,-,-,-,-,-

@@ -134,10 +134,12 @@ def activity(arguments):
 
     # OpenROAD's VCD reader stops at a real value, and the bench and the
     # kit's two-port SRAM model hold real variables, so they are dropped.
-    with open(partial) as source, open(dump, "w") as target:
+    filtered = work / "bist.filtered.vcd"
+    with open(partial) as source, open(filtered, "w") as target:
         for line in source:
             if not (line.startswith("r") or line.lstrip().startswith("$var real ")):
                 target.write(line)
+    filtered.rename(dump)
     partial.unlink()
     print(f"{len(ports)} BIST ports counted, activity in {dump}")
     print("ACTIVITY PASS")
@@ -156,6 +158,8 @@ def grid(arguments):
     work = Path(arguments.work)
     if arguments.corner not in CORNERS:
         raise LoadError(f"unknown corner {arguments.corner}")
+    output = work / arguments.corner
+    output.mkdir(parents=True, exist_ok=True)
     volts, io_name, sram_corner = CORNERS[arguments.corner]
     libs = [need(FLOW_HOME / f"platforms/ihp-sg13g2/lib/sg13g2_stdcell_{arguments.corner}.lib"),
             need(PDK / f"sg13g2_io/lib/{io_name}.lib")]
@@ -174,9 +178,9 @@ def grid(arguments):
                        BIST_SUPPLY_PADS=str(SUPPLY_PADS),
                        BIST_LIMIT_MV=f"{drop_pct / 100.0 * NOMINAL_VOLTS * 1000.0:.3f}",
                        BIST_ANNOTATED=str(ANNOTATED_SHARE),
-                       BIST_WORK=str(work))
+                       BIST_WORK=str(output))
     print(f"corner {arguments.corner}, {volts} V, drop limit {drop_pct}% of {NOMINAL_VOLTS} V from {arguments.limits}")
-    log = work / "grid.log"
+    log = output / "grid.log"
     print("+", f"openroad -exit scripts/bist_load.tcl > {log}", flush=True)
     try:
         with open(log, "w") as handle:
@@ -192,18 +196,19 @@ def grid(arguments):
             print(line)
     grid_failed = result.returncode != 0 or "GRID PASS" not in lines
     if grid_failed:
-        errors = [line for line in lines if "Error" in line or "ERROR" in line or "GRID FAIL" in line]
+        errors = [line for line in lines if "Error" in line or "ERROR" in line]
         print("\n".join(errors[-5:]) or f"openroad exit {result.returncode}, see {log}")
 
-    currents = [work / f"{net}.current.csv" for net in ("VDD", "VSS")]
-    em_log = work / "em_check.log"
+    currents = [output / f"{net}.current.csv" for net in ("VDD", "VSS")]
+    em_log = output / "em_check.log"
     em_code = run([sys.executable, str(ROOT / "scripts/em_check.py"), "--odb", str(arguments.odb),
-                   "--nets", "VDD", "VSS", "--work", str(work / "em"), "--"] + [str(path) for path in currents],
+                   "--nets", "VDD", "VSS", "--work", str(output / "em"), "--"] + [str(path) for path in currents],
                   em_log, arguments.timeout)
     print(em_log.read_text().rstrip())
     if grid_failed or em_code != 0:
-        raise LoadError("the grid at the BIST load is not within its limits, or a step could not run")
-    print("BIST LOAD PASS")
+        raise LoadError(f"the grid at the BIST load is not within its limits at {arguments.corner}, "
+                        "or a step could not run")
+    print(f"BIST LOAD PASS at {arguments.corner}")
 
 
 def main():

@@ -34,7 +34,6 @@ if {$share < $::env(BIST_ANNOTATED)} {
 }
 
 # POWER
-report_power > $work/power.rpt
 report_power
 
 set block [ord::get_db_block]
@@ -130,14 +129,19 @@ foreach layer [$tech getLayers] {
 # SOURCES AND SOLUTION
 # The pads' own current is left out. The solver feeds a net through every
 # shape of its pins, which here include the ring and the straps, so those
-# shapes become wires and a new pin holds only the bond pads.
+# shapes become wires and a new pin holds only the shapes on the bond pads.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isPad]} { set_pdnsim_inst_power -inst [$inst getName] -power 0.0 }
 }
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-set pad_boxes [lmap inst [$block getInsts] { if {![[$inst getMaster] isPad]} continue; $inst getBBox }]
+# The bond pads are cover cells of their own beside the pad cells.
+set pad_boxes {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type eq "COVER" || [string match PAD* $type]} { lappend pad_boxes [$inst getBBox] }
+}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set wire [odb::dbSWire_create $net ROUTED]
