@@ -168,19 +168,22 @@ def wire_width(index, x0, y0, x1, y1):
     """Width that carries a segment, or None where no shape holds its ends."""
     first = index.at(x0, y0)
     second = set(index.at(x1, y1))
+    if abs(y0 - y1) <= TOLERANCE and abs(x0 - x1) > TOLERANCE:
+        across = lambda box: box[3] - box[1]
+    elif abs(x0 - x1) <= TOLERANCE and abs(y0 - y1) > TOLERANCE:
+        across = lambda box: box[2] - box[0]
+    else:
+        across = lambda box: min(box[2] - box[0], box[3] - box[1])
     common = [box for box in first if box in second]
     if common:
-        if abs(y0 - y1) <= TOLERANCE and abs(x0 - x1) > TOLERANCE:
-            return max(box[3] - box[1] for box in common)
-        if abs(x0 - x1) <= TOLERANCE and abs(y0 - y1) > TOLERANCE:
-            return max(box[2] - box[0] for box in common)
-        return max(min(box[2] - box[0], box[3] - box[1]) for box in common)
+        return max(across(box) for box in common)
     # A segment between two shapes, as at a pad or a macro pin, is held to the
-    # narrower of them.
+    # narrower of them, each measured across the current. (Taking a shape's
+    # short side held pad-ring segments of the 18 um rails to the 1 um of a
+    # ring filler piece at the BIST load, r30.)
     if not first or not second:
         return None
-    return min(max(min(b[2] - b[0], b[3] - b[1]) for b in first),
-               max(min(b[2] - b[0], b[3] - b[1]) for b in second))
+    return min(max(across(box) for box in first), max(across(box) for box in second))
 
 
 # CURRENT FILE
