@@ -356,17 +356,15 @@ proc repair_round {round detoured} {
   set before [net_signatures $block]
 
   # WEAK STAGES ON FAILING PATHS
-  # repair_timing can leave a small cell driving a long wire on a failing
-  # path: on r26 a nand3_1 took 1.13 ns into 75 fF (1.05 ns of slew) on the
-  # one path that sign-off read at -0.067 ns, and three rounds gained
-  # nothing on it. Every cell on the worst path of an endpoint within the
-  # setup margin (0.1 ns, as repair_timing's) whose output slew exceeds
-  # 0.5 ns gets the next drive strength of its kind. (On r29 the path stood
-  # at +0.009 ns when a round started, so that a search for failing
-  # endpoints found nothing, and at -0.058 ns when it ended.)
-  # This runs on the extracted routes, ahead of repair_timing: after its pin
-  # swaps the timer reads the swapped nets from stale parasitics, and on r28
-  # it reported +0.102 ns where the round's extraction then read -0.059.
+  # repair_timing can leave a small cell driving a long wire: on r26 a
+  # nand3_1 took 1.13 ns into 75 fF (1.05 ns of slew) on the one path that
+  # sign-off read at -0.067 ns, and three rounds gained nothing on it. Every
+  # cell on the worst path of an endpoint within the setup margin (0.1 ns, as
+  # repair_timing's) with more than 0.5 ns of output slew gets the next drive
+  # strength of its kind, or a buffer. The step runs on the extracted routes,
+  # ahead of repair_timing, whose pin swaps leave the timer reading stale
+  # parasitics (on r29 it reported +0.102 ns where the round's extraction
+  # then read -0.059 ns).
   set upsized 0
   set weak_stages {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.1] {
@@ -381,18 +379,40 @@ proc repair_round {round detoured} {
       }
     }
   }
+  # A cell that has no stronger size in the kit (nand3_1, nor2_2, a22oi_1)
+  # gets a sg13g2_buf_8 at its output, which takes all of its loads.
+  set weak_buffers 0
   foreach name [lsort -unique $weak_stages] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} continue
     set stronger [[ord::get_db] findMaster ${kind}_[expr {$size * 2}]]
-    if {$stronger eq "NULL"} continue
-    $inst swapMaster $stronger
-    puts "eco_route: $name from $master to [$stronger getName]"
-    incr upsized
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      puts "eco_route: $name from $master to [$stronger getName]"
+      incr upsized
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    }
+    if {$output eq "" || [[$output getNet] isSpecial] || [[$output getNet] getSigType] ne "SIGNAL"} continue
+    set loads {}
+    foreach pin [get_pins -of_objects [sta::find_net [[$output getNet] getName]]] {
+      if {[get_property $pin direction] eq "input"} { lappend loads $pin }
+    }
+    if {![llength $loads]} continue
+    lassign [$inst getLocation] x y
+    set weak_index [free_index $block weak_stage_buffer_ weak_stage_net_ $weak_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name weak_stage_buffer_$weak_index -net_name weak_stage_net_$weak_index
+    puts "eco_route: buffer after $name ($master), [llength $loads] loads"
+    incr weak_buffers
   }
-  puts "eco_route: $upsized weak stages upsized"
+  puts "eco_route: $upsized weak stages upsized, $weak_buffers buffered"
 
   repair_design -verbose
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
