@@ -10,11 +10,10 @@ test engineers. The behaviour at the pins and registers is specified in JBD
 halftone decoder: ports and registers, and the floorplan and clocking behind
 it in JBD halftone decoder: plan.
 
-The chip is not signed off. The best routed chip is r24, whose full sign-off
-ended SIGNOFF OPEN with four open rows (section What is not signed off).
-Figures below are r24's unless another run is named. Note that r24 still
-has the earlier three-state MISO pad. The RTL and the pad list now have the
-push-pull pad that these notes describe, and no routed build has it yet.
+The chip is not signed off (section What is not signed off). Figures below
+are r24's unless another run is named. r24 still has the earlier
+three-state MISO pad; r26, the first build with the push-pull pad that
+these notes describe, passes MISO's load.
 
 Package pins
 ============
@@ -393,10 +392,10 @@ adds to that figure.
      - 36.5 mW
      - activity of the testbench's workload run (4.19 ms), sign-off's extraction, the kit's Liberty for cells, pads and SRAMs
    * - BIST run
-     - to be filled from the bist-load check
-     - to be filled from the bist-load check
-     - to be filled from the bist-load check
-     - to be filled from the bist-load check
+     - r30 (``make bist-load`` on r24)
+     - 169.0 mW (slow 133.2, fast 216.3), estimate
+     - not separated
+     - activity of the first March run on the final netlist (5,122 cycles), sign-off's extraction at each corner, each SRAM port weighted by its own read, write and idle counts; abstract SRAM views
 
 Of the workload's 61.8 mW, the pad cells take 3.9 mW and the eleven SRAM
 macros 1.2 mW. Leakage is 0.02 mW.
@@ -732,10 +731,18 @@ Left for the integrator to do there:
 Hand-off views
 ==============
 
-``make views`` (flow/views.mk, with scripts/write_views.tcl) writes the views
-of the routed chip into build/views/. The SPEF comes from sign-off's own
-extraction, so the views follow a sign-off run. No view set has been built
-yet, so none of the views below has been read back by a tool.
+``make views`` (flow/views.mk) writes the views of the routed chip into
+build/views/, and ``make signoff`` ends with it. The SPEF comes from
+sign-off's own extraction, so the views follow a sign-off run. The target
+fails on a missing input or an empty view. On r24 it wrote every view in
+56 s: the LEF has the 26 signal pins, each on TopMetal2 inside its own bond
+pad (scripts/write_views.tcl checks this against doc/pads.csv), and each
+Liberty model was read back in a fresh session with the LEF's 30 pins
+(scripts/check_timing_view.tcl). The models are written with the DOTCLK
+generated clock removed, since its arcs would name DOTCLK as their own
+related pin, so DOTCLK, VDO and LVALID have no arcs and the func SDC
+carries their window. The Liberty models were not compared with sign-off's
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +762,7 @@ yet, so none of the views below has been read back by a tool.
      - bond diagram and placement at the next level
    * - Liberty
      - ``jbd_chip_slow_1p08V_125C.lib``, ``jbd_chip_typ_1p20V_25C.lib``, ``jbd_chip_fast_1p32V_m40C.lib``
-     - timing model at the pins in the func mode
+     - timing model at the pins in the func mode, one session a corner (scripts/write_timing_view.tcl)
      - board and system timing
    * - netlist
      - ``jbd_chip.v``, ``jbd_chip_power.v``
@@ -767,15 +774,16 @@ yet, so none of the views below has been read back by a tool.
      - timing the netlist again
    * - SDC
      - ``jbd_chip_func.sdc``, ``jbd_chip_bist.sdc``, ``jbd_chip_shift.sdc``
-     - constraints of each mode with the board constraints
+     - constraints of each mode with the board constraints, as the timer reads them (scripts/write_mode_sdc.tcl)
      - timing the netlist again
 
 What is not signed off
 ======================
 
-r24's full sign-off passed 27 groups, LVS, antenna, IR drop and gate-level
-simulation among them, and every one of our own checks passed on r24. Four
-rows stay open, each with its row in the pending list (tb/pending).
+The latest full sign-off, of r26 (the first build with the push-pull MISO
+pad), passed LVS, antenna, hold, the MISO load, IR drop at the workload and
+gate-level simulation, and failed on the rows below. Each has its row in the
+pending list (tb/pending).
 
 .. list-table::
    :header-rows: 1
@@ -785,14 +793,26 @@ rows stay open, each with its row in the pending list (tb/pending).
      - figure
      - cause
      - state
-   * - MISO pad load
-     - 10.25 pF at the slow corner, 10.24 pF at the typical and fast corners
-     - the board's 10 pF and the three-state pad's own 0.25 pF are past the 10 pF end of that pad's delay tables
-     - the push-pull pad's tables reach 15 pF, so the row is expected to close, but no run has judged it yet
-   * - DRC, NW.b1
-     - 1 marker at (2036.66, 753.30)
-     - two ``sg13g2_buf_8`` of the placement repair in the row that abuts band1's halo leave under 1.8 um of PWell between their N-well and the macro's
-     - the post-route repair now clears such rows. Its one trial (r25) routed to 0 markers but stopped before writing its database, so no sign-off has judged it
+   * - setup
+     - -0.067 ns at the slow corner, 1 endpoint
+     - a ``sg13g2_nand3_1`` at 1.05 ns of slew on the path, left by the repair
+     - the repair now buffers such a stage; trial r29 on r26's database
+   * - clock pin slew
+     - 356 ps at the typical corner on 3 pins (limit 150 ps)
+     - a repair buffer placed 650 um from its loads
+     - fixed in the repair; r29 passes the clock group
+   * - SRAM input slew
+     - 0.617 ns against 0.595 ns at band2's ``A_ADDR[6]``
+     - left by the repair's slew pass
+     - fixed in the repair; r29 passes the electrical group
+   * - DRC, NW.b1 and TM1.b
+     - 1 and 3 markers
+     - the rows against the macros' N-well edges were cut, which left cells at band1's corner and split TopMetal1 straps
+     - the rows are now blocked instead; no routed build has it
+   * - grid at the BIST load
+     - VDD drop 40.2 mV (3.35%) at the typical corner, over 3%
+     - the first March run draws 169 mW (estimate) against 61.8 mW for the workload
+     - open; the grid or the BIST schedule must change
    * - routing, top layer
      - 26 ports on TopMetal2
      - sign-off counts the signal ports, which stand on the bond pads
@@ -801,6 +821,3 @@ rows stay open, each with its row in the pending list (tb/pending).
      - 23 of 30 caught (77%, limit 85%)
      - none of the seven survivors changes an output that the interface specification defines
      - no effect at the pins
-
-The MISO row is judged again on the next build, which is the first with the
-push-pull pad.

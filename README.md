@@ -11,166 +11,140 @@ hooks.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed, filled and sealed chip of run r23
-(runs/r22_eco_rounds.rst; r24 adds two buffers to it): pattern memories
-along the north edge, the context memory and the gray-image column in the
-west, the band memories in the east by the video pads, and the empty
-400 x 400 um keep-out in the northeast corner. doc/layout_placed.png is the
-placed chip of runs/r12, doc/floorplan.png the floorplan as blocks.
+The picture is the routed, filled and sealed chip of r29 (the candidate
+build r26 after the repair trial of this round, runs/r29_repair_trial.rst):
+pattern memories along the north edge, the context memory and the
+gray-image column in the west, the band memories in the east by the video
+pads, and the empty 400 x 400 um keep-out in the northeast corner.
+doc/layout_placed.png is the placed chip of runs/r12, doc/floorplan.png the
+floorplan as blocks.
 
-**Status: SIGNOFF OPEN, not signed off.** Two sign-offs stand for this
-chip:
+**Status: SIGNOFF FAIL, not signed off.** The figures below come from r26,
+a fresh clone of `c51ad43` with an empty build folder, built at 8 threads
+and signed off at `8ad9117` (runs/r26_candidate.rst), unless another run is
+named. r26 is the first chip with MISO on the push-pull pad, the clock gate
+and multiplexer buffers placed before the tree, and the repair rounds inside
+`make signoff`. Its sign-off failed on small misses, each with a fix that
+has landed since:
 
-- **Clean checkout.** `make signoff` on a fresh clone of commit `043fd7a`
-  with an empty build folder (8 threads) rebuilt the chip from the RTL to the
-  sealed GDS without a manual step, ran `signoff run signoff/jbd_chip.toml`
-  (every group, mode and corner) and then the own checks:
-  **SIGNOFF FAIL**, with setup -0.670 ns and hold -0.170 ns at the slow
-  corner, one clock pin at 183 ps, a shift port skew of 1.707 ns, the MISO
-  pad load, one NW.b1 marker, the mutation score, the top_layer 'tool:'
-  row, and five pending rows with nothing left under them (r17 misses now
-  met). Every own check passed (runs/r21_repair_in_place.rst).
-- **ECO rounds.** Three rounds of the post-route repair on that routed
-  database (`make eco`, with the scripts of `a94fbc0`, `5a42852` and
-  `e420ba9`; runs/r22_eco_rounds.rst) gave r24. Its full sign-off at
-  `c9c449f` (runs/signoff.csv holding r24's figures; a first run at
-  `ea1c926` failed on the record alone): **SIGNOFF OPEN**, 27 groups
-  passed, LVS and gate-level simulation among them. Setup, hold, clock slew and
-  port skew are met in every mode and corner; what stays open is the MISO
-  pad load (a conflict between the specification's board load and the
-  kit's pad), one NW.b1 DRC marker, the mutation score (23 of 30) and the
-  top_layer 'tool:' row, each in `tb/pending`. Every own check passed on
-  r24 as well.
+- setup -0.067 ns at the slow corner in func and bist, 1 of 13,111
+  endpoints (a `sg13g2_nand3_1` at 1.05 ns of slew on the path);
+- 3 clock pins at 356 ps against 150 ps (typical corner), all behind one
+  twin buffer of the repair;
+- band2's `A_ADDR[6]` at 0.617 ns of slew against the SRAM's 0.595 ns;
+- DRC: one NW.b1 marker at band1's corner and three TM1.b markers, both
+  from cutting the rows against the macros' N-well edges;
+- record: runs/signoff.csv held r24's figures (it now holds r26's).
 
-Figures in the tables below are r24's unless another run is named.
+R27_BLOCK
 
-**RTL freeze: commit `9351003`.** The RTL has not changed since; a later
-change needs a reason from a report, a review or a failing test.
+The repair fixes were tried on a copy of r26's routed database (r29,
+runs/r29_repair_trial.rst): R29_BLOCK The row fix (`040259b`) blocks the
+rows instead of cutting them; its floorplan and placement trial (f1) keeps
+the grid of `043fd7a` box for box and leaves no cell in a blocked span. No
+clean build has the fixes of this round yet, so the next work is one
+`make signoff` on a fresh clone of the current commit.
+
+**RTL freeze: commit `9351003`.** One change since, with its reason from the
+clean-checkout sign-off of `043fd7a`: MISO moved from the tri-state pad,
+whose delay tables end at 10 pF, to the push-pull `sg13g2_IOPadOut16mA`
+(MISO's pad stood at 10.25 pF), and is driven at all times.
 
 ## Targets and measured results
 
-Figures name their run; runs/runs.csv has every run. Rows marked r24 or
-clean checkout come from full sign-off runs on the routed chip, with sign-off's own
-extraction and the kit's SRAM Liberty at each corner (the SRAMs' fast view
-is at -55 C, standing in at -40 C). Rows before the routed chip rest on
-estimated wires and are estimates.
+Figures name their run; runs/runs.csv has every run. Rows of r26 come from
+its full sign-off, with sign-off's own extraction and the kit's SRAM Liberty
+at each corner (the SRAMs' fast view is at -55 C, standing in at -40 C).
+Rows before the routed chip rest on estimated wires and are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met | r07 (9351003) |
-| timing after the clock tree, func and bist | no violation, slow and fast corners | slow: WNS -0.47 ns, TNS -9.09 ns, hold +0.15 ns; fast: setup +0.76 ns, hold -0.02 ns; not met | r12 (e5063b5), placement parasitics |
-| timing after the clock tree, shift | no violation, slow and fast corners | slow: setup +6.56 ns, hold -0.02 ns; fast: setup +7.52 ns, hold -0.02 ns | r12 (e5063b5), placement parasitics |
-| timing after the clock tree and its repair, func and bist | no violation | slow setup -0.324 ns, 33 endpoints, TNS -6.9 ns (r19: -0.215 ns; the tree of r16 and r17: -0.922 ns, 190 endpoints); the last line of the flow's repair, placement parasitics | clean checkout (043fd7a) |
-| global route | no overflow | 0 overflow, 5,278,579 um of wire; 236 slow drivers buffered after it; setup at the stage's end -1.031 ns, global-route parasitics | clean checkout (043fd7a) |
-| setup after detailed routing, before the post-route repair | no violation | -0.989 ns (r17: -1.371 ns); the repair's own extraction with sign-off's via and corner factors; after the repair -0.670 ns, which sign-off read too | clean checkout (043fd7a) |
-| setup and hold after routing, extracted | no violation, every mode and corner | met. Setup, slow / typical / fast: func and bist +0.003 / +0.626 / +0.983 ns (worst the LVALID output, DOTCLK; worst on CLK +0.118 ns), shift +6.860 / +7.413 / +7.671 ns. Hold, every mode: +0.247 / +0.137 / +0.048 ns. Recovery and removal met. The clean checkout before the ECO rounds: setup -0.670 ns (85 endpoints, TNS -34.26 ns), hold -0.170 ns | r24 sign-off (ea1c926) |
-| detailed route | no violation | 0 markers in the main route, its antenna round and each repair round; sign-off's routing check: no open, short or rule marker, 4,407,333 um of wire (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | r24 sign-off (ea1c926) |
+| global route | no overflow | 0 overflow, 5,279,090 um of wire; setup at the stage's end -0.191 ns (043fd7a: -1.031 ns), global-route parasitics | r26 (c51ad43) |
+| setup after routing, extracted | no violation, every mode and corner | slow: -0.067 ns, 1 of 13,111 endpoints, func and bist; typical and fast met; shift met. After the repair trial r29: R29_SETUP_ROW | r26 sign-off (8ad9117) |
+| hold after routing, extracted | no violation, every mode and corner | +0.041 ns, met in every mode and corner; the repair rounds added no delay cell | r26 sign-off (8ad9117) |
+| post-route repair | closes in `make signoff` | 3 rounds (limit 4): -0.902 to -0.823, -0.426 to -0.036, -0.036 to -0.068 ns (no gain), the repair's own extraction; no incremental overflow, no detoured net | r26 |
+| detailed route | no violation | 0 router markers; sign-off's routing check: no open, short or rule marker, 4,341,150 um of wire (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | r26 sign-off (8ad9117) |
+| clock slew | 150 ps at typical | 356 ps on 3 of 5,387 pins (after r29: R29_CLOCK_ROW) | r26 sign-off (8ad9117) |
+| port skew, clock skew | port registers within 1.2 ns of their mean | shift port skew 0.985 ns; clock skew 1.589 ns (r24: 1.062, 1.756 ns) | r26 sign-off (8ad9117) |
+| input slew | Liberty limits | band2's A_ADDR[6] at 0.617 ns against 0.595 ns (after r29: R29_ELEC_ROW) | r26 sign-off (8ad9117) |
+| MISO pad load | 10 pF board load, timed pad | passes on the push-pull pad (10.25 pF on the tri-state pad of r24) | r26 sign-off (8ad9117) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
 | cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four | bench workload |
 | lanes | 2 to 4, nearest 31,000 cells | 2 | synth-lanes |
 | HSYNC to first dot | at most 10 CLK cycles with zero margin | 8 | bench workload |
 | BIST run | at most 8,000 cycles | 5,149 | bench bist |
-| cells | about 31,000 (an estimate in the requirements) | 34,690 standard cells with two lanes and 36,218 with four, without ABC buffers | synth-lanes, r01 |
-| core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.89% by the specification's definition; die 2,812.32 um (7.909 mm2) | CI floorplan check |
+| cells | about 31,000 (an estimate in the requirements) | 35,944 logic cells; sign-off's synth_cells is 46,937, which counts the synthesized netlist as written, 10,960 of its cells ABC's buffers that the flow removes at the floorplan (REMOVE_ABC_BUFFERS); 49,996 placed cells after the tree and repairs | r26 sign-off (8ad9117) |
+| core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.83% by the specification's definition; die 2,812.32 um (7.909 mm2), the locked goal | CI floorplan check, r26 sign-off |
 | keep-out | 400 x 400 um northeast, no cells, rows or Metal1-5 | clean | CI floorplan check |
 | pads | 48: 26 signal, 6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS | 48 in pad-list order on every side | CI floorplan check |
-| scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,343, 1,344, 1,344 and 1,344 flops on the final netlist, each flushed through (`make scan-sim`); 12 flops left out (DOTCLK_DIV registers, the two divider flops and the falling-edge SPI registers) | own checks on r24 and on the clean checkout |
-| four-state simulation | no control output unknown after reset | pass on the final netlist (`make xprop-sim`) | own checks on r24 and on the clean checkout |
+| scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,343, 1,344, 1,344 and 1,344 flops on the final netlist, each flushed through (`make scan-sim`) | own checks on r26 |
+| four-state simulation | no control output unknown after reset | pass on the final netlist (`make xprop-sim`), MISO a driven 0 while CSn is high | own checks on r26 |
 | bench | every run passes | 9 of 9 runs, also from 20 random starts and all ones | CI |
 | coverage | 90% of lines and branches | 98.04% lines, 96.19% branches, no exclusion | CI |
-| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (77%, open); control 19 of 20 | CI |
-| BIST fail path | a macro fault clears its pass bit | planted stuck bit caught by the bist run | CI (faults) |
-| LVS | clean | pass, 26 of 26 items | r24 sign-off (ea1c926); clean checkout too |
-| antenna | kit rules | pass (r17: 3 nets over) | r24 sign-off (ea1c926); clean checkout too |
-| IR drop, EM | within 3%, no segment over its limit | static drop 1.20% (14.37 mV) with the supply pads as sources; em-check passes (worst Metal5 segment at 62% of its limit on the clean checkout) | r24 sign-off (ea1c926), own checks |
-| DRC | kit rules | 1 marker: NW.b1 at (2036.66, 753.30), 2.0 um below band1's lower edge (tb/pending) | r24 sign-off (ea1c926); the same on r17 and the clean checkout |
-| seal ring and fill | kit rules, density | seal ring and fill on the routed GDS (scripts/finish_gds.py), judged by the DRC row | r24 |
-| clock slew and port skew | 150 ps at typical; port registers within 1.2 ns of their mean | worst clock pin 139 ps; shift port skew 1.062 ns (clean checkout: 183 ps and 1.707 ns) | r24 sign-off (ea1c926) |
-| power | (figure only) | 61.8 mW, 36.5 mW of it in the clock network | r24 sign-off (ea1c926) |
+| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (77%, open); control 19 of 20 | CI, r26 sign-off |
+| LVS | clean | pass, 25 of 25 items | r26 sign-off (8ad9117) |
+| antenna | kit rules | pass | r26 sign-off (8ad9117) |
+| DRC | kit rules | NW.b1 1 marker, TM1.b 3 markers (both from the cut rows; fixed in `040259b`, no routed build yet) | r26 sign-off (8ad9117) |
+| IR drop, workload | within 3% | 1.19% (14.3 mV) on VDD, 1.01% on VSS, the supply pads as sources | r26 sign-off (8ad9117) |
+| EM, workload | no segment over its limit | em-check passes; worst in the core Metal1 at 82.2% on a 0.26 um cell-pin piece | own checks on r26 |
+| IR drop and EM at the BIST load | within 3%, no segment over its limit | VDD drop 35.75 / 40.21 / 46.93 mV at slow / typical / fast (3% is 36 mV), fails at typical and fast; 133 to 216 mW (estimates, abstract SRAM views) | r30 on r24 (`make bist-load`) |
+| seal ring and fill | kit rules, density | on the routed GDS (scripts/finish_gds.py), judged by the DRC row | r26 |
+| power | (figure only) | 61.75 mW at the workload, 36.41 mW of it in the clock network | r26 sign-off (8ad9117) |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (doc/plan.rst, doc/interface.rst), design review table with
-  the second review's cases (doc/design_review.rst), integration notes
-  (doc/integration.rst) and the pad list (doc/pads.csv).
-- Reference model, MQ encoder and generated test cases (model/,
-  tests/gen_cases.py, tests/cases/), with 30 model tests.
-- Full RTL of every unit of the plan, all eleven macros, clock cells and
-  synchronizers behind wrappers, all 48 pads (rtl/), frozen at `9351003`.
-- Self-checking top-level testbench, nine runs, all passing, coverage at
-  98% of lines (tb/), and a planted BIST fault that the bist run catches.
-  Bench assertions hold the pin timing that the three multicycle paths of the
-  mission constraints assume (CSn against SCLK, VDO and LVALID against
-  DOTCLK), each seen to fail on a bad copy (runs/bench-assertions.rst).
-- Constraints by mode and for the flow, ORFS configuration and own hooks for
-  the pad ring, floorplan, dead-gap blockages, keep-out, power grid, scan
-  replacement and stitching, video port registers and reset removal
-  (constraints/, flow/), with the floorplan and constraint checks in CI.
-- Global routing without overflow (runs/r12, r17, and the clean-checkout
-  build of `043fd7a`).
-- The routed chip (r24, runs/r22_eco_rounds.rst): setup and hold met in
-  func, bist and shift at the slow, typical and fast corners, with
-  sign-off's own extraction; clock slew and port skew within their limits;
-  no open, short or router marker; LVS, antenna, grid and IR drop (1.20%)
-  pass. The post-route repair holds every unchanged cell in place
-  (runs/r21_repair_in_place.rst), so that a round changes tens to hundreds
-  of nets and routes them in minutes.
-- A clean-checkout `make signoff` (`043fd7a`) runs from an empty build
-  folder to sign-off and the own checks without a manual step, in 2 h 15 min
-  at 8 threads (synthesis started at 01:41 UTC, the target ended at 03:55).
-- Gate-level simulation passes (18 of 18 items); the DOTCLK divider is out
-  of the scan chains.
-- Own checks beside sign-off: scan shift simulation and four-state
-  simulation on the final netlist, the top-layer check (scripts/
-  top_layer_check.py), grid electromigration against the technology LEF's
-  limits (flow/own_checks.mk, runs/own-checks.rst), and the seal ring and
-  fill stage (flow/finish.mk, runs/finish-gds.rst).
+- Specification (doc/plan.rst, doc/interface.rst), design review table
+  (doc/design_review.rst, each cover naming its run or test), integration
+  notes with the pin table generated from doc/pads.csv
+  (doc/integration.rst, scripts/pad_table.py) and the pad list.
+- Reference model, generated test cases and 30 model tests; the RTL of every
+  unit, all eleven macros and all 48 pads; the self-checking testbench with
+  nine runs, 98% line coverage and a planted BIST fault that the bist run
+  catches.
+- One `make signoff` rebuilds the chip, repeats the post-route repair in
+  rounds until it is clean or gains nothing (`make route-rounds`, limit 4),
+  signs it off, runs the own checks, the clock report and the hand-off views
+  (`make views`). A round reports incremental global-route overflow and
+  detoured nets, routes them again, and stops the flow on one left on a
+  failing path.
+- Clock gate and clock multiplexer output buffers stand before the tree
+  (20 on r26); the repair makes no clock gate edit after it.
+- MISO on the push-pull pad; its load passes.
+- LVS, antenna, hold, equivalence, gate-level simulation, crossings and the
+  grid check pass on r26.
 
-Open, each with its reason; every sign-off miss has its row in `tb/pending`.
+Open, each with its reason (`tb/pending` has the rows that the last sign-off
+left):
 
-- Electrical (specification): MISO's pad at 10.25 pF, the board's 10 pF and
-  the pad's own 0.25 pF, past the 10 pF end of the tri-state pad's delay
-  tables. No tri-state pad of the kit has longer tables, so this stays
-  until the specification settles the board load or the pad.
-- DRC: one NW.b1 marker (PWell under 1.8 um between N-wells) at
-  (2036.66, 753.30), the same on r17, the clean-checkout build and r24:
-  two sg13g2_buf_8 of the placement repair (wire7132, wire7120) in the R0
-  row that abuts band1's 2 um halo, whose N-well reaches the macro's edge.
-  Since `59b769b` the post-route repair blocks such a row (an R0 row under
-  an R0 macro, an MX row over an MX one: band1 and gray1 here) and moves
-  its cells out. Its one trial, r25, moved 299 cells and routed to 0
-  markers and 0 antenna violations, but stopped before writing its
-  database, because its script was edited while it ran; so the fix has no
-  sign-off yet (runs/r22_eco_rounds.rst).
-- Mutants: 23 of 30 caught (limit 85%), listed in `tb/pending` with each
-  survivor's cause.
+- Setup, clock pin slew and SRAM input slew (r26): fixed in the repair
+  (`65f5766` to `c3ebf7c`), tried on r29, not yet in a clean build.
+- DRC NW.b1 and TM1.b (r26): fixed in the floorplan (`040259b`), not yet
+  in a routed build.
+- Grid at the BIST load (r30, on r24): the VDD drop is 3.35% at the typical
+  corner and 3.91% at the fast one, over 3%; the first March run draws
+  169 mW at the typical corner (estimate). The grid or the BIST schedule
+  must change; neither has been tried (runs/r30_bist_load.rst).
+- Clock tree: `flow/tree_zones.tcl` moves leaf buffers into the spine
+  beside a macro column while their sinks stay in its channels, which leaves
+  leaf nets of 600 to 1,000 um (81 clock pins over 0.18 ns after the tree on
+  r26, placement parasitics); the repair mends them after routing (22 clock
+  edits in r26's first round, 4 in the second, 1 in the third).
+- Mutants: 23 of 30 caught (limit 85%), each survivor's cause in
+  `tb/pending`, with this round's attempt on survivors 1 and 27.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
-  stand on the bond pads' TopMetal2; retried with signoff 1.6d this round
-  with the same result. The top-layer check finds no signal wire above
+  stand on the bond pads' TopMetal2; retried with signoff 1.6d on r26 and
+  r29 with the same result. The top-layer check finds no signal wire above
   Metal5 (`make top-layer-check`).
-- The ECO rounds are not part of `make signoff`. r24 rebuilds from
-  committed files as: a fresh clone of `043fd7a`, `make signoff`; then
-  `make eco-route` and `make final sealed-gds` with `a94fbc0` checked out,
-  `make eco` with `5a42852`, and `make eco` with `e420ba9` (7 threads each).
-  The clock gate and multiplexer buffers of `5a42852` and `e420ba9` now run
-  in the route stage's own repair as well, but no clean build of HEAD has
-  been made. The better fix is to put those buffers in before the clock
-  tree is built, so that the tree balances them.
-- The post-route repair has no guard against a detoured route when its
-  incremental global route overflows: on r21t (a test on r17's routed
-  database) one two-pin net came back at 0.444 pF and the repair ended at
-  -4.046 ns (runs/r21_repair_in_place.rst). The builds of this round
-  reported no overflow there.
-- Shift port skew and the clock tree: the tree builder does not balance the
-  gated and multiplexed branches against the register tree; the ECO
-  buffers bring them within the limit on r24, with the tree unchanged.
+- Release 1.0 (the hand-off views build with `make views`; no release
+  commit yet).
 
 ## Limits as locked
 
 The locked `cells = 62000` is twice the requirements' planned "about 31,000".
-It only sets the size ceiling, which the design (34,690) is far under. The kit
+It only sets the size ceiling, which the design (35,944 logic cells on r26) is far under. The kit
 has no SRAM Liberty at the locked fast corner (-40 C); its -55 C view stands
 in (flow/config.mk, signoff/jbd_chip.toml).
 
@@ -182,19 +156,24 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 `$PDK_ROOT`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command is `.ci/run`. It installs pytest, runs the model tests,
-checks that the top-layer check fails on its bad case, checks
-that the committed cases match their generator, runs
+checks that the top-layer check fails on its bad case and that the pin table
+of the integration notes matches doc/pads.csv (and fails on a changed
+copy), checks that the committed cases match their generator, runs
 `signoff run signoff/jbd_chip.toml --only lock,design,bench,coverage,mutants,faults`,
-and runs the flow through global placement with the floorplan and constraint
+and runs the flow through global placement with the floorplan check, its
+bad case without the row blockages (`check-floorplan-bad`), the constraint
 checks and `signoff run --early` on the placed database (`make ci`).
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make eco-route` (the post-route repair alone on the
-routed database), `make eco` (that, then fill, GDS and seal again), `make final`,
-`make sealed-gds`, `make picture`,
-`make picture-routed` (the routed, sealed chip), and
-`make signoff`, which rebuilds the chip, runs `signoff run
-signoff/jbd_chip.toml` on it and then the own checks (`scan-sim`,
-`xprop-sim`, `em-check`, `top-layer-check`, `check-floorplan`, `check-flow`), failing if any of
-them fails. Flow runs use 8 threads (`NUM_CORES`) by default; runs/runs.csv
-and the run records name the counts of their stages.
+`make signoff` rebuilds the chip (`make final sealed-gds`, with
+`make route-rounds` for the repair rounds), runs `signoff run
+signoff/jbd_chip.toml` on it, then the own checks (`scan-sim`,
+`xprop-sim`, `em-check`, `top-layer-check`, `bist-load`, `check-floorplan`,
+`check-flow`), the clock report (`clock-report`) and the hand-off views
+(`views`, into build/views), failing if any of them fails. Other targets:
+`make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
+`make route`, `make eco-route` (one repair round on the routed database),
+`make eco` (that, further rounds while a round's verdict is continue, then
+fill, GDS and seal again), `make final`, `make sealed-gds`,
+`make picture`, `make picture-routed`. Flow runs use 8 threads
+(`NUM_CORES`) by default; runs/runs.csv and the run records name the
+counts of their stages.
