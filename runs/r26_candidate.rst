@@ -140,6 +140,21 @@ alone added 37). Own checks: scan shift simulation through 1,343, 1,344,
 1,344 and 1,344 flops, four-state simulation and em-check passed, and the
 top-layer check found no signal wire above Metal5.
 
+Clean checkout of 8ad9117 (r27)
+-------------------------------
+
+r27 is a fresh clone of ``8ad9117`` with an empty build folder and one
+``make signoff`` at 7 threads, started at 08:24 UTC. Its flow inputs are
+r26's but for ``flow/rows.tcl``, refactored with the same rows. It repeated
+r26 wherever compared: 5,279,090 um of global route and -0.191 ns at that
+stage's end, the first repair round from -0.902 to -0.823 ns over 606 nets,
+and at sign-off the same setup path at -0.067464 ns, the same clock pin at
+356.39 ps and the same SRAM input at 0.6166 ns. LVS (25 of 25 items),
+gate-level simulation (18 of 18), equivalence, crossings, antenna, grid,
+IR drop and power passed. Its DRC, record and own checks had not ended at
+12:05 UTC, when this record was written, and its ``bist-load`` runs the
+script of ``8ad9117``, which found no supply source and fails.
+
 Clock tree figures
 ------------------
 

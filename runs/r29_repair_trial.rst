@@ -45,4 +45,41 @@ and the round's reroute left it at -0.059 ns.
 Sign-off
 --------
 
-SIGNOFF_R29
+The full sign-off of r29 at ``9be88fd`` (8 threads, whose pending list
+still held r26's rows): **SIGNOFF FAIL**, 25 groups passed; the failed
+groups are the DRC's TM1.b markers and the pending rows of setup, clock
+slew, input slew and NW.b1, under which nothing failed any more. Open:
+mutants and the top_layer 'tool:' row. The record passed, within 2% of
+r26's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r26
+     - r29
+   * - setup, slow / typical / fast, func and bist (ns)
+     - -0.067 / met / met
+     - +0.090 / +0.673 / +1.003
+   * - setup, shift (ns)
+     - met
+     - +7.168 / +7.739 / +7.905
+   * - hold, slow / typical / fast (ns)
+     - worst +0.041
+     - +0.113 / +0.041 / +0.025
+   * - clock pin slew, typical corner
+     - 356 ps on 3 pins
+     - within 150 ps
+   * - SRAM input slew
+     - 0.617 ns at band2's ``A_ADDR[6]``
+     - within the limits
+   * - DRC
+     - NW.b1 1, TM1.b 3
+     - TM1.b 3 (r26's floorplan)
+   * - LVS, antenna, grid, IR drop, gate-level simulation
+     - pass
+     - pass
+
+The TM1.b markers come from the cut rows of r26's floorplan, which
+``040259b`` no longer cuts (runs/r26_candidate.rst). A clean build of the
+current commit has not been made.

@@ -36,10 +36,24 @@ has landed since:
   from cutting the rows against the macros' N-well edges;
 - record: runs/signoff.csv held r24's figures (it now holds r26's).
 
-R27_BLOCK
+The clean checkout of this round is r27: a fresh clone of `8ad9117` with
+an empty build folder and one `make signoff` at 7 threads (started at
+08:24 UTC). It repeated r26 exactly wherever the two have been compared:
+5,279,090 um of global route, the same repair rounds (-0.902 to -0.823 ns
+in the first), and at sign-off the same -0.067464 ns path, the same
+356.39 ps clock pin and the same 0.6166 ns SRAM input, with LVS, gate-level
+simulation, equivalence, crossings, antenna, grid, IR drop and power
+passing. Its DRC, record and own checks were still running when this was
+written, so its verdict is not given here (runs/r26_candidate.rst).
 
 The repair fixes were tried on a copy of r26's routed database (r29,
-runs/r29_repair_trial.rst): R29_BLOCK The row fix (`040259b`) blocks the
+runs/r29_repair_trial.rst). Its full sign-off met setup, hold, clock slew
+and every Liberty limit in every mode and corner (setup +0.090 / +0.673 /
++1.003 ns at the slow / typical / fast corner, hold +0.025 ns at the
+worst), passed LVS, gate-level simulation, antenna, the grid, IR drop and
+the record, and lost the NW.b1 marker; what it still fails is the three
+TM1.b markers of r26's cut rows, besides the mutants and the top_layer
+'tool:' row. The row fix (`040259b`) blocks the
 rows instead of cutting them; its floorplan and placement trial (f1) keeps
 the grid of `043fd7a` box for box and leaves no cell in a blocked span. No
 clean build has the fixes of this round yet, so the next work is one
@@ -61,13 +75,13 @@ Rows before the routed chip rest on estimated wires and are estimates.
 |---|---|---|---|
 | CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met | r07 (9351003) |
 | global route | no overflow | 0 overflow, 5,279,090 um of wire; setup at the stage's end -0.191 ns (043fd7a: -1.031 ns), global-route parasitics | r26 (c51ad43) |
-| setup after routing, extracted | no violation, every mode and corner | slow: -0.067 ns, 1 of 13,111 endpoints, func and bist; typical and fast met; shift met. After the repair trial r29: R29_SETUP_ROW | r26 sign-off (8ad9117) |
+| setup after routing, extracted | no violation, every mode and corner | slow: -0.067 ns, 1 of 13,111 endpoints, func and bist; typical and fast met; shift met. After the repair trial r29: slow / typical / fast +0.090 / +0.673 / +1.003 ns in func and bist, +7.168 / +7.739 / +7.905 ns in shift, hold +0.113 / +0.041 / +0.025 ns; met in every mode and corner | r26 sign-off (8ad9117) |
 | hold after routing, extracted | no violation, every mode and corner | +0.041 ns, met in every mode and corner; the repair rounds added no delay cell | r26 sign-off (8ad9117) |
 | post-route repair | closes in `make signoff` | 3 rounds (limit 4): -0.902 to -0.823, -0.426 to -0.036, -0.036 to -0.068 ns (no gain), the repair's own extraction; no incremental overflow, no detoured net | r26 |
 | detailed route | no violation | 0 router markers; sign-off's routing check: no open, short or rule marker, 4,341,150 um of wire (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | r26 sign-off (8ad9117) |
-| clock slew | 150 ps at typical | 356 ps on 3 of 5,387 pins (after r29: R29_CLOCK_ROW) | r26 sign-off (8ad9117) |
+| clock slew | 150 ps at typical | 356 ps on 3 of 5,387 pins (r29: met, the clock group passes) | r26 sign-off (8ad9117) |
 | port skew, clock skew | port registers within 1.2 ns of their mean | shift port skew 0.985 ns; clock skew 1.589 ns (r24: 1.062, 1.756 ns) | r26 sign-off (8ad9117) |
-| input slew | Liberty limits | band2's A_ADDR[6] at 0.617 ns against 0.595 ns (after r29: R29_ELEC_ROW) | r26 sign-off (8ad9117) |
+| input slew | Liberty limits | band2's A_ADDR[6] at 0.617 ns against 0.595 ns (r29: met, the electrical group passes) | r26 sign-off (8ad9117) |
 | MISO pad load | 10 pF board load, timed pad | passes on the push-pull pad (10.25 pF on the tri-state pad of r24) | r26 sign-off (8ad9117) |
 | decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
 | cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four | bench workload |
@@ -138,8 +152,8 @@ left):
   stand on the bond pads' TopMetal2; retried with signoff 1.6d on r26 and
   r29 with the same result. The top-layer check finds no signal wire above
   Metal5 (`make top-layer-check`).
-- Release 1.0 (the hand-off views build with `make views`; no release
-  commit yet).
+- Release 1.0: `make views` builds the hand-off views (tried on r24), and
+  doc/integration.rst is written; no release commit yet.
 
 ## Limits as locked
 
