@@ -151,9 +151,13 @@ stage's end, the first repair round from -0.902 to -0.823 ns over 606 nets,
 and at sign-off the same setup path at -0.067464 ns, the same clock pin at
 356.39 ps and the same SRAM input at 0.6166 ns. LVS (25 of 25 items),
 gate-level simulation (18 of 18), equivalence, crossings, antenna, grid,
-IR drop and power passed. Its DRC, record and own checks had not ended at
-12:05 UTC, when this record was written, and its ``bist-load`` runs the
-script of ``8ad9117``, which found no supply source and fails.
+IR drop and power passed. Its verdict, at 12:07 UTC, was r26's: SIGNOFF
+FAIL, 24 groups passed; failed: drc (NW.b1 1 marker at (1645.08, 753.30),
+TM1.b 3 markers at the same places), slack, clocks, electrical and record
+(cell area 828,400 um2 and 824 excepted endpoints against r24's 855,718
+and 830); open: mutants and routing. Its own checks had not ended when this
+record was written, and its ``bist-load`` runs the script of ``8ad9117``,
+which found no supply source and fails.
 
 Clock tree figures
 ------------------

@@ -43,8 +43,10 @@ an empty build folder and one `make signoff` at 7 threads (started at
 in the first), and at sign-off the same -0.067464 ns path, the same
 356.39 ps clock pin and the same 0.6166 ns SRAM input, with LVS, gate-level
 simulation, equivalence, crossings, antenna, grid, IR drop and power
-passing. Its DRC, record and own checks were still running when this was
-written, so its verdict is not given here (runs/r26_candidate.rst).
+passing. Its verdict is r26's: **SIGNOFF FAIL**, 24 groups passed, failed
+on the same setup path, clock pins, SRAM input, DRC markers (NW.b1 1,
+TM1.b 3) and record (runs/r26_candidate.rst). Its own checks were still
+running when this was written.
 
 The repair fixes were tried on a copy of r26's routed database (r29,
 runs/r29_repair_trial.rst). Its full sign-off met setup, hold, clock slew
