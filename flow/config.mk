@@ -112,3 +112,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The pad straps of the north and south sides are joined to the core ring
+# on the routed database, ahead of the filler cells: they lie between the pad
+# cells and the core on TopMetal1 and TopMetal2, where no signal is routed,
+# so placement and routing are those of the stages before (flow/pad_straps.tcl).
+export PRE_FILLCELL_TCL = $(JBD_ROOT)/flow/pad_straps.tcl
