@@ -832,6 +832,20 @@ over the whole core. Metal1 follow-pins feed the rows through via stacks.
 Metal5 straps cross each macro's Metal4 VDD!, VDDARRAY! and VSS! pins and
 connect up to TopMetal1. The I/O ring is fed by its own IOVDD and IOVSS pads.
 
+The pad cells carry VDD and VSS as rails on TopMetal1 (and Metal3 to Metal5)
+all round the pad ring, and TopMetal2 straps join those rails to the core
+ring at every pad and filler (``add_pdn_ring -connect_to_pads``). On the west
+and east sides the straps cross the TopMetal1 ring and drop onto their own
+net's ring. On the north and south sides the ring is on TopMetal2 like the
+straps, and the grid generator stops every strap one spacing short of the
+outer ring, which left four VDD and four VSS pads joined to the core only
+through the pad rails round the corners. ``flow/pad_straps.tcl`` joins them
+on the routed database, ahead of the filler cells: a strap of the outer
+ring's net is extended across that ring on TopMetal2, and a strap of the
+inner ring's net gets a TopMetal1 jumper under the outer ring with TopVia2
+arrays onto the strap and onto its ring. The new shapes lie between the pad
+cells and the core on TopMetal1 and TopMetal2, where no signal is routed.
+
 Full load is the worse of the workload and the BIST run. BIST draws about
 6.5 mA a macro (estimate), so each macro's Metal5 straps and vias are sized for
 8.4 mA.

@@ -45,3 +45,4 @@ f1_row_blockages,2026-12-25,040259b (floorplan and placement on r26's synthesis;
 r30_bist_load,2026-12-25,the bist-load scripts committed with this row after b7de6ca (make bist-load on r24's database and sign-off output; 2 threads),grid at the BIST load: power 133.2/169.0/216.3 mW and VDD drop 35.75/40.21/46.93 mV at slow/typical/fast (3% is 36 mV; fails at typical and fast); em-check FAIL on pad-ring segments (a fault of em_check.py's width rule); no database,-,-,-,-,-,-,-
 r29_repair_trial,2026-12-25,"65f5766, d5160e8 and c3ebf7c (one repair round each on a copy of r26's routed database; 8 threads); sign-off at 9be88fd",3 rounds: -0.059 to -0.004; +0.009 to -0.059 (no gain); -0.059 to +0.112 (clean); 6_final + sealed GDS + signoff (FAIL: TM1.b 3 and stale pending rows; setup; hold; clock slew; input slew; NW.b1; LVS; record met),0.090,0,0.025,0,3,-,-
 r27_clean_checkout_8ad9117,2026-12-25,8ad9117 (fresh clone; empty build; make signoff at 7 threads),6_final + sealed GDS + signoff (FAIL as r26: drc NW.b1 and TM1.b; setup; clock slew; SRAM input slew; record); own checks not ended at 12:08 UTC,-0.067,-0.067,met,0,4,828399,-
+r31_pad_straps,2026-12-25,8ccaf73 (flow/pad_straps.tcl applied to r24's final database; bist_load.py grid at 3 corners; 2 threads each),bist-load grid step at 3 corners: VDD drop 19.96 / 22.49 / 25.91 mV (r30: 35.75 / 40.21 / 46.93); pass,-,-,-,-,-,-,-
