@@ -268,6 +268,39 @@ proc repair_round {round detoured} {
   set gate_buffers [buffer_clock_cells $block]
   global_connect
 
+  # CLOCK GATE BUFFERS AWAY FROM THEIR GATE
+  # flow/tree_zones.tcl takes a clock gate's output buffer for a tree buffer.
+  # On r32 it moved the buffer of gray3's capture gate 470 um from the gate
+  # into the gray column's spine: the gate drove 305.8 fF (limit 300 fF, slow
+  # corner) and the 64 capture registers behind it came 1.74 ns after the
+  # mean CLK arrival in shift (port skew limit 1.2 ns). A clock gate or
+  # multiplexer buffer more than 20 um from its driver goes back beside it.
+  set moved_cells [dict create]
+  set gate_reach [ord::microns_to_dbu 20.0]
+  foreach inst [$block getInsts] {
+    if {![string match clock_gate_buffer_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set gate ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq ""} continue
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $gate_reach} continue
+    $inst setLocation $gate_x $gate_y
+    $inst setPlacementStatus PLACED
+    dict set moved_cells [$inst getName] 1
+    foreach net [list $input [[$inst findITerm X] getNet]] {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco_route: [$inst getName] back beside [$gate getName], [format %.0f [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]] um away"
+  }
+  puts "eco_route: [dict size $moved_cells] clock gate buffers moved back beside their gates"
+
   # CLOCK PIN SLEW
   # Sinks at the far end of a long clock wire get a buffer among them, and the
   # routes are extracted again.
@@ -415,6 +448,36 @@ proc repair_round {round detoured} {
   puts "eco_route: $upsized weak stages upsized, $weak_buffers buffered"
 
   repair_design -verbose
+
+  # MACRO OUTPUT LOAD
+  # repair_design left pat1's A_DOUT[53] at 65.43 fF in every round of r32
+  # (limit 64 fF, slow corner). A macro output still over its capacitance
+  # limit gets a sg13g2_buf_8 at the pin, which takes all of its loads.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set cap_report [sta::redirect_string_end]
+  set out_buffers 0
+  foreach line [split $cap_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $load direction] eq "input"} { lappend loads $load }
+    }
+    if {![llength $loads]} continue
+    set box [$iterm getBBox]
+    set out_index [free_index $block macro_out_buffer_ macro_out_net_ $out_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name macro_out_buffer_$out_index -net_name macro_out_net_$out_index
+    puts "eco_route: buffer after $pin_name, [llength $loads] loads: $line"
+    incr out_buffers
+  }
+  puts "eco_route: $out_buffers macro output buffers"
+
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 
@@ -528,7 +591,7 @@ proc repair_round {round detoured} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $edge_cells $name]} continue
+    if {[dict exists $edge_cells $name] || [dict exists $moved_cells $name]} continue
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -16,9 +16,10 @@
 #    ring, with TopVia2 arrays onto the strap and onto its own ring.
 # The new shapes lie between the pad cells and the core, on TopMetal1 and
 # TopMetal2, where no signal is routed. A jumper that would come closer than
-# the layer's spacing to a shape of another net is narrowed, and dropped if
+# the layer's spacing to another shape is narrowed, and dropped if
 # nothing is left; each strap's result is printed, and the step fails if a
-# side has no joined strap of either net.
+# side has no joined strap of either net. A jumper keeps the spacing to
+# every TopMetal1 shape it does not touch, of either net.
 
 proc pad_straps_um {dbu} { return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}] }
 
@@ -109,7 +110,7 @@ proc pad_straps {} {
           puts "pad_straps: $label extended across its ring"
           dict incr joined "$side $net_name"
         } else {
-          puts "pad_straps: $label not extended, another net within spacing"
+          puts "pad_straps: $label not extended, another shape within spacing"
         }
         continue
       }
@@ -133,7 +134,7 @@ proc pad_straps {} {
         set jx1 [expr {$jx1 - round(0.5 * $dbu)}]
       }
       if {!$ok} {
-        puts "pad_straps: $label no jumper, another net within spacing"
+        puts "pad_straps: $label no jumper, another shape within spacing"
         continue
       }
       odb::dbSBox_create $swire $tm1 $jx0 $jy0 $jx1 $jy1 STRIPE
@@ -159,15 +160,21 @@ proc pad_straps {} {
   }
 }
 
-# True if the rectangle keeps the spacing to every shape of another net on
-# its layer, vias included.
+# True if the rectangle keeps the spacing to every shape on its layer, vias
+# included, that it does not touch, whatever its net (the rule is one of
+# space or notch), and touches no shape of another net. On r29 with the first
+# version, which let shapes of the same net come closer, three jumpers stood
+# 0.06 to 1.61 um from a strap of their own net (TM1.b).
 proc pad_straps_clear {shapes net_name layer rect spacing} {
   lassign $rect x0 y0 x1 y1
   foreach shape $shapes {
     lassign $shape other other_layer sx0 sy0 sx1 sy1
-    if {$other eq $net_name} continue
     if {$other_layer ne $layer} continue
-    if {$sx0 < $x1 + $spacing && $sx1 > $x0 - $spacing && $sy0 < $y1 + $spacing && $sy1 > $y0 - $spacing} { return 0 }
+    set near [expr {$sx0 < $x1 + $spacing && $sx1 > $x0 - $spacing && $sy0 < $y1 + $spacing && $sy1 > $y0 - $spacing}]
+    if {!$near} continue
+    if {$other ne $net_name} { return 0 }
+    set touch [expr {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0}]
+    if {!$touch} { return 0 }
   }
   return 1
 }
