@@ -15,11 +15,11 @@
 #  - a strap of the inner ring's net gets a TopMetal1 jumper under the outer
 #    ring, with TopVia2 arrays onto the strap and onto its own ring.
 # The new shapes lie between the pad cells and the core, on TopMetal1 and
-# TopMetal2, where no signal is routed. A jumper that would come closer than
-# the layer's spacing to another shape is narrowed, and dropped if
-# nothing is left; each strap's result is printed, and the step fails if a
+# TopMetal2, where no signal is routed. A jumper takes the widest span of
+# its strap that keeps the layer's spacing to other shapes, and is dropped
+# below 3 um; each strap's result is printed, and the step fails if a
 # side has no joined strap of either net. A jumper keeps the spacing to
-# every TopMetal1 shape it does not touch, of either net.
+# every TopMetal1 shape, of either net, and touches none.
 
 proc pad_straps_um {dbu} { return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}] }
 
@@ -125,15 +125,33 @@ proc pad_straps {} {
         set jy0 $iy0
         set jy1 [expr {$y0 + $overlap}]
       }
-      set jx0 $x0
-      set jx1 $x1
-      set ok 0
-      while {$jx1 - $jx0 >= round(3.0 * $dbu)} {
-        if {[pad_straps_clear $shapes $net_name TopMetal1 [list $jx0 $jy0 $jx1 $jy1] $spacing]} { set ok 1; break }
-        set jx0 [expr {$jx0 + round(0.5 * $dbu)}]
-        set jx1 [expr {$jx1 - round(0.5 * $dbu)}]
+      # The jumper takes the widest span of the strap's width that keeps the
+      # spacing to every TopMetal1 shape, of either net, over its height: a
+      # jumper on a core strap of its own net would put its TopVia2 cuts onto
+      # the grid's own cuts at the ring (on the clean-checkout build of
+      # e365147, 22 TV2.a and 24 TV2.b markers).
+      set spans [list [list $x0 $x1]]
+      foreach shape $shapes {
+        lassign $shape other layer sx0 sy0 sx1 sy1
+        if {$layer ne "TopMetal1" || $sy0 >= $jy1 + $spacing || $sy1 <= $jy0 - $spacing} continue
+        set b0 [expr {$sx0 - $spacing}]
+        set b1 [expr {$sx1 + $spacing}]
+        set next {}
+        foreach span $spans {
+          lassign $span s0 s1
+          if {$b1 <= $s0 || $b0 >= $s1} { lappend next $span; continue }
+          if {$b0 > $s0} { lappend next [list $s0 $b0] }
+          if {$b1 < $s1} { lappend next [list $b1 $s1] }
+        }
+        set spans $next
       }
-      if {!$ok} {
+      set jx0 0
+      set jx1 0
+      foreach span $spans {
+        lassign $span s0 s1
+        if {$s1 - $s0 > $jx1 - $jx0} { set jx0 $s0; set jx1 $s1 }
+      }
+      if {$jx1 - $jx0 < round(3.0 * $dbu)} {
         puts "pad_straps: $label no jumper, another shape within spacing"
         continue
       }
