@@ -134,7 +134,7 @@ Budgets
      - EM and IR were judged at the workload only. BIST draws about 6.5 mA a macro, up to 120 times the workload's at a gray bank.
      - moderate
      - EM and IR are also run with the BIST activity, and each macro's Metal5 straps and vias are sized for 8.4 mA.
-     - Workload: sign-off's ir check on r24 (VDD drop 1.20%) and ``make em-check`` on its currents, both pass. BIST: ``make bist-load`` fails on r24 (runs/r30_bist_load.rst). A macro draws 7.2 to 9.7 mA from the slow to the fast corner (estimate) and its Metal5 straps stay under 15% of their limit, but the VDD drop is 40.2 mV (3.35%) at the typical corner and 46.9 mV at the fast one, and em-check flags pad-ring segments through its rule for a segment between two shapes
+     - Workload: sign-off's ir check on r33 (VDD drop 0.83%) and ``make em-check`` on its currents, both pass. BIST: ``make bist-load`` passes on r33 at all three corners (VDD drop 19.5, 22.0 and 25.4 mV against 36 mV; em-check's worst segment a Metal1 cell-pin piece at 95.6% at the fast corner). A macro draws 7.2 to 9.7 mA from the slow to the fast corner (estimate). On r24 (runs/r30_bist_load.rst) the drop was 40.2 mV at the typical corner: the north and south pad straps did not reach the core ring, which ``flow/pad_straps.tcl`` now joins (runs/r31_pad_straps.rst)
 
 Second review
 =============

@@ -373,9 +373,12 @@ Supplies and power
      - pad ring ground
 
 Every VDD and VSS pin must be bonded. Sign-off computes the static drop with
-all six VDD and all six VSS pads as the only sources, and on r24 the die
-takes 1.20% (14.37 mV) of the 3% limit. The drop of the package and the board
-adds to that figure.
+all six VDD and all six VSS pads as the only sources, and on r33 the die
+takes 0.83% (10.0 mV) of the 3% limit on VDD and 0.78% (9.4 mV) on VSS at
+the workload. At the BIST load (``make bist-load`` on r33) the VDD drop is
+19.5, 22.0 and 25.4 mV at the slow, typical and fast corners and the VSS
+drop 17.5, 19.8 and 22.8 mV, against 36 mV (estimates, abstract SRAM
+views). The drop of the package and the board adds to these figures.
 
 .. list-table:: Power at the typical corner (1.2 V, 25 C)
    :header-rows: 1
@@ -387,17 +390,17 @@ adds to that figure.
      - clock network
      - basis
    * - bench workload
-     - r24 sign-off, power group
-     - 61.8 mW
+     - r33 sign-off, power group
+     - 61.9 mW
      - 36.5 mW
      - activity of the testbench's workload run (4.19 ms), sign-off's extraction, the kit's Liberty for cells, pads and SRAMs
    * - BIST run
-     - r30 (``make bist-load`` on r24)
+     - r33 (``make bist-load``)
      - 169.0 mW (slow 133.2, fast 216.3), estimate
      - not separated
      - activity of the first March run on the final netlist (5,122 cycles), sign-off's extraction at each corner, each SRAM port weighted by its own read, write and idle counts; abstract SRAM views
 
-Of the workload's 61.8 mW, the pad cells take 3.9 mW and the eleven SRAM
+Of the workload's 61.9 mW, the pad cells take 3.9 mW and the eleven SRAM
 macros 1.2 mW. Leakage is 0.02 mW.
 
 Clocks
@@ -780,10 +783,13 @@ timing.
 What is not signed off
 ======================
 
-The latest full sign-off, of r26 (the first build with the push-pull MISO
-pad), passed LVS, antenna, hold, the MISO load, IR drop at the workload and
-gate-level simulation, and failed on the rows below. Each has its row in the
-pending list (tb/pending).
+The latest full sign-off is that of r33 (runs/r33_eco.rst): r32, the clean
+checkout of ``e365147``, after one repair round with the fixes of
+``d1c5f6c`` and ``6c836c5``. It met setup, hold, clock slew, port skew,
+every Liberty limit, DRC (no marker), LVS, antenna, IR drop, the grid and
+gate-level simulation in every mode and corner, and the own checks and the
+BIST load passed on it. What is not met stands in the pending list
+(tb/pending):
 
 .. list-table::
    :header-rows: 1
@@ -793,26 +799,6 @@ pending list (tb/pending).
      - figure
      - cause
      - state
-   * - setup
-     - -0.067 ns at the slow corner, 1 endpoint
-     - a ``sg13g2_nand3_1`` at 1.05 ns of slew on the path, left by the repair
-     - the repair now buffers such a stage; trial r29 on r26's database
-   * - clock pin slew
-     - 356 ps at the typical corner on 3 pins (limit 150 ps)
-     - a repair buffer placed 650 um from its loads
-     - fixed in the repair; r29 passes the clock group
-   * - SRAM input slew
-     - 0.617 ns against 0.595 ns at band2's ``A_ADDR[6]``
-     - left by the repair's slew pass
-     - fixed in the repair; r29 passes the electrical group
-   * - DRC, NW.b1 and TM1.b
-     - 1 and 3 markers
-     - the rows against the macros' N-well edges were cut, which left cells at band1's corner and split TopMetal1 straps
-     - the rows are now blocked instead; no routed build has it
-   * - grid at the BIST load
-     - VDD drop 40.2 mV (3.35%) at the typical corner, over 3%
-     - the first March run draws 169 mW (estimate) against 61.8 mW for the workload
-     - open; the grid or the BIST schedule must change
    * - routing, top layer
      - 26 ports on TopMetal2
      - sign-off counts the signal ports, which stand on the bond pads
