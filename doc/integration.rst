@@ -10,8 +10,9 @@ test engineers. The behaviour at the pins and registers is specified in JBD
 halftone decoder: ports and registers, and the floorplan and clocking behind
 it in JBD halftone decoder: plan.
 
-The chip is not signed off (section What is not signed off). Figures below
-are r24's unless another run is named. r24 still has the earlier
+The chip is not signed off (section What is not signed off). Supplies,
+power, the views and the open rows are r33's; other figures below are
+r24's unless another run is named. r24 still has the earlier
 three-state MISO pad; r26, the first build with the push-pull pad that
 these notes describe, passes MISO's load.
 
@@ -737,8 +738,11 @@ Hand-off views
 ``make views`` (flow/views.mk) writes the views of the routed chip into
 build/views/, and ``make signoff`` ends with it. The SPEF comes from
 sign-off's own extraction, so the views follow a sign-off run. The target
-fails on a missing input or an empty view. On r24 it wrote every view in
-56 s: the LEF has the 26 signal pins, each on TopMetal2 inside its own bond
+fails on a missing input or an empty view. On r33 (in its ``make
+signoff``) it wrote every view: the GDS of 177,292,590 bytes, the LEF of
+24,137, the netlists of 6,491,360 and 7,990,283, each Liberty model of
+about 15,880, each SPEF of 59,724,860 and the SDC of 9,281 (func), 10,055
+(bist) and 8,076 (shift). The LEF has the 26 signal pins, each on TopMetal2 inside its own bond
 pad (scripts/write_views.tcl checks this against doc/pads.csv), and each
 Liberty model was read back in a fresh session with the LEF's 30 pins
 (scripts/check_timing_view.tcl). The models are written with the DOTCLK

@@ -75,5 +75,46 @@ Sign-off of 960215d on it
 
 The record failed because runs/signoff.csv held r26's figures, and r26's
 netlist put 824 endpoints under exceptions against 852 here. A second
-sign-off of the same database with ``--record`` (``so_record``, CPUs 8 to
-14) writes its figures to runs/signoff.csv; its verdict is in the README.
+sign-off of the same database with ``--record`` (CPUs 8 to 14, 7 threads,
+16:02 to 16:50 UTC) wrote its 21 figures to runs/signoff.csv and ended
+**SIGNOFF OPEN**: 28 groups passed, open mutants and routing (their
+pending rows), record not compared (written).
+
+Own checks in r33's ``make signoff``: scan shift (1,343 / 1,344 / 1,344 /
+1,344 flops), four-state simulation, em-check (worst Metal1 94.4% / 93.1%,
+VDD / VSS), top-layer check, floorplan and constraint checks, the clock
+report and the views pass. ``make bist-load`` passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - total power (estimate)
+     - VDD drop
+     - VSS drop
+     - em-check worst (Metal1)
+   * - slow
+     - 133.2 mW
+     - 19.52 mV
+     - 17.51 mV
+     - 80.3 / 81.2%
+   * - typical
+     - 169.0 mW
+     - 21.99 mV
+     - 19.77 mV
+     - 88.9 / 89.6%
+   * - fast
+     - 216.3 mW
+     - 25.36 mV
+     - 22.78 mV
+     - 94.7 / 95.6%
+
+The BIST activity was simulated ahead of ``make signoff`` on CPUs 8 to 13
+(``make build/own/bist_load/bist.vcd BIST_LOAD_JOBS=6``) from r33's final
+netlist, which ``make bist-load`` then found up to date.
+
+Clock groups (``make clock-report``, slow corner, min / median / max,
+skew in ns): CLK registers 2.259 / 2.740 / 3.620, 1.361; CLK macro pins
+1.507 / 2.062 / 2.362, 0.855; HCLK 1.506 / 1.633 / 1.997, 0.491; SCLK
+1.207 / 1.217 / 2.004, 0.797; in shift, CLK registers up to 3.827 (skew
+1.568), HCLK on CLK 2.894 to 3.385, SCLK on CLK 3.060 to 3.827.

@@ -47,4 +47,4 @@ r29_repair_trial,2026-12-25,"65f5766, d5160e8 and c3ebf7c (one repair round each
 r27_clean_checkout_8ad9117,2026-12-25,8ad9117 (fresh clone; empty build; make signoff at 7 threads),6_final + sealed GDS + signoff (FAIL as r26: drc NW.b1 and TM1.b; setup; clock slew; SRAM input slew; record); own checks not ended at 12:08 UTC,-0.067,-0.067,met,0,4,828399,-
 r31_pad_straps,2026-12-25,8ccaf73 (flow/pad_straps.tcl applied to r24's final database; bist_load.py grid at 3 corners; 2 threads each),bist-load grid step at 3 corners: VDD drop 19.96 / 22.49 / 25.91 mV (r30: 35.75 / 40.21 / 46.93); pass,-,-,-,-,-,-,-
 r32_clean_checkout_e365147,2026-12-25,"e365147 (fresh clone; empty build; make signoff at 8 threads); fill stage on at 8ccaf73",6_final + sealed GDS + signoff (FAIL: drc TV2.a 22 / TV2.b 24 / TM1.b 3 at the pad-strap jumpers; clocks port skew 1.738 ns in shift; electrical 2 capacitance pins; record excepted_endpoints),0.0097,0,0.047,0,49,833044,50211
-r33_eco,2026-12-25,"960215d (make eco and make signoff on r32's build folder; 8 threads)",6_final + sealed GDS + signoff (FAIL on record only: excepted_endpoints 852 against 824; open mutants and routing),0.0097,0,0.047,0,0,833831,50257
+r33_eco,2026-12-25,"960215d (make eco and make signoff on r32's build folder; 8 threads)",6_final + sealed GDS + signoff (FAIL on record only: excepted_endpoints 852 against 824; open mutants and routing); with --record: SIGNOFF OPEN,0.0097,0,0.047,0,0,833831,50257

@@ -35,8 +35,11 @@ corner: setup (+0.0097 ns at the slow corner, LVALID's output budget;
 marker), LVS, antenna, IR drop (0.83%), the grid, gate-level simulation,
 equivalence and crossings. Its verdict was **SIGNOFF FAIL** on the record
 alone: runs/signoff.csv held r26's figures, and r33 puts 852 endpoints
-under exceptions against r26's 824. The mutants (23 of 30, limit 85%) and
-the top_layer 'tool:' row stay open (tb/pending). The own checks (scan
+under exceptions against r26's 824. A second sign-off of the same database
+with `--record` (`signoff run signoff/jbd_chip.toml --record`, 7 threads)
+wrote r33's figures to runs/signoff.csv and ended **SIGNOFF OPEN**: 28
+groups passed, open only the mutants (23 of 30, limit 85%) and the
+top_layer 'tool:' row (tb/pending). The own checks (scan
 shift, four-state simulation, em-check, top-layer check, floorplan and
 constraint checks) and the grid at the BIST load pass on r33.
 
