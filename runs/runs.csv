@@ -48,3 +48,4 @@ r27_clean_checkout_8ad9117,2026-12-25,8ad9117 (fresh clone; empty build; make si
 r31_pad_straps,2026-12-25,8ccaf73 (flow/pad_straps.tcl applied to r24's final database; bist_load.py grid at 3 corners; 2 threads each),bist-load grid step at 3 corners: VDD drop 19.96 / 22.49 / 25.91 mV (r30: 35.75 / 40.21 / 46.93); pass,-,-,-,-,-,-,-
 r32_clean_checkout_e365147,2026-12-25,"e365147 (fresh clone; empty build; make signoff at 8 threads); fill stage on at 8ccaf73",6_final + sealed GDS + signoff (FAIL: drc TV2.a 22 / TV2.b 24 / TM1.b 3 at the pad-strap jumpers; clocks port skew 1.738 ns in shift; electrical 2 capacitance pins; record excepted_endpoints),0.0097,0,0.047,0,49,833044,50211
 r33_eco,2026-12-25,"960215d (make eco and make signoff on r32's build folder; 8 threads)",6_final + sealed GDS + signoff (FAIL on record only: excepted_endpoints 852 against 824; open mutants and routing); with --record: SIGNOFF OPEN,0.0097,0,0.047,0,0,833831,50257
+t34_route_trial,2026-12-25,"882f9a7 (route stage and repair rounds on a copy of r32's global route; 8 threads)",5_2_route after 3 rounds (clean; no fill or sign-off),0.086,-,-,0,-,-,-

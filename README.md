@@ -132,7 +132,10 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
 - No clean checkout of one commit has built r33's chip: r32 ran
   `e365147` up to the repair rounds and r33 added one repair round of
   `960215d`. The release 1.0 needs one `make signoff` of
-  one commit on a fresh clone.
+  one commit on a fresh clone. The trial t34 ran the current route stage
+  and repair on r32's global route, which a clean build repeats: three
+  rounds, the last clean at +0.086 ns (the repair's extraction), with no
+  fill or sign-off yet (runs/t34_route_trial.rst).
 - Mutants: 23 of 30 caught (limit 85%), each survivor's cause in
   `tb/pending`.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
