@@ -20,7 +20,12 @@ the clean-checkout build of ``043fd7a`` (SIGNOFF FAIL on setup, hold, clock
 slew and port skew; runs/r21_repair_in_place.rst) and r24, three ECO rounds
 on that build (SIGNOFF OPEN: timing, clocks, grid, IR drop, antenna, LVS
 and gate-level simulation pass; runs/r22_eco_rounds.rst). r24 predates the
-push-pull MISO pad of ``c51ad43``, which no sign-off has judged yet.
+push-pull MISO pad of ``c51ad43``. The release build r35, one ``make
+signoff`` of ``0e27ae1`` on a fresh clone (runs/r35_release.rst), has that
+pad: its sign-off ended SIGNOFF OPEN with every bench run passing on the RTL
+and on the final netlist (gate-level simulation 18 of 18), timing, port
+budgets and electrical checks met in every mode and corner, and the scan
+shift and four-state simulations passing on its final netlist.
 
 Ordinary operation
 ==================
@@ -134,7 +139,7 @@ Budgets
      - EM and IR were judged at the workload only. BIST draws about 6.5 mA a macro, up to 120 times the workload's at a gray bank.
      - moderate
      - EM and IR are also run with the BIST activity, and each macro's Metal5 straps and vias are sized for 8.4 mA.
-     - Workload: sign-off's ir check on r33 (VDD drop 0.83%) and ``make em-check`` on its currents, both pass. BIST: ``make bist-load`` passes on r33 at all three corners (VDD drop 19.5, 22.0 and 25.4 mV against 36 mV; em-check's worst segment a Metal1 cell-pin piece at 95.6% at the fast corner). A macro draws 7.2 to 9.7 mA from the slow to the fast corner (estimate). On r24 (runs/r30_bist_load.rst) the drop was 40.2 mV at the typical corner: the north and south pad straps did not reach the core ring, which ``flow/pad_straps.tcl`` now joins (runs/r31_pad_straps.rst)
+     - Workload: sign-off's ir check on r35, the release build (VDD drop 0.83%), and ``make em-check`` on its currents, both pass. BIST: ``make bist-load`` passes on r35 at all three corners (VDD drop 19.5, 22.0 and 25.4 mV against 36 mV; em-check's worst segment a Metal1 cell-pin piece at 95.7% at the fast corner). A macro draws 7.2 to 9.7 mA from the slow to the fast corner (estimate). On r24 (runs/r30_bist_load.rst) the drop was 40.2 mV at the typical corner: the north and south pad straps did not reach the core ring, which ``flow/pad_straps.tcl`` now joins (runs/r31_pad_straps.rst)
 
 Second review
 =============

@@ -10,11 +10,10 @@ test engineers. The behaviour at the pins and registers is specified in JBD
 halftone decoder: ports and registers, and the floorplan and clocking behind
 it in JBD halftone decoder: plan.
 
-The chip is not signed off (section What is not signed off). Supplies,
-power, the views and the open rows are r33's; other figures below are
-r24's unless another run is named. r24 still has the earlier
-three-state MISO pad; r26, the first build with the push-pull pad that
-these notes describe, passes MISO's load.
+The chip of release 1.0 is r35, one ``make signoff`` of ``0e27ae1`` on a
+fresh clone (runs/r35_release.rst). It is not signed off (section What is
+not signed off). Timing, supplies, power, the views and the open rows are
+r35's; other figures below name their run.
 
 Package pins
 ============
@@ -374,9 +373,9 @@ Supplies and power
      - pad ring ground
 
 Every VDD and VSS pin must be bonded. Sign-off computes the static drop with
-all six VDD and all six VSS pads as the only sources, and on r33 the die
+all six VDD and all six VSS pads as the only sources, and on r35 the die
 takes 0.83% (10.0 mV) of the 3% limit on VDD and 0.78% (9.4 mV) on VSS at
-the workload. At the BIST load (``make bist-load`` on r33) the VDD drop is
+the workload. At the BIST load (``make bist-load`` on r35) the VDD drop is
 19.5, 22.0 and 25.4 mV at the slow, typical and fast corners and the VSS
 drop 17.5, 19.8 and 22.8 mV, against 36 mV (estimates, abstract SRAM
 views). The drop of the package and the board adds to these figures.
@@ -391,12 +390,12 @@ views). The drop of the package and the board adds to these figures.
      - clock network
      - basis
    * - bench workload
-     - r33 sign-off, power group
+     - r35 sign-off, power group
      - 61.9 mW
      - 36.5 mW
      - activity of the testbench's workload run (4.19 ms), sign-off's extraction, the kit's Liberty for cells, pads and SRAMs
    * - BIST run
-     - r33 (``make bist-load``)
+     - r35 (``make bist-load``)
      - 169.0 mW (slow 133.2, fast 216.3), estimate
      - not separated
      - activity of the first March run on the final netlist (5,122 cycles), sign-off's extraction at each corner, each SRAM port weighted by its own read, write and idle counts; abstract SRAM views
@@ -531,10 +530,10 @@ Sign-off's port budgets hold the same numbers against the pins.
      - held at 1
      - static
 
-On r24 setup and hold are met in every mode at the slow, typical and fast
+On r35 setup and hold are met in every mode at the slow, typical and fast
 corners with sign-off's extraction. The tightest pins are the video outputs.
 At the slow corner LVALID reaches its pin at the late end of its window
-(setup slack +0.003 ns, VDO +0.088 ns), so the board must load DOTCLK, VDO
+(setup slack +0.0097 ns, VDO +0.086 ns), so the board must load DOTCLK, VDO
 and LVALID alike. A longer trace or a second load on one of them moves the
 window and needs a new timing run. The engine samples VDO and LVALID on the
 falling edge of DOTCLK, half a period after they change.
@@ -621,7 +620,7 @@ clock gate is forced on, and the asynchronous resets follow RSTn directly.
 TEST may change only while RSTn is low or while every clock is stopped. The
 chain outputs reach their pads through a ``sg13g2_mux2_2`` selected by TEST.
 
-.. list-table:: Scan chains on r24
+.. list-table:: Scan chains on r35
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -646,7 +645,7 @@ chain outputs reach their pads through a ``sg13g2_mux2_2`` selected by TEST.
      - BUSY (14)
      - 1,344
 
-The lengths come from our scan shift simulation on r24's final netlist
+The lengths come from our scan shift simulation on r35's final netlist
 (``make scan-sim``), which shifted 288 bits through each chain and passed.
 Of 5,387 flops, 5,375 are in the chains. The 12 left out are the two DOTCLK
 divider flops, the VDO and LVALID registers, which run on the divided clock,
@@ -669,7 +668,7 @@ and the SPI port works as usual. At the end EVENTS.BIST_DONE (bit 6) is set,
 which raises IRQ when bit 6 of IRQ_ENABLE is 1, and the band clear follows as
 after a reset. The testbench's bist run measured 5,149 CLK cycles (44.7 us)
 from the 16th SCLK rising edge of the write to IRQ rising, against a limit of
-8,000 (r24 sign-off, bench group).
+8,000 (r35 sign-off, bench group).
 
 .. list-table:: BIST pass bits
    :header-rows: 1
@@ -716,10 +715,11 @@ The 400 x 400 um area at the northeast corner of the core is reserved for the
 process monitor of the previous part. In die coordinates it spans
 (2049.44, 2049.44) to (2449.44, 2449.44) um, and the core (362.88, 362.88) to
 (2449.44, 2449.44) um. The floorplan check in CI holds it free of rows, cells
-and Metal1 to Metal5 shapes. We read r24's sealed GDS over the area with
-KLayout. It holds only the core grid's straps, ten on TopMetal1 and ten on
-TopMetal2 (2.2 um wide, VDD and VSS), with TopVia2 cuts where straps of one
-net cross, and no fill on any layer. Sign-off's DRC, density included,
+and Metal1 to Metal5 shapes. We read r35's sealed GDS over the area, shrunk
+by 1 um since fill tiles outside it touch its edge, with KLayout. It holds
+only the core grid's straps, ten on TopMetal1 and ten on TopMetal2 (2.2 um
+wide, VDD and VSS), with 50 TopVia2 cuts where straps of one net cross, the
+die's two boundary layers, and no fill on any layer. Sign-off's DRC, density included,
 reported no marker there with the area empty.
 
 Left for the integrator to do there:
@@ -738,11 +738,11 @@ Hand-off views
 ``make views`` (flow/views.mk) writes the views of the routed chip into
 build/views/, and ``make signoff`` ends with it. The SPEF comes from
 sign-off's own extraction, so the views follow a sign-off run. The target
-fails on a missing input or an empty view. On r33 (in its ``make
-signoff``) it wrote every view: the GDS of 177,292,590 bytes, the LEF of
-24,137, the netlists of 6,491,360 and 7,990,283, each Liberty model of
-about 15,880, each SPEF of 59,724,860 and the SDC of 9,281 (func), 10,055
-(bist) and 8,076 (shift). The LEF has the 26 signal pins, each on TopMetal2 inside its own bond
+fails on a missing input or an empty view. On r35 (in its ``make
+signoff``) it wrote every view: the GDS of 177,215,112 bytes, the LEF of
+24,137, the netlists of 6,484,750 and 7,981,303, the Liberty models of
+15,882, 15,879 and 15,882 (slow, typical, fast), each SPEF of about
+59,705,075 and the SDC of 9,281 (func), 10,055 (bist) and 8,076 (shift). The LEF has the 26 signal pins, each on TopMetal2 inside its own bond
 pad (scripts/write_views.tcl checks this against doc/pads.csv), and each
 Liberty model was read back in a fresh session with the LEF's 30 pins
 (scripts/check_timing_view.tcl). The models are written with the DOTCLK
@@ -787,13 +787,13 @@ timing.
 What is not signed off
 ======================
 
-The latest full sign-off is that of r33 (runs/r33_eco.rst): r32, the clean
-checkout of ``e365147``, after one repair round with the fixes of
-``d1c5f6c`` and ``6c836c5``. It met setup, hold, clock slew, port skew,
-every Liberty limit, DRC (no marker), LVS, antenna, IR drop, the grid and
-gate-level simulation in every mode and corner, and the own checks and the
-BIST load passed on it. What is not met stands in the pending list
-(tb/pending):
+The chip of release 1.0 is r35 (runs/r35_release.rst), one ``make
+signoff`` of ``0e27ae1`` on a fresh clone. It met setup, hold, clock slew,
+port skew, every Liberty limit, DRC (no marker), LVS, antenna, IR drop, the
+grid and gate-level simulation in every mode and corner, and the own checks
+and the BIST load passed on it. Sign-off's verdict is SIGNOFF OPEN, and
+with the release bars (``--release``) SIGNOFF FAIL, on the two rows of the
+pending list (tb/pending) below:
 
 .. list-table::
    :header-rows: 1
