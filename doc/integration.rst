@@ -748,8 +748,70 @@ Liberty model was read back in a fresh session with the LEF's 30 pins
 (scripts/check_timing_view.tcl). The models are written with the DOTCLK
 generated clock removed, since its arcs would name DOTCLK as their own
 related pin, so DOTCLK, VDO and LVALID have no arcs and the func SDC
-carries their window. The Liberty models were not compared with sign-off's
-timing.
+carries their window.
+
+``make view-check`` (flow/views.mk, run at the end of ``make views``)
+compares each Liberty model with the flat chip at the synchronous pins, one
+session a side and corner (scripts/compare_timing_view.tcl and .py). The
+flat side reads the final database, the corner's SPEF and the func SDC as
+the models were written; the model side wraps the model's cell in a top of
+the same pins under constraints/jbd_view_check.sdc, the same port budgets,
+clocks, load and uncertainty. The model must repeat the flat chip's slack
+with the on-chip derates set to 1 within 25 ps. On r35's views (the check
+run by hand on r35's build) it does at every corner: exactly at 23 of the
+25 compared checks, and within 21 ps at the hold of HREADY and MISO.
+
+The models carry **no on-chip variation**: write_timing_model leaves the
+derates of 0.95 and 1.05 out of the arcs, so a model's slack is higher than
+sign-off's by up to 0.348 ns at the slow corner, 0.213 at the typical and
+0.144 at the fast (MISO's setup each time). CSn's setup is not compared: its
+worst flat path goes to the CLK domain's CSn synchronizer under the
+crossing's set_max_delay -ignore_clock_latency (sign-off slack 6.004 ns at
+the slow corner), which a model cannot carry, so the model gives the SCLK
+registers' slack (8.834 ns).
+
+.. list-table:: Worst slack at the pins, slow corner, func mode, r35 (ns)
+   :header-rows: 1
+   :widths: 28 10 16 16 30
+
+   * - pins
+     - check
+     - sign-off (flat, derated)
+     - model
+     - worst pin
+   * - HDATA[7:0], HVALID
+     - setup
+     - 3.700
+     - 3.994
+     - HVALID
+   * - HDATA[7:0], HVALID
+     - hold
+     - 2.380
+     - 2.530
+     - HDATA[0]
+   * - HREADY
+     - setup / hold
+     - 4.698 / 5.997
+     - 5.033 / 6.332
+     -
+   * - MOSI
+     - setup / hold
+     - 7.435 / 11.026
+     - 7.610 / 11.154
+     -
+   * - CSn
+     - setup / hold
+     - 6.004 / 26.934
+     - 8.834 / 27.114
+     - setup not compared
+   * - MISO
+     - setup / hold
+     - 12.424 / 6.237
+     - 12.772 / 6.589
+     -
+
+A board or system timing run with the models must allow for the on-chip
+variation above, up to 0.35 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -761,11 +823,11 @@ timing.
      - use
    * - GDS
      - ``jbd_chip.gds``
-     - the sealed layout with pad ring, seal ring and fill
+     - the sealed layout with pad ring, seal ring and fill, copied from ``make sealed-gds`` (scripts/finish_gds.py)
      - mask data, DRC and LVS of the merged layout
    * - LEF
      - ``jbd_chip.lef``
-     - abstract with the die outline and the pins at the bond pads
+     - abstract with the die outline and the pins at the bond pads (scripts/write_views.tcl)
      - bond diagram and placement at the next level
    * - Liberty
      - ``jbd_chip_slow_1p08V_125C.lib``, ``jbd_chip_typ_1p20V_25C.lib``, ``jbd_chip_fast_1p32V_m40C.lib``
@@ -773,11 +835,11 @@ timing.
      - board and system timing
    * - netlist
      - ``jbd_chip.v``, ``jbd_chip_power.v``
-     - final Verilog netlist without and with supply pins
+     - final Verilog netlist without and with supply pins (scripts/write_views.tcl)
      - gate-level simulation, and LVS with the supply pins
    * - SPEF
      - ``jbd_chip_slow_1p08V_125C.spef``, ``jbd_chip_typ_1p20V_25C.spef``, ``jbd_chip_fast_1p32V_m40C.spef``
-     - parasitics of each corner from sign-off's extraction
+     - parasitics of each corner, copied from sign-off's extraction
      - timing the netlist again
    * - SDC
      - ``jbd_chip_func.sdc``, ``jbd_chip_bist.sdc``, ``jbd_chip_shift.sdc``

@@ -29,6 +29,17 @@ VIEW_FILES := $(VIEWS_TOP).gds $(VIEWS_TOP).lef $(VIEWS_TOP).v $(VIEWS_TOP)_powe
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)_$(corner).lib $(VIEWS_TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEWS_TOP)_$(mode).sdc)
 VIEWS_LOGS ?= $(VIEWS_DIR)-logs
+
+# The timing views are compared with the flat chip at the synchronous pins
+# (scripts/compare_timing_view.tcl and .py). CSn's setup is not compared: its
+# worst path in the flat chip goes to the CLK domain's CSn synchronizer and
+# is bounded by the crossing's set_max_delay -ignore_clock_latency, which a
+# timing model cannot carry (the model gives the SCLK-domain registers'
+# slack instead).
+VIEW_CHECK_PORTS := HDATA[0] HDATA[1] HDATA[2] HDATA[3] HDATA[4] HDATA[5] HDATA[6] HDATA[7] \
+	HVALID HREADY MOSI CSn MISO
+VIEW_CHECK_SKIP := --skip "CSn setup"
+VIEW_CHECK_TOLERANCE ?= 0.025
 view_session = $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: views
@@ -58,6 +69,9 @@ views:
 	  $(view_session) scripts/check_timing_view.tcl >>$(VIEWS_LOGS)/liberty_$(corner).log 2>&1 \
 	  || { tail -n 5 $(VIEWS_LOGS)/liberty_$(corner).log; exit 1; };)
 
+# Timing views against the flat chip
+	$(MAKE) --no-print-directory view-check
+
 # Constraints of each mode
 	$(foreach mode,$(MODES),ODB=$(VIEWS_ODB) LIB_FILES="$(SLOW_LIBS)" \
 	  MODE_SDC=constraints/jbd_$(mode).sdc SDC=$(VIEWS_DIR)/$(VIEWS_TOP)_$(mode).sdc \
@@ -74,3 +88,24 @@ views:
 	  fi; \
 	done; \
 	exit $$status
+
+# TIMING VIEWS AGAINST THE FLAT CHIP
+# One session a side and corner; the table of each corner goes to
+# $(VIEWS_LOGS)/view_check_CORNER.txt.
+.PHONY: view-check
+view-check:
+	mkdir -p $(VIEWS_LOGS)
+	rm -f $(VIEWS_LOGS)/view_check_*
+	$(foreach corner,$(VIEW_CORNERS),SIDE=flat PORTS="$(VIEW_CHECK_PORTS)" \
+	  OUT=$(VIEWS_LOGS)/view_check_$(corner)_flat.txt ODB=$(VIEWS_ODB) LIB_FILES="$(view_libs_$(corner))" \
+	  MODE_SDC=constraints/jbd_func.sdc SPEF=$(VIEWS_SPEF_DIR)/$(corner).spef \
+	  $(view_session) scripts/compare_timing_view.tcl >$(VIEWS_LOGS)/view_check_$(corner).log 2>&1 \
+	  || { tail -n 5 $(VIEWS_LOGS)/view_check_$(corner).log; exit 1; }; \
+	  SIDE=model PORTS="$(VIEW_CHECK_PORTS)" OUT=$(VIEWS_LOGS)/view_check_$(corner)_model.txt \
+	  LIBERTY=$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib CHECK_SDC=constraints/jbd_view_check.sdc \
+	  $(PIN) sta -no_init -no_splash -exit scripts/compare_timing_view.tcl >>$(VIEWS_LOGS)/view_check_$(corner).log 2>&1 \
+	  || { tail -n 5 $(VIEWS_LOGS)/view_check_$(corner).log; exit 1; }; \
+	  python3 scripts/compare_timing_view.py --corner $(corner) --tolerance $(VIEW_CHECK_TOLERANCE) $(VIEW_CHECK_SKIP) \
+	  --flat $(VIEWS_LOGS)/view_check_$(corner)_flat.txt --model $(VIEWS_LOGS)/view_check_$(corner)_model.txt \
+	  | tee $(VIEWS_LOGS)/view_check_$(corner).txt; \
+	  test "$$(tail -n 1 $(VIEWS_LOGS)/view_check_$(corner).txt)" = "VIEW CHECK PASS" || exit 1;)

@@ -169,3 +169,18 @@ own, while the own checks ran.
   levels. Its DRC noted that "the kit's extra rules were not run: this is
   a release of over 10,000 cells", and took 1,029 s against 2,219 s in the
   first sign-off.
+
+Timing views against the flat chip
+----------------------------------
+
+After the release, ``make view-check`` (added with scripts/compare_timing_view.tcl
+and .py) was run by hand on this build's views, database and extraction
+(3 threads, CPUs 12 to 14, 45 s). At every corner the Liberty model repeats
+the flat chip's nominal slack (derates at 1) at 23 of the 25 compared pin
+checks exactly and at the hold of HREADY and MISO within 21 ps; VIEW CHECK
+PASS at all three. The models carry no on-chip variation: sign-off's slack
+at the pins is lower by up to 0.348 / 0.213 / 0.144 ns (slow / typical /
+fast, MISO's setup). CSn's setup is not compared (its worst flat path is
+the crossing to the CLK domain's synchronizer under set_max_delay
+-ignore_clock_latency). The slow corner's slack files are the CI's cases in
+tests/cases/view_check/.

@@ -134,8 +134,13 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   window at its pin); em-check's worst segments, 0.26 um Metal1 cell-pin
   pieces at 93.6% (workload) and 95.7% (BIST load, fast corner) of their
   limit.
-- The Liberty models of the chip were read back with the LEF, but were not
-  compared with sign-off's timing.
+- The Liberty models of the chip carry no on-chip variation
+  (write_timing_model leaves the derates out): at the pins their slack is
+  up to 0.348 ns above sign-off's at the slow corner. `make view-check`
+  (after the release, and by hand on r35's views) shows that they repeat
+  the flat chip's nominal slack within 21 ps; CSn's setup, bounded by a
+  crossing's set_max_delay, is not compared (doc/integration.rst, Hand-off
+  views).
 
 ## Limits as locked
 
@@ -154,7 +159,9 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 The test command is `.ci/run`. It installs pytest, runs the model tests,
 checks that the top-layer check fails on its bad case and that the pin table
 of the integration notes matches doc/pads.csv (and fails on a changed
-copy), checks that the committed cases match their generator, runs
+copy), that the timing-view comparison passes r35's slow-corner slacks
+and fails on a copy with one slack changed, checks that the committed
+cases match their generator, runs
 `signoff run signoff/jbd_chip.toml --only lock,design,bench,coverage,mutants,faults`,
 and runs the flow through global placement with the floorplan check, its
 bad case without the row blockages (`check-floorplan-bad`), the constraint
@@ -165,7 +172,8 @@ checks and `signoff run --early` on the placed database (`make ci`).
 signoff/jbd_chip.toml` on it, then the own checks (`scan-sim`,
 `xprop-sim`, `em-check`, `top-layer-check`, `bist-load`, `check-floorplan`,
 `check-flow`), the clock report (`clock-report`) and the hand-off views
-(`views`, into build/views), failing if any of them fails. Other targets:
+(`views`, into build/views, ending with `view-check`, the comparison of
+the Liberty models with the flat chip), failing if any of them fails. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make eco-route` (one repair round on the routed database),
 `make eco` (that, further rounds while a round's verdict is continue, then
