@@ -850,7 +850,9 @@ What is not signed off
 ======================
 
 The chip of release 1.0 is r35 (runs/r35_release.rst), one ``make
-signoff`` of ``0e27ae1`` on a fresh clone. It met setup, hold, clock slew,
+signoff`` of ``0e27ae1`` on a fresh clone; r36, the same of the release
+commit ``aa1cb31``, gave the same final database and figures
+(runs/r36_release_rebuild.rst). It met setup, hold, clock slew,
 port skew, every Liberty limit, DRC (no marker), LVS, antenna, IR drop, the
 grid and gate-level simulation in every mode and corner, and the own checks
 and the BIST load passed on it. Sign-off's verdict is SIGNOFF OPEN, and

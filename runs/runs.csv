@@ -50,3 +50,4 @@ r32_clean_checkout_e365147,2026-12-25,"e365147 (fresh clone; empty build; make s
 r33_eco,2026-12-25,"960215d (make eco and make signoff on r32's build folder; 8 threads)",6_final + sealed GDS + signoff (FAIL on record only: excepted_endpoints 852 against 824; open mutants and routing); with --record: SIGNOFF OPEN,0.0097,0,0.047,0,0,833831,50257
 t34_route_trial,2026-12-25,"882f9a7 (route stage and repair rounds on a copy of r32's global route; 8 threads)",5_2_route after 3 rounds (clean; no fill or sign-off),0.086,-,-,0,-,-,-
 r35_release,2026-12-25,"0e27ae1 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7; exit 0)",6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed; open mutants and routing) + own checks + bist-load + views; --release: SIGNOFF FAIL (failed mutants and routing),0.0097,0,0.015,0,0,832394,50172
+r36_release_rebuild,2026-12-25,"aa1cb31 (release commit; fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7; exit 0)",6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed; open mutants and routing; 6_final.odb equal to r35) + own checks + bist-load + views; --release: SIGNOFF FAIL (failed mutants and routing),0.0097,0,0.015,0,0,832394,50172

@@ -5,7 +5,10 @@ one `make signoff` of commit `0e27ae1` on a fresh clone with an empty build
 folder, at 8 threads. The release commit adds to `0e27ae1` only documents
 and records (this README, doc/*.rst, the layout picture, runs/), which no
 stage of the flow reads; sign-off reads runs/signoff.csv, which holds r35's
-figures. **Not signed off**: the verdict of `make signoff` is SIGNOFF OPEN
+figures. The release commit is `aa1cb31` (tag `release-1.0`); r36
+(runs/r36_release_rebuild.rst), one `make signoff` of `aa1cb31` itself on a
+fresh clone, gave the same final database byte for byte and the same
+sign-off figures. **Not signed off**: the verdict of `make signoff` is SIGNOFF OPEN
 and that of `signoff run signoff/jbd_chip.toml --release` is
 SIGNOFF FAIL, on the same two open rows, since the release bars let nothing stay open (section What is closed and what is open).
 
@@ -44,7 +47,10 @@ whose delay tables end at 10 pF, to the push-pull `sg13g2_IOPadOut16mA`
 **After the release.** A later change keeps `make signoff` reproducing the
 figures below, or this README says which figures moved and why. The flow
 repeats itself at a fixed thread count: r35's stages up to the tree gave
-r32's database byte for byte, and its repair rounds those of the trial t34.
+r32's database byte for byte, its repair rounds those of the trial t34, and
+r36 r35's final database. Since the release, `b6b4cfb` adds `make
+view-check` to `make views` (the Liberty models against the flat chip); it
+changes no stage of the flow, and no figure below has moved.
 
 ## Targets and measured results
 
