@@ -155,10 +155,16 @@ include flow/views.mk
 include flow/clock_report.mk
 include flow/bist_load.mk
 
+# The BIST load's activity (a gate-level simulation of the final netlist,
+# most of it Verilator's build) needs only the netlist, so it runs beside
+# sign-off, on BIST_LOAD_CPUS when given, with its log in its work folder.
 signoff: final sealed-gds
 	status=0; \
+	mkdir -p $(BIST_LOAD_WORK); \
+	$(MAKE) --no-print-directory $(BIST_LOAD_WORK)/bist.vcd >$(BIST_LOAD_WORK)/activity.log 2>&1 & activity=$$!; \
 	$(PIN) signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$activity || { echo "BIST load activity failed (see $(BIST_LOAD_WORK)/activity.log)"; tail -n 20 $(BIST_LOAD_WORK)/activity.log; status=1; }; \
 	$(MAKE) --no-print-directory bist-load || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-flow || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

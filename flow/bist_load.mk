@@ -11,7 +11,12 @@ BIST_LOAD_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 BIST_LOAD_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 BIST_LOAD_LIMITS ?= signoff/jbd_chip.limits.toml
 BIST_LOAD_WORK ?= build/own/bist_load
-BIST_LOAD_JOBS ?= 2
+# The activity's simulation builds on BIST_LOAD_JOBS threads, pinned to
+# BIST_LOAD_CPUS when given (else to CPUS). make signoff starts it beside
+# sign-off's own run, so the two should have CPUs of their own.
+BIST_LOAD_JOBS ?= 6
+BIST_LOAD_CPUS ?=
+BIST_LOAD_PIN := $(if $(BIST_LOAD_CPUS),taskset -c $(BIST_LOAD_CPUS),$(PIN))
 BIST_LOAD_BENCH := tb/jbd_tb.sv tb/jbd_tb_host.sv tb/jbd_tb_spi.sv tb/jbd_tb_engine.sv scripts/bist_window.sv
 
 .PHONY: bist-load
@@ -19,7 +24,7 @@ BIST_LOAD_BENCH := tb/jbd_tb.sv tb/jbd_tb_host.sv tb/jbd_tb_spi.sv tb/jbd_tb_eng
 # The simulation takes over half an hour to build on two threads, so a
 # second run with other limits or corners reuses its dump.
 $(BIST_LOAD_WORK)/bist.vcd: $(BIST_LOAD_NETLIST) $(BIST_LOAD_BENCH) scripts/bist_load.py
-	$(PIN) python3 scripts/bist_load.py activity --netlist $(BIST_LOAD_NETLIST) \
+	$(BIST_LOAD_PIN) python3 scripts/bist_load.py activity --netlist $(BIST_LOAD_NETLIST) \
 	  --work $(BIST_LOAD_WORK) --jobs $(BIST_LOAD_JOBS)
 
 # A missing parasitics file fails its corner, so the target needs sign-off's

@@ -17,7 +17,7 @@ set spine_offset [ord::microns_to_dbu 15.0]
 set spine_step [ord::microns_to_dbu 15.0]
 set spine_lines 12
 
-# Clock nets are left to the tree builder and to flow/tree_zones.tcl.
+# Clock nets are left to the tree builder.
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [$net getName] 1

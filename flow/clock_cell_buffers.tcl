@@ -60,3 +60,62 @@ proc buffer_clock_cells {block} {
   puts "clock_cell_buffers: $added clock gate and multiplexer output buffers"
   return $added
 }
+
+# CLOCK PAD BUFFERS
+# An input pad's core-side output (p2c) is a weak driver: on the tree stage
+# of r35, CLK's pad drove 285 fF of wire to the tree's root at the centre of
+# its sinks, with 0.79 ns of slew, and the root buffer took 0.72 ns on that
+# slew (slow corner, placement estimate). Each clock input pad gets a
+# sg13g2_buf_16 at the edge of the core nearest to it, which takes all of the
+# pad's loads, so that the long wire to the root is driven by the buffer.
+# Run before the clock tree; a pad that already drives such a buffer is left
+# alone.
+proc buffer_clock_pads {block} {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set core [$block getCoreArea]
+  set inset [ord::microns_to_dbu 10.0]
+  set added 0
+  foreach pad_name {u_pad_clk u_pad_hclk u_pad_sclk} {
+    set pad [$block findInst $pad_name]
+    if {$pad eq "NULL"} {
+      error "clock_cell_buffers: no pad $pad_name"
+    }
+    set output [$pad findITerm p2c]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      error "clock_cell_buffers: $pad_name/p2c is on no net"
+    }
+    set loads {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      if {[string match clock_pad_buffer_* [[$iterm getInst] getName]]} { set buffered 1 }
+      lappend loads $iterm
+    }
+    if {$buffered || ![llength $loads]} continue
+    set box [$pad getBBox]
+    set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($pad_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($pad_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set name [string range $pad_name 6 end]
+    set buffer [odb::dbInst_create $block $master clock_pad_buffer_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block clock_pad_net_$name]
+    $buffer_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "clock_cell_buffers: [$buffer getName] after $pad_name, [llength $loads] loads"
+    incr added
+  }
+  puts "clock_cell_buffers: $added clock pad buffers"
+  return $added
+}

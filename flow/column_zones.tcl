@@ -1,5 +1,5 @@
 # MACRO COLUMNS AND THEIR ZONES
-# Shared by flow/channel_ports.tcl and flow/tree_zones.tcl. A column is a
+# Used by flow/channel_ports.tcl. A column is a
 # stack of macros, and its zones are the free intervals between them.
 set block [ord::get_db_block]
 

@@ -67,14 +67,20 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/post_global_place.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too.
-export CTS_CLUSTER_SIZE = 8
-# Repeaters every 200 um: at 100 the register tree's top levels had four
-# buf_16 repeaters a segment; at 200, with the same tree moved by
-# flow/tree_zones.tcl, the median register clock arrives 0.34 ns earlier and
-# the 95th percentile 0.34 ns earlier (placement estimate, slow corner, on
-# r17's placement).
-export CTS_BUF_DISTANCE = 200
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most 8 sinks, with repeaters every 200 um. The tree builder's buffers
+# are sized afterwards for their loads (flow/tree_sizes.tcl, doc/plan.rst).
+# Its obstruction handling is off: it moved branch buffers of the register
+# tree off the edge corridors' placement blockages by up to 1.2 mm, away from
+# their sinks, and detailed placement moves a buffer that lands on a macro by
+# less than half the macro's height. Dummy loads are off, because the tree is
+# balanced by its structure and sizes.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-distance_between_buffers 200 -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 \
+	-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+	-dont_use_dummy_load -no_obstruction_aware
+export CLOCK_BUFFER_SIZES = sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_SINK_SLEW = 0.10
 export HOLD_SLACK_MARGIN = 0.05
 # Margins for the detours of detailed routing. On r14a the flow had met setup
 # and repaired every slew and capacitance limit at global route, and sign-off

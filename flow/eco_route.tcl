@@ -269,12 +269,13 @@ proc repair_round {round detoured} {
   global_connect
 
   # CLOCK GATE BUFFERS AWAY FROM THEIR GATE
-  # flow/tree_zones.tcl takes a clock gate's output buffer for a tree buffer.
-  # On r32 it moved the buffer of gray3's capture gate 470 um from the gate
-  # into the gray column's spine: the gate drove 305.8 fF (limit 300 fF, slow
-  # corner) and the 64 capture registers behind it came 1.74 ns after the
-  # mean CLK arrival in shift (port skew limit 1.2 ns). A clock gate or
-  # multiplexer buffer more than 20 um from its driver goes back beside it.
+  # Release 1.0's tree stage took a clock gate's output buffer for a tree
+  # buffer and moved it with them. On r32 it moved the buffer of gray3's
+  # capture gate 470 um from the gate into the gray column's spine: the gate
+  # drove 305.8 fF (limit 300 fF, slow corner) and the 64 capture registers
+  # behind it came 1.74 ns after the mean CLK arrival in shift (port skew
+  # limit 1.2 ns). A clock gate or multiplexer buffer more than 20 um from
+  # its driver goes back beside it.
   set moved_cells [dict create]
   set gate_reach [ord::microns_to_dbu 20.0]
   foreach inst [$block getInsts] {

@@ -1,9 +1,11 @@
-# TREE BUFFERS AND CHANNEL PORTS
-# The tree builder puts some buffers on the far side of a macro from their
-# sinks. Those move to their sinks' zone or into the spine, and any repair
-# net that crosses a macro column gets channel port buffers, before timing
-# repair, so that repair sees the final topology.
-source $::env(JBD_ROOT)/flow/tree_zones.tcl
+# TREE CELL SIZES AND CHANNEL PORTS
+# Each clock buffer is sized for its load (flow/tree_sizes.tcl), and any
+# repair net that crosses a macro column gets channel port buffers, before
+# timing repair, so that repair sees the final topology. The tree builder's
+# buffers stay where it placed them.
+source $::env(JBD_ROOT)/flow/tree_sizes.tcl
+set_propagated_clock [all_clocks]
+size_clock_tree [ord::get_db_block] $::env(CLOCK_BUFFER_SIZES) $::env(CLOCK_SINK_SLEW)
 detailed_placement
 source $::env(JBD_ROOT)/flow/channel_ports.tcl
 detailed_placement

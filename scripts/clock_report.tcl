@@ -7,35 +7,73 @@ foreach name {ODB SPEF LIB_FILES MODE MODE_SDC CORNER ROWS} {
 # DESIGN AND PARASITICS
 # The SDC comes before the SPEF, because a load set after read_spef is timed
 # wrongly until the SPEF is read again.
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# SPEF=placement or SPEF=global_routing takes the flow's own estimate, with
+# the layer values and corner scaling of flow/layer_rc.tcl, for the tree
+# stage and for global routing.
+set placement [expr {$::env(SPEF) in {placement global_routing}}]
+if {$placement} {
+  set rc_corner [lindex [split $::env(CORNER) _] 0]
+  if {$rc_corner ni {slow fast}} {
+    error "no placement estimate for the corner $::env(CORNER)"
+  }
+  define_corners $rc_corner
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner $rc_corner $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 read_db $::env(ODB)
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+if {$placement} {
+  # flow/layer_rc.tcl sets both of the flow's corners; only this one is
+  # defined here.
+  foreach command {set_layer_rc set_wire_rc} {
+    rename $command ::jbd_real_$command
+    proc $command {args} [format {
+      set index [lsearch -exact $args -corner]
+      if {$index >= 0 && [lindex $args [expr {$index + 1}]] ne $::rc_corner} return
+      ::jbd_real_%s {*}$args
+    } $command]
+  }
+  source [file dirname [info script]]/../flow/layer_rc.tcl
+  foreach command {set_layer_rc set_wire_rc} {
+    rename $command {}
+    rename ::jbd_real_$command $command
+  }
+  estimate_parasitics -$::env(SPEF)
+} else {
+  read_spef $::env(SPEF)
+}
 
 # UNANNOTATED DRIVERS
 # Ports and the bond-pad nets behind them carry no wire, so only drivers
 # inside the chip count. Every net on a clock path must have parasitics.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+# The placement estimate gives every net a wire, so the check is for
+# extractions only.
 set unannotated {}
-set sections 0
-foreach line [split $annotation "\n"] {
-  set line [string trim $line]
-  if {$line eq ""} continue
-  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
-    incr sections
-  } elseif {$sections > 0} {
-    dict set unannotated $line 1
-  } else {
-    error "unexpected line in the annotation report: $line"
+if {!$placement} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set sections 0
+  foreach line [split $annotation "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+      incr sections
+    } elseif {$sections > 0} {
+      dict set unannotated $line 1
+    } else {
+      error "unexpected line in the annotation report: $line"
+    }
   }
-}
-if {$sections != 2} {
-  error "the annotation report has $sections sections, not 2"
+  if {$sections != 2} {
+    error "the annotation report has $sections sections, not 2"
+  }
 }
 
 sta::find_timing
@@ -94,12 +132,20 @@ proc insertion_delays {pins clock_name {through ""}} {
     $iterator finish
     if {$latest ne ""} {
       lappend delays $latest
+      if {$::pin_rows ne ""} {
+        puts $::pin_rows [join [list $clock_name [get_full_name $pin] [format %.3f $latest]] "\t"]
+      }
     }
   }
   return $delays
 }
 
 set rows [open $::env(ROWS) w]
+# PIN_ROWS, when set, gets every pin's insertion delay.
+set pin_rows ""
+if {[info exists ::env(PIN_ROWS)] && $::env(PIN_ROWS) ne ""} {
+  set pin_rows [open $::env(PIN_ROWS) w]
+}
 set empty_groups {}
 proc report_group {group delays} {
   global rows empty_groups
@@ -160,6 +206,63 @@ switch $::env(MODE) {
   }
 }
 close $rows
+if {$pin_rows ne ""} {
+  close $pin_rows
+  set pin_rows ""
+}
+
+# MACRO LEAD AND VIDEO WINDOW (func mode, when MACRO_ROWS is set)
+# For each macro port: the late arrival of CLK at its clock pin, the earliest
+# late arrival at the registers that capture its read data, the lead between
+# them, the worst setup slack from its outputs and the worst hold slack at
+# its inputs. Then the setup and hold slack of the video outputs, whose
+# window the DOTCLK buffer sets.
+proc worst_slack {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if {![llength $paths]} { return - }
+  format %.3f [get_property [lindex $paths 0] slack]
+}
+if {[info exists ::env(MACRO_ROWS)] && $::env(MACRO_ROWS) ne "" && $::env(MODE) eq "func"} {
+  set register_of {}
+  foreach pin $register_pins {
+    dict set register_of [get_full_name [$pin instance]] $pin
+  }
+  set macro_rows [open $::env(MACRO_ROWS) w]
+  foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
+    foreach port {A B} {
+      set clock_pin [get_pins -quiet [get_full_name $macro]/${port}_CLK]
+      if {![llength $clock_pin]} continue
+      set outputs [get_pins -quiet [get_full_name $macro]/${port}_DOUT*]
+      set inputs [get_pins -quiet -filter "direction == input" [get_full_name $macro]/${port}_*]
+      set pin_arrival [lindex [insertion_delays $clock_pin CLK] 0]
+      set captures {}
+      if {[llength $outputs]} {
+        foreach path [find_timing_paths -path_delay max -from $outputs -group_path_count 100000 -endpoint_path_count 1] {
+          set name [get_full_name [[get_property $path endpoint] instance]]
+          if {[dict exists $register_of $name]} {
+            lappend captures [dict get $register_of $name]
+          }
+        }
+      }
+      set captures [lsort -unique $captures]
+      if {[llength $captures]} {
+        set first [lindex [lsort -real [insertion_delays $captures CLK]] 0]
+        set lead [format %.3f [expr {$first - $pin_arrival}]]
+        set first [format %.3f $first]
+        set setup [worst_slack max -from $outputs]
+      } else {
+        lassign {- - -} first lead setup
+      }
+      set hold [worst_slack min -to $inputs]
+      puts $macro_rows [join [list [get_full_name $macro]/$port $::env(CORNER) [format %.3f $pin_arrival] [llength $captures] $first $lead $setup $hold] "\t"]
+    }
+  }
+  foreach port {LVALID VDO} {
+    set pins [get_ports $port*]
+    puts $macro_rows [join [list port:$port $::env(CORNER) - [llength $pins] - - [worst_slack max -to $pins] [worst_slack min -to $pins]] "\t"]
+  }
+  close $macro_rows
+}
 
 if {[llength $empty_groups]} {
   puts "Error: no clock pins in [join $empty_groups {, }]"

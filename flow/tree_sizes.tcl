@@ -1,0 +1,83 @@
+# CLOCK TREE CELL SIZES
+# The tree builder gives every cell of a level one size. Here each buffer of
+# the clock network is sized for its own load: all start at the smallest size
+# of the list, and any buffer with a sink pin over the target slew takes the
+# next size, until none is over or it has the largest. A buffer's load then
+# falls on its driver too, so the passes repeat until nothing changes.
+#
+# The target is 0.12 ns at the slow corner on the placement estimate: the
+# post-route repair buffers clock pins over 0.18 ns at the slow corner
+# (flow/eco_route.tcl), and routing adds wire to the estimate. Sign-off's
+# limit is 150 ps at the typical corner, where the same pin is about a
+# fifth faster.
+#
+# Sized: the tree builder's buffers (clkbuf_*), its wire repeaters on clock
+# nets, and the buffers beside clock pads, gates and multiplexers. Left as
+# they are: the DOTCLK buffer and anything dont-touch.
+proc clock_tree_buffers {block} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    set name [$inst getName]
+    if {[string match *u_dotclk_buffer* $name]} continue
+    if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    lappend buffers $inst
+  }
+  return $buffers
+}
+
+proc worst_sink_slew {inst} {
+  set worst 0.0
+  set net [get_nets [[[$inst findITerm X] getNet] getName]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc sta_cell {inst} {
+  set cell [get_cells [$inst getName]]
+  if {[llength $cell] != 1} {
+    error "tree_sizes: [llength $cell] cells are named [$inst getName]"
+  }
+  return $cell
+}
+
+proc size_clock_tree {block sizes target} {
+  set buffers [clock_tree_buffers $block]
+  set smallest [lindex $sizes 0]
+  foreach inst $buffers {
+    if {[[$inst getMaster] getName] ne $smallest} {
+      replace_cell [sta_cell $inst] $smallest
+    }
+  }
+  estimate_parasitics -placement
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set upsized 0
+    set at_largest 0
+    foreach inst $buffers {
+      if {[worst_sink_slew $inst] <= $target} continue
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index == [llength $sizes] - 1} {
+        incr at_largest
+        continue
+      }
+      replace_cell [sta_cell $inst] [lindex $sizes [expr {$index + 1}]]
+      incr upsized
+    }
+    estimate_parasitics -placement
+    puts "tree_sizes: pass $pass upsized $upsized buffers, $at_largest over $target ns at the largest size"
+    if {!$upsized} break
+  }
+  set counts {}
+  foreach inst $buffers {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  puts "tree_sizes: [llength $buffers] clock buffers: [join [lmap {master count} $counts {format %s:%d $master $count}] {, }]"
+}
