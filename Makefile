@@ -153,6 +153,7 @@ include flow/own_checks.mk
 include flow/finish.mk
 include flow/views.mk
 include flow/clock_report.mk
+include flow/tree_report.mk
 include flow/bist_load.mk
 
 # The BIST load's activity (a gate-level simulation of the final netlist,

@@ -313,26 +313,62 @@ before RSTn rises.
 Clock tree
 ----------
 
-CLK enters at the north pad and splits at the root into two trees: one for
-the macros' clock pins (the functional and BIST clocks of the eleven SRAMs)
-and one for the registers. Each clock gate (``sg13g2_slgcp_1``, the kit's only
-size) and each clock multiplexer of the HCLK and SCLK domains drives a
-``sg13g2_buf_16`` placed beside it before the tree is built, and the tree
-builder grows a subtree from each of these buffers. The DOTCLK_DIV tree has
-two registers behind the divider. The tree uses ``sg13g2_buf_16`` throughout,
-leaf clusters of at most 8 sinks (the kit's fanout limit), and repeaters
-every 200 um.
+CLK enters at the north pad. The pad's core-side output is weak (0.79 ns of
+slew into the 285 fF of release 1.0's root wire at the slow corner), so a
+``sg13g2_buf_16`` beside each clock input pad (CLK, HCLK, SCLK) drives the
+wire to its tree. Each clock gate (``sg13g2_slgcp_1``, the kit's only size)
+and each clock multiplexer of the HCLK and SCLK domains drives a buffer
+placed beside it before the tree is built, and the tree builder grows a
+subtree from each of these buffers. The DOTCLK_DIV tree has two registers
+behind the divider, and its buffer is left as it is.
+
+The tree builder makes an H-tree of leaf clusters of at most 8 sinks within
+50 um (the kit's fanout limit), with repeaters every 400 um. At 200 um the
+register tree had two more levels and a median register 0.43 ns later on
+the tree stage (e11 against e12). It is run without dummy loads and without
+its obstruction handling, which moved branch buffers of the register tree
+off the edge corridors' placement blockages by up to 1.2 mm, away from their
+sinks; detailed placement moves a buffer that lands on a macro by less than
+half the macro's height. After the tree is built:
+
+* every clock buffer over the fanout of 8 gets a twin that takes half of its
+  loads,
+* each clock gate's clock input and each clock multiplexer's CLK input is
+  moved to a tap on an ancestor net, chosen so that the median register
+  behind it arrives with the median of the other CLK registers
+  (``flow/clock_taps.tcl``); in shift mode this balances the HCLK and SCLK
+  port registers with the CLK ones,
+* the macros' clock pins, kept off the clock net while the tree is built,
+  hang on a tap fed from the branch of their earliest capture register, at
+  the arrival that gives each macro its lead over those registers
+  (``CLOCK_MACRO_LEADS``, release 1.0's leads at sign-off),
+* every clock buffer is sized for its load (``flow/tree_sizes.tcl``).
+
+Sizing starts every buffer at the smallest size of ``CLOCK_BUFFER_SIZES``
+and steps up any buffer with a sink over ``CLOCK_SINK_SLEW`` (0.10 ns at the
+slow corner on the placement estimate) until none is over or it has the
+largest size. A buffer still over at the largest size drives a long wire,
+and its far registers get a buffer among them. The target leaves room below
+the post-route repair's own threshold (0.18 ns at the slow corner), so the
+repair has no clock edit to make; sign-off's limit is 150 ps at the typical
+corner. The flow's clock wire estimate (2.49 ohm/um, 0.145 fF/um) is about
+twice sign-off's extraction in resistance, so a 400 um segment adds about
+58 fF and stays within one buffer's drive.
 
 The tree is built to these figures at the slow corner with sign-off's
 extraction:
 
+* CLK at the registers within 2.5 ns of the pad, and within 0.7 ns of each
+  other,
 * clock pin slew at most 150 ps at the typical corner (sign-off's limit),
 * port registers of each mode within 1.2 ns of their mean arrival (port
   skew),
+* each macro's lead over its capture registers at least release 1.0's,
 * no clock edit left for the post-route repair.
 
 The measured insertion delay and skew of each clock group come from
-``make clock-report`` and are recorded with each run in runs/.
+``make clock-report``, and those of the tree stage from ``make
+tree-report``, and are recorded with each run in runs/.
 
 Pins and pads
 =============
@@ -809,7 +845,7 @@ moves there beside their pads.
 The macros block Metal1 to Metal4, and Metal5, the only signal layer over
 them, runs horizontally. No net can cross a macro upright, so traffic between
 the zones of one column (its channels, the gaps and the region above it) must
-leave through the channel mouths into the spine. Three measures make the
+leave through the channel mouths into the spine. Two measures make the
 router see and take that path (runs/r12):
 
 - The flow reads the SRAM views without their Metal4 obstructions and puts
@@ -819,9 +855,6 @@ router see and take that path (runs/r12):
 - Every net with loads in a zone of a column that does not hold its driver
   gets a buffer for those loads in the spine beside the column (channel
   ports), after global placement and again before global routing.
-- Clock tree buffers whose sinks lie in one zone move into it, and those
-  whose sinks lie in several zones move into the spine, before timing repair
-  after the tree.
 
 Power grid
 ==========

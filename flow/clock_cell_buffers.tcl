@@ -119,3 +119,136 @@ proc buffer_clock_pads {block} {
   puts "clock_cell_buffers: $added clock pad buffers"
   return $added
 }
+
+# CLOCK FANOUT
+# A clock buffer over the fanout limit gets a twin with the same input, which
+# takes the eastern half of its loads and stands at their centre, until no
+# clock buffer is over the limit. On the candidate build of 8ad9117 (r26) a
+# twin beside its original, a leaf buffer in the spine of the gray column,
+# drove its five loads 650 um away at 356 ps of slew (typical corner; limit
+# 150). The tree stage runs it after the tree builder, whose branches can
+# drive 16 loads when repeaters are far apart, and the post-route repair
+# again.
+proc twin_clock_buffers {block limit} {
+  set twins 0
+  set over 1
+  while {$over} {
+    set over 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+      }
+      if {$driver eq "" || [llength $loads] <= $limit} continue
+      set inst [$driver getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      set twin_name "[$inst getName]_twin"
+      set twin_net_name "[$net getName]_twin"
+      set suffix 0
+      while {[$block findInst $twin_name] ne "NULL" || [$block findNet $twin_net_name] ne "NULL"} {
+        set twin_name "[$inst getName]_twin_$suffix"
+        set twin_net_name "[$net getName]_twin_$suffix"
+        incr suffix
+      }
+      set loads [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+      }}} $loads]
+      set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+      set x 0
+      set y 0
+      foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+      $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+      $twin setPlacementStatus PLACED
+      set twin_net [odb::dbNet_create $block $twin_net_name]
+      $twin_net setSigType [$net getSigType]
+      [$twin findITerm A] connect $input
+      [$twin findITerm X] connect $twin_net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      foreach touched [list $net $input] {
+        if {[$touched getWire] ne "NULL"} {
+          odb::dbWire_destroy [$touched getWire]
+        }
+      }
+      incr twins
+      incr over
+    }
+  }
+  return $twins
+}
+
+# FAR CLOCK SINKS
+# Sinks at the far end of a long clock wire get a buffer among them. FAR_SINKS
+# maps a net's name to its far sinks, each a list whose second element is the
+# sink's iterm. Far sinks of one net that lie apart get a buffer for each
+# group: on r17 one buffer at the centre of six host FIFO sinks spread over
+# 1,020 um left three of them at 261 ps of slew (typical corner; the limit is
+# 150).
+proc buffer_far_clock_sinks {block far_sinks master_name inst_prefix net_prefix} {
+  set buffer_master [[ord::get_db] findMaster $master_name]
+  set group_reach [ord::microns_to_dbu 150.0]
+  set index 0
+  set groups_total 0
+  foreach name [dict keys $far_sinks] {
+    set net [$block findNet $name]
+    set ranked {}
+    foreach sink [dict get $far_sinks $name] {
+      lassign [[[lindex $sink 1] getInst] getLocation] inst_x inst_y
+      lappend ranked [list $inst_y $inst_x $sink]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set groups {}
+    set group {}
+    foreach entry $ranked {
+      if {[llength $group]} {
+        lassign [lindex $group 0] first_y first_x
+        if {abs([lindex $entry 0] - $first_y) + abs([lindex $entry 1] - $first_x) > $group_reach} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach entry $group {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 0]
+      }
+      set count [llength $group]
+      while {[$block findInst "$inst_prefix$index"] ne "NULL" || [$block findNet "$net_prefix$index"] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $buffer_master "$inst_prefix$index"]
+      $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $buffer setPlacementStatus PLACED
+      set far_net [odb::dbNet_create $block "$net_prefix$index"]
+      $far_net setSigType CLOCK
+      foreach entry $group {
+        set iterm [lindex $entry 2 1]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far_net
+      incr index
+      incr groups_total
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $groups_total
+}

@@ -16,6 +16,7 @@ clock_libs_fast = $(FAST_LIBS)
 clock_session = ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF_DIR)/$(clock_corner_$(2)).spef \
 	LIB_FILES="$(clock_libs_$(2))" MODE=$(1) MODE_SDC=$(CLOCK_SDC_DIR)/jbd_$(1).sdc \
 	CORNER=$(clock_corner_$(2)) ROWS=$(CLOCK_REPORT_DIR)/$(1)_$(2).rows \
+	MACRO_ROWS=$(CLOCK_REPORT_DIR)/macro_$(2).rows \
 	$(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
 	>$(CLOCK_REPORT_DIR)/$(1)_$(2).log 2>&1 \
 	|| { tail -n 5 $(CLOCK_REPORT_DIR)/$(1)_$(2).log; status=1; };
@@ -35,4 +36,6 @@ clock-report:
 	  done; done; } >$(CLOCK_REPORT_DIR)/clock_report.txt; \
 	echo "Clock insertion delay and skew in ns, late arrivals with the mode's derates ($(CLOCK_ODB))"; \
 	cat $(CLOCK_REPORT_DIR)/clock_report.txt; \
+	echo "Macro ports, func mode: clock pin, capture registers, earliest capture, lead, setup from outputs, hold and setup at inputs"; \
+	cat $(CLOCK_REPORT_DIR)/macro_slow.rows $(CLOCK_REPORT_DIR)/macro_fast.rows || status=1; \
 	exit $$status

@@ -67,20 +67,22 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(JBD_ROOT)/flow/post_global_place.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks, with repeaters every 200 um. The tree builder's buffers
-# are sized afterwards for their loads (flow/tree_sizes.tcl, doc/plan.rst).
-# Its obstruction handling is off: it moved branch buffers of the register
-# tree off the edge corridors' placement blockages by up to 1.2 mm, away from
-# their sinks, and detailed placement moves a buffer that lands on a macro by
-# less than half the macro's height. Dummy loads are off, because the tree is
-# balanced by its structure and sizes.
+# Tree structure, taps and sizes in doc/plan.rst (Clock tree). The kit's
+# fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
+# sinks. The tree builder's own obstruction handling and dummy loads are
+# off, and CTS_ARGS replaces the flow's cluster and distance settings.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-	-distance_between_buffers 200 -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 \
+	-distance_between_buffers 400 -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 \
 	-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
 	-dont_use_dummy_load -no_obstruction_aware
 export CLOCK_BUFFER_SIZES = sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_SINK_SLEW = 0.10
+# Each macro's lead of its clock pins over its earliest capture register,
+# release 1.0's at sign-off (slow corner, runs/r37_clock_baseline.rst)
+export CLOCK_MACRO_LEADS = u_core.u_band0.u_sram 0.657 u_core.u_band1.u_sram 0.659 \
+	u_core.u_band2.u_sram 0.897 u_core.u_band3.u_sram 0.841 u_core.u_ctx.u_sram 0.751 \
+	u_core.u_gray0.u_sram 0.750 u_core.u_gray1.u_sram 0.757 u_core.u_gray2.u_sram 0.570 \
+	u_core.u_gray3.u_sram 0.567 u_core.u_pat0.u_sram 0.645 u_core.u_pat1.u_sram 0.751
 export HOLD_SLACK_MARGIN = 0.05
 # Margins for the detours of detailed routing. On r14a the flow had met setup
 # and repaired every slew and capacitance limit at global route, and sign-off

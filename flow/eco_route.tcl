@@ -207,58 +207,8 @@ proc repair_round {round detoured} {
   # r14b unrouted. The clock edits go in before extraction, since moving a pin
   # to another net under read parasitics stopped the timer.
   global_route -start_incremental
-  # CLOCK FANOUT
-  # A clock buffer over the fanout limit gets a twin with the same input,
-  # which takes the eastern half of its loads and stands at their centre. On
-  # the candidate build of 8ad9117 (r26) a twin beside its original, a leaf
-  # buffer in the spine of the gray column, drove its five loads 650 um away
-  # at 356 ps of slew (typical corner; limit 150).
-  set twins 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-    }
-    if {$driver eq "" || [llength $loads] <= 8} continue
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set twin_name "[$inst getName]_twin"
-    set suffix [free_index $block "${twin_name}_" "[$net getName]_twin_" 0]
-    if {[$block findInst $twin_name] ne "NULL" || [$block findNet "[$net getName]_twin"] ne "NULL"} {
-      set twin_name "${twin_name}_$suffix"
-    }
-    set loads [lsort -command {apply {{a b} {
-      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-    }}} $loads]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-    set x 0
-    set y 0
-    foreach iterm $moved {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
-    $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block [string map [list [$inst getName] [$net getName]] $twin_name]]
-    $twin_net setSigType [$net getSigType]
-    [$twin findITerm A] connect $input
-    [$twin findITerm X] connect $twin_net
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    foreach touched [list $net $input] {
-      if {[$touched getWire] ne "NULL"} {
-        odb::dbWire_destroy [$touched getWire]
-      }
-    }
-    incr twins
-  }
+  # CLOCK FANOUT (flow/clock_cell_buffers.tcl)
+  set twins [twin_clock_buffers $block 8]
   puts "eco_route: $twins clock buffers twinned"
 
 
@@ -314,62 +264,7 @@ proc repair_round {round detoured} {
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend far_sinks [[$iterm getNet] getName] [list $pin $iterm]
   }
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-  # Far sinks of one net that lie apart get a buffer for each group: on r17 one
-  # buffer at the centre of six host FIFO sinks spread over 1,020 um left
-  # three of them at 261 ps of slew (typical corner; the limit is 150).
-  set group_reach [ord::microns_to_dbu 150.0]
-  set index 0
-  set groups_total 0
-  foreach name [dict keys $far_sinks] {
-    set net [$block findNet $name]
-    set ranked {}
-    foreach sink [dict get $far_sinks $name] {
-      lassign [[[lindex $sink 1] getInst] getLocation] inst_x inst_y
-      lappend ranked [list $inst_y $inst_x $sink]
-    }
-    set ranked [lsort -integer -index 0 $ranked]
-    set groups {}
-    set group {}
-    foreach entry $ranked {
-      if {[llength $group]} {
-        lassign [lindex $group 0] first_y first_x
-        if {abs([lindex $entry 0] - $first_y) + abs([lindex $entry 1] - $first_x) > $group_reach} {
-          lappend groups $group
-          set group {}
-        }
-      }
-      lappend group $entry
-    }
-    lappend groups $group
-    foreach group $groups {
-      set x 0
-      set y 0
-      foreach entry $group {
-        incr x [lindex $entry 1]
-        incr y [lindex $entry 0]
-      }
-      set count [llength $group]
-      set index [free_index $block clock_far_buffer_ clock_far_net_ $index]
-      set buffer [odb::dbInst_create $block $buffer_master "clock_far_buffer_$index"]
-      $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-      $buffer setPlacementStatus PLACED
-      set far_net [odb::dbNet_create $block "clock_far_net_$index"]
-      $far_net setSigType CLOCK
-      foreach entry $group {
-        set iterm [lindex $entry 2 1]
-        $iterm disconnect
-        $iterm connect $far_net
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $far_net
-      incr index
-      incr groups_total
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set groups_total [buffer_far_clock_sinks $block $far_sinks sg13g2_buf_8 clock_far_buffer_ clock_far_net_]
   puts "eco_route: $groups_total clock buffers for [dict size $far_sinks] nets with sinks over $clock_slew_limit ns"
   global_connect
 

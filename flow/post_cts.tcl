@@ -1,11 +1,21 @@
 # TREE CELL SIZES AND CHANNEL PORTS
-# Each clock buffer is sized for its load (flow/tree_sizes.tcl), and any
-# repair net that crosses a macro column gets channel port buffers, before
-# timing repair, so that repair sees the final topology. The tree builder's
-# buffers stay where it placed them.
+# Clock buffers over the fanout limit get twins, each clock buffer is sized
+# for its load (flow/tree_sizes.tcl), and any repair net that crosses a
+# macro column gets channel port buffers, before timing repair, so that
+# repair sees the final topology. The tree builder's buffers stay where it
+# placed them.
+source $::env(JBD_ROOT)/flow/clock_cell_buffers.tcl
 source $::env(JBD_ROOT)/flow/tree_sizes.tcl
+puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned"
 set_propagated_clock [all_clocks]
 size_clock_tree [ord::get_db_block] $::env(CLOCK_BUFFER_SIZES) $::env(CLOCK_SINK_SLEW)
+source $::env(JBD_ROOT)/flow/clock_taps.tcl
+set taps [tap_clock_branches [ord::get_db_block] 0.15]
+incr taps [hang_macro_clocks [ord::get_db_block] $::env(CLOCK_MACRO_LEADS) 0.15]
+if {$taps} {
+  puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned after the taps"
+  size_clock_tree [ord::get_db_block] $::env(CLOCK_BUFFER_SIZES) $::env(CLOCK_SINK_SLEW)
+}
 detailed_placement
 source $::env(JBD_ROOT)/flow/channel_ports.tcl
 detailed_placement

@@ -49,7 +49,7 @@ proc sta_cell {inst} {
   return $cell
 }
 
-proc size_clock_tree {block sizes target} {
+proc size_buffers {block sizes target} {
   set buffers [clock_tree_buffers $block]
   set smallest [lindex $sizes 0]
   foreach inst $buffers {
@@ -75,6 +75,35 @@ proc size_clock_tree {block sizes target} {
     puts "tree_sizes: pass $pass upsized $upsized buffers, $at_largest over $target ns at the largest size"
     if {!$upsized} break
   }
+  return $buffers
+}
+
+# A buffer still over the target at the largest size drives a long wire, and
+# its far sinks get a buffer among them (flow/clock_cell_buffers.tcl), after
+# which the sizes are chosen again. Only registers' clock pins count as far
+# sinks. A buffer's input slew costs delay, which the tree's balance takes
+# up, while a new buffer beside it would only add a stage. Clock gates,
+# multiplexers and macros hang on taps (flow/clock_taps.tcl) whose timing
+# is chosen for them, and another stage there would undo it.
+proc size_clock_tree {block sizes target} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set buffers [size_buffers $block $sizes $target]
+    set far_sinks [dict create]
+    foreach inst $buffers {
+      if {[[$inst getMaster] getName] ne [lindex $sizes end] || [worst_sink_slew $inst] <= $target} continue
+      set net_name [[[$inst findITerm X] getNet] getName]
+      foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        if {[get_property $pin slew_max] <= $target} continue
+        if {[get_property $pin lib_pin_name] ne "CLK" || [string match sg13g2_slgcp* [get_property [$pin instance] ref_name]]} continue
+        dict lappend far_sinks $net_name [list $pin [sta::sta_to_db_pin $pin]]
+      }
+    }
+    if {![dict size $far_sinks] || $round == 4} break
+    set added [buffer_far_clock_sinks $block $far_sinks [lindex $sizes 0] clock_tree_far_buffer_ clock_tree_far_net_]
+    estimate_parasitics -placement
+    puts "tree_sizes: round $round, $added buffers for the far sinks of [dict size $far_sinks] nets"
+  }
+  set buffers [clock_tree_buffers $block]
   set counts {}
   foreach inst $buffers {
     dict incr counts [[$inst getMaster] getName]

@@ -214,8 +214,8 @@ if {$pin_rows ne ""} {
 # MACRO LEAD AND VIDEO WINDOW (func mode, when MACRO_ROWS is set)
 # For each macro port: the late arrival of CLK at its clock pin, the earliest
 # late arrival at the registers that capture its read data, the lead between
-# them, the worst setup slack from its outputs and the worst hold slack at
-# its inputs. Then the setup and hold slack of the video outputs, whose
+# them, the worst setup slack from its outputs, and the worst hold and setup
+# slack at its inputs. Then the setup and hold slack of the video outputs, whose
 # window the DOTCLK buffer sets.
 proc worst_slack {delay args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
@@ -254,12 +254,13 @@ if {[info exists ::env(MACRO_ROWS)] && $::env(MACRO_ROWS) ne "" && $::env(MODE) 
         lassign {- - -} first lead setup
       }
       set hold [worst_slack min -to $inputs]
-      puts $macro_rows [join [list [get_full_name $macro]/$port $::env(CORNER) [format %.3f $pin_arrival] [llength $captures] $first $lead $setup $hold] "\t"]
+      set input_setup [worst_slack max -to $inputs]
+      puts $macro_rows [join [list [get_full_name $macro]/$port $::env(CORNER) [format %.3f $pin_arrival] [llength $captures] $first $lead $setup $hold $input_setup] "\t"]
     }
   }
   foreach port {LVALID VDO} {
     set pins [get_ports $port*]
-    puts $macro_rows [join [list port:$port $::env(CORNER) - [llength $pins] - - [worst_slack max -to $pins] [worst_slack min -to $pins]] "\t"]
+    puts $macro_rows [join [list port:$port $::env(CORNER) - [llength $pins] - - [worst_slack max -to $pins] [worst_slack min -to $pins] -] "\t"]
   }
   close $macro_rows
 }
