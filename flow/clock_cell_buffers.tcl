@@ -1,3 +1,27 @@
+# A clock buffer of MASTER_NAME at X Y, fed from INPUT_NET, that takes LOADS
+# onto a net of its own. The routes of every net it touches are destroyed.
+proc insert_clock_buffer {block master_name inst_name net_name x y input_net loads} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $inst_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block $net_name]
+  $buffer_net setSigType CLOCK
+  set touched [list $input_net]
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ni $touched} { lappend touched [$iterm getNet] }
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $buffer_net
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $buffer
+}
+
 # CLOCK GATE AND MULTIPLEXER OUTPUT BUFFERS
 # The kit's clock gate (sg13g2_slgcp_1) comes in one size, and the tree
 # builder roots each gated tree at the centre of its sinks, away from the
@@ -9,7 +33,6 @@
 # Run before the clock tree, so that the tree starts at the buffer and is
 # balanced with it; a gate that already drives such a buffer is left alone.
 proc buffer_clock_cells {block} {
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set reach [ord::microns_to_dbu 20.0]
   set added 0
   set index 0
@@ -40,20 +63,8 @@ proc buffer_clock_cells {block} {
     while {[$block findInst clock_gate_buffer_$index] ne "NULL" || [$block findNet clock_gate_net_$index] ne "NULL"} {
       incr index
     }
-    set buffer [odb::dbInst_create $block $master clock_gate_buffer_$index]
-    $buffer setLocation $gate_x $gate_y
-    $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $block clock_gate_net_$index]
-    $buffer_net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $buffer_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffer_net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    set buffer [insert_clock_buffer $block sg13g2_buf_16 clock_gate_buffer_$index clock_gate_net_$index \
+      $gate_x $gate_y $net $loads]
     puts "clock_cell_buffers: [$buffer getName] after [$inst getName], [llength $loads] loads"
     incr added
   }
@@ -71,7 +82,6 @@ proc buffer_clock_cells {block} {
 # Run before the clock tree; a pad that already drives such a buffer is left
 # alone.
 proc buffer_clock_pads {block} {
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set core [$block getCoreArea]
   set inset [ord::microns_to_dbu 10.0]
   set added 0
@@ -99,20 +109,8 @@ proc buffer_clock_pads {block} {
     set x [expr {min(max($pad_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
     set y [expr {min(max($pad_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
     set name [string range $pad_name 6 end]
-    set buffer [odb::dbInst_create $block $master clock_pad_buffer_$name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $block clock_pad_net_$name]
-    $buffer_net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $buffer_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffer_net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    set buffer [insert_clock_buffer $block sg13g2_buf_16 clock_pad_buffer_$name clock_pad_net_$name \
+      $x $y $net $loads]
     puts "clock_cell_buffers: [$buffer getName] after $pad_name, [llength $loads] loads"
     incr added
   }
@@ -164,22 +162,8 @@ proc twin_clock_buffers {block limit} {
         incr x $load_x
         incr y $load_y
       }
-      set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
-      $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-      $twin setPlacementStatus PLACED
-      set twin_net [odb::dbNet_create $block $twin_net_name]
-      $twin_net setSigType [$net getSigType]
-      [$twin findITerm A] connect $input
-      [$twin findITerm X] connect $twin_net
-      foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $twin_net
-      }
-      foreach touched [list $net $input] {
-        if {[$touched getWire] ne "NULL"} {
-          odb::dbWire_destroy [$touched getWire]
-        }
-      }
+      insert_clock_buffer $block [[$inst getMaster] getName] $twin_name $twin_net_name \
+        [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}] $input $moved
       incr twins
       incr over
     }
@@ -188,14 +172,15 @@ proc twin_clock_buffers {block limit} {
 }
 
 # FAR CLOCK SINKS
-# Sinks at the far end of a long clock wire get a buffer among them. FAR_SINKS
+# Sinks at the far end of a long clock wire get a buffer among them, placed
+# by their pins: on r39 a buffer placed by a band macro's origin, 580 um from
+# its clock pin, left the pin over the limit in every repair round. FAR_SINKS
 # maps a net's name to its far sinks, each a list whose second element is the
 # sink's iterm. Far sinks of one net that lie apart get a buffer for each
 # group: on r17 one buffer at the centre of six host FIFO sinks spread over
 # 1,020 um left three of them at 261 ps of slew (typical corner; the limit is
 # 150).
 proc buffer_far_clock_sinks {block far_sinks master_name inst_prefix net_prefix} {
-  set buffer_master [[ord::get_db] findMaster $master_name]
   set group_reach [ord::microns_to_dbu 150.0]
   set index 0
   set groups_total 0
@@ -203,8 +188,8 @@ proc buffer_far_clock_sinks {block far_sinks master_name inst_prefix net_prefix}
     set net [$block findNet $name]
     set ranked {}
     foreach sink [dict get $far_sinks $name] {
-      lassign [[[lindex $sink 1] getInst] getLocation] inst_x inst_y
-      lappend ranked [list $inst_y $inst_x $sink]
+      set pin_box [[lindex $sink 1] getBBox]
+      lappend ranked [list [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $sink]
     }
     set ranked [lsort -integer -index 0 $ranked]
     set groups {}
@@ -231,23 +216,10 @@ proc buffer_far_clock_sinks {block far_sinks master_name inst_prefix net_prefix}
       while {[$block findInst "$inst_prefix$index"] ne "NULL" || [$block findNet "$net_prefix$index"] ne "NULL"} {
         incr index
       }
-      set buffer [odb::dbInst_create $block $buffer_master "$inst_prefix$index"]
-      $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-      $buffer setPlacementStatus PLACED
-      set far_net [odb::dbNet_create $block "$net_prefix$index"]
-      $far_net setSigType CLOCK
-      foreach entry $group {
-        set iterm [lindex $entry 2 1]
-        $iterm disconnect
-        $iterm connect $far_net
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $far_net
+      insert_clock_buffer $block $master_name "$inst_prefix$index" "$net_prefix$index" \
+        [expr {$x / $count}] [expr {$y / $count}] $net [lmap entry $group { lindex $entry 2 1 }]
       incr index
       incr groups_total
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
     }
   }
   return $groups_total

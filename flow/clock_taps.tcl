@@ -75,17 +75,8 @@ proc tap_candidate {candidates target tap_delay} {
 # (e25) put the median register 0.35 ns later than taps at the driver (e23).
 proc insert_tap {block iterms net driver_inst name} {
   regsub -all {[^A-Za-z0-9_]+} $name _ name
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_tap_$name]
-  $tap setLocation {*}[$driver_inst getLocation]
-  $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block clock_tap_net_$name]
-  $tap_net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  [$tap findITerm A] connect $net
-  [$tap findITerm X] connect $tap_net
+  insert_clock_buffer $block sg13g2_buf_16 clock_tap_$name clock_tap_net_$name \
+    {*}[$driver_inst getLocation] $net $iterms
   estimate_parasitics -placement
 }
 

@@ -57,3 +57,7 @@ tree stage's legalization then failed with DPL-0036. The main floorplan is
 kept. ``scripts/congestion_map.py`` stops when it reads no macro outline or
 fewer entries than the report holds; run on an empty outline file it failed
 with ``no macros read``.
+
+The trial's configuration (``flow/turned.mk``) and floorplan script
+(``flow/floorplan_turned.tcl``) were removed after release 1.0, since no
+build uses them. They are in release 1.0's commit ``aa1cb31``.

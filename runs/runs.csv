@@ -51,3 +51,5 @@ r33_eco,2026-12-25,"960215d (make eco and make signoff on r32's build folder; 8 
 t34_route_trial,2026-12-25,"882f9a7 (route stage and repair rounds on a copy of r32's global route; 8 threads)",5_2_route after 3 rounds (clean; no fill or sign-off),0.086,-,-,0,-,-,-
 r35_release,2026-12-25,"0e27ae1 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7; exit 0)",6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed; open mutants and routing) + own checks + bist-load + views; --release: SIGNOFF FAIL (failed mutants and routing),0.0097,0,0.015,0,0,832394,50172
 r36_release_rebuild,2026-12-25,"aa1cb31 (release commit; fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7; exit 0)",6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed; open mutants and routing; 6_final.odb equal to r35) + own checks + bist-load + views; --release: SIGNOFF FAIL (failed mutants and routing),0.0097,0,0.015,0,0,832394,50172
+r37_clock_baseline,2026-12-26,"aa1cb31 (release 1.0; r35's databases read again: clock power by class, tree stage against sign-off, macro leads)",measurement on r35 (no build),-,-,-,-,-,-,-
+t38_tree_trials,2026-12-26,"315943f (t19a: fresh clone; make signoff at 8 threads, CPUs 0 to 7; BIST load stopped by hand); tree-stage trials e2 to e28 on r35's placement at 4 threads",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record as expected; open mutants and routing),0.129,0,0.025,0,0,786434,49310

@@ -13,7 +13,8 @@
 # Classes: leaf buffers (clkbuf_leaf_*), branch buffers and repeaters (other
 # clkbuf_*), dummy loads (clkload*), clock gates (sg13g2_slgcp_1), clock
 # multiplexers, the buffers beside gates and multiplexers
-# (clock_gate_buffer_*), and every other clock cell by name stem. Each class
+# (clock_gate_buffer_*), pad buffers, taps, far register buffers, and
+# every other clock cell by name stem. Each class
 # gives its cell count, internal and switching power; the switching power of
 # a cell is that of the net it drives (wire and input pins).
 #
@@ -76,6 +77,9 @@ proc class_of {name cell} {
   if {[string match sg13g2_slgcp* $cell]} { return "clock gates" }
   if {[string match sg13g2_mux2* $cell] && [string match *_mux.u_mux $name]} { return "clock multiplexers" }
   if {[string match clock_gate_buffer_* $name]} { return "gate and multiplexer buffers" }
+  if {[string match clock_pad_buffer_* $name]} { return "pad buffers" }
+  if {[string match clock_tap_* $name]} { return "taps" }
+  if {[string match clock_tree_far_buffer_* $name] || [string match clock_far_buffer_* $name]} { return "far register buffers" }
   regsub {_?[0-9]+$} $name {} stem
   if {$stem eq ""} { set stem "synthesis cells" }
   return "other: $stem"

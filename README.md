@@ -1,16 +1,33 @@
 # JBD halftone decoder chip
 
-**Release 1.0.** The chip of this release is r35 (runs/r35_release.rst):
-one `make signoff` of commit `0e27ae1` on a fresh clone with an empty build
-folder, at 8 threads. The release commit adds to `0e27ae1` only documents
-and records (this README, doc/*.rst, the layout picture, runs/), which no
-stage of the flow reads; sign-off reads runs/signoff.csv, which holds r35's
-figures. The release commit is `aa1cb31` (tag `release-1.0`); r36
-(runs/r36_release_rebuild.rst), one `make signoff` of `aa1cb31` itself on a
-fresh clone, gave the same final database byte for byte and the same
-sign-off figures. **Not signed off**: the verdict of `make signoff` is SIGNOFF OPEN
-and that of `signoff run signoff/jbd_chip.toml --release` is
-SIGNOFF FAIL, on the same two open rows, since the release bars let nothing stay open (section What is closed and what is open).
+**Current release: 1.0.** Each release is named by its commit; no tag
+is kept on main.
+
+| release | commit | build of record | verdict |
+|---|---|---|---|
+| 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
+| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst) | SIGNOFF FAIL on hold (band2's write data, -0.213 ns); not released |
+
+The release commit of 1.0 adds to `0e27ae1` only documents and records
+(this README, doc/*.rst, the layout picture, runs/), which no stage of the
+flow reads; sign-off reads runs/signoff.csv, which holds r35's figures.
+**Not signed off**: the verdict of `make signoff` is SIGNOFF OPEN and that
+of `signoff run signoff/jbd_chip.toml --release` is SIGNOFF FAIL, on the
+same two open rows, since the release bars let nothing stay open (section
+What is closed and what is open). Figures in this README are release
+1.0's (r35) unless a row names release 1.1's candidate (r39).
+
+Release 1.0 still builds from its commit:
+
+    git clone <this repository> jbd-1.0 && cd jbd-1.0
+    git checkout aa1cb31
+    make signoff NUM_CORES=8 CPUS=0-7
+
+At `aa1cb31` the BIST load's activity is built after sign-off on two
+threads, most of it Verilator's build of the final netlist, so that run
+takes well over r35's 2 h 10 min, which had the activity built beside
+sign-off by hand (`make build/own/bist_load/bist.vcd BIST_LOAD_JOBS=6
+CPUS=8-13` once `6_final.v` exists).
 
 The JBD chip renders JBIG2 halftone regions for a 50 ppm, 600 dpi mono laser
 printer. A formatter writes pattern-dictionary and halftone-region segments into
@@ -44,13 +61,50 @@ clean-checkout sign-off of `043fd7a`: MISO moved from the tri-state pad,
 whose delay tables end at 10 pF, to the push-pull `sg13g2_IOPadOut16mA`
 (MISO's pad stood at 10.25 pF), and is driven at all times.
 
-**After the release.** A later change keeps `make signoff` reproducing the
-figures below, or this README says which figures moved and why. The flow
-repeats itself at a fixed thread count: r35's stages up to the tree gave
-r32's database byte for byte, its repair rounds those of the trial t34, and
-r36 r35's final database. Since the release, `b6b4cfb` adds `make
-view-check` to `make views` (the Liberty models against the flat chip); it
-changes no stage of the flow, and no figure below has moved.
+**After the release.** The flow repeats itself at a fixed thread count:
+r35's stages up to the tree gave r32's database byte for byte, its repair
+rounds those of the trial t34, and r36 r35's final database. Since the
+release, `b6b4cfb` adds `make view-check` to `make views` (the Liberty
+models against the flat chip), which changes no stage of the flow.
+
+The clock tree has since been rebuilt for its loads (doc/plan.rst, Clock
+tree), which moves most figures, so `make signoff` of the current commit no
+longer reproduces release 1.0's: its record check fails against
+runs/signoff.csv, which still holds r35's figures, on power, cell area and
+wire length. Release 1.0 spent 36.51 of its 61.85 mW in the clock network
+(runs/r37_clock_baseline.rst): 1,473 `sg13g2_buf_16` in the tree, 680 dummy
+loads, and a tree stage that moved 600 buffers after the tree was built.
+The new tree has buffers beside the clock pads, no dummy loads, repeaters
+every 400 um, taps that balance the clock gates' and clock multiplexers'
+branches and give the macros their lead, and buffers sized for their loads
+(runs/t38_tree_trials.rst). The release 1.1 candidate r39 (block below)
+cut the clock network to 18.64 mW and the total to 43.98 mW, and CLK's
+insertion delay to 2.065 to 2.938 ns at the slow corner (skew 0.873 ns;
+targets 2.5 and 0.7 ns). It failed hold at band2's write data (-0.213 ns),
+after the repair buffered band2's clock pin in each of its four rounds
+(runs/r39_candidate.rst), so it is not released. The current commit adds
+to `2eeb587` the repair's far buffers placed by their sinks' pins, which
+no build has run yet.
+
+| release 1.0 (r35) | release 1.1 candidate (r39) |
+|---|---|
+| ![Clock tree of r35](doc/clock_tree_r35.png) | ![Clock tree of r39](doc/clock_tree_r39.png) |
+
+The clock nets of the routed chips over the floorplan, each a star from
+its driver to its sinks, coloured from the pad (blue) to the leaves (pale
+red) by `scripts/clock_tree_picture.py`. Release 1.0's leaf buffers stand in
+rows at the ends of the central channel with leaf nets up to 1.75 mm long
+(970 mm of stars in all); r39's stand among their registers (359 mm). The
+long green lines of r39 are its macro taps, and the short ones to the
+macros' lower corners the repair's buffers, placed by the macros' origins
+(runs/r39_candidate.rst).
+
+`make signoff` now builds the BIST load's activity beside sign-off, on
+`BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
+`make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13` as the unassisted
+command. Its wall time is not yet measured: r39 reached sign-off's verdict
+in about 2 h 20 min, and its own checks, BIST load and views had not ended
+when this README was written.
 
 ## Targets and measured results
 
@@ -95,6 +149,27 @@ Rows before the routed chip rest on estimated wires and are estimates.
 | power | (figure only) | 61.85 mW at the workload, 36.51 mW of it in the clock network | r35 sign-off (0e27ae1) |
 | hand-off views | every view from `make views` | GDS, LEF, netlists, Liberty and SPEF at three corners, SDC of three modes; sizes in runs/r35_release.rst | r35 (`make views`) |
 
+### Release 1.1 targets
+
+Release 1.0 (r35) beside the release 1.1 candidate r39 (`2eeb587`,
+runs/r39_candidate.rst). Clock figures are CLK at the registers, func mode,
+slow corner, sign-off's extraction (`make clock-report`, or its script on
+r39's extraction).
+
+| target | 1.1 goal | 1.0 (r35) | 1.1 candidate (r39) |
+|---|---|---|---|
+| clock network power at the workload | at most 22 mW | 36.51 mW | 18.64 mW, met |
+| total power at the workload | at most 50 mW | 61.85 mW | 43.98 mW, met |
+| CLK insertion delay, largest | at most 2.5 ns | 3.647 ns | 2.938 ns, missed |
+| CLK skew at the registers | at most 0.7 ns | 1.389 ns | 0.873 ns, missed |
+| sign-off's clock skew | no worse than 1.508 ns | 1.508 ns | clocks group passed (30 of 30) |
+| HCLK and SCLK registers in shift | with the CLK registers | 2.969 to 3.846 ns against 2.258 to 3.846 | 1.971 to 2.973 ns against 2.065 to 2.938, met |
+| macro lead over capture registers | at least release 1.0's | 0.567 to 1.011 ns | 0.050 to 0.805 ns, missed at every macro |
+| setup and hold, every mode and corner | met | met | hold missed (-0.213 ns, band2 write data) |
+| LVALID window | met | +0.010 ns | +0.377 ns |
+| post-route clock edits | none | 2 twins, 10 gate buffers moved, 26 buffers | 17 buffers, 14 of them in round 1 |
+| clock slew, port skew, Liberty limits | as release 1.0 | met | clocks 30 of 30, electrical 28 of 28 |
+
 ## What is closed and what is open
 
 Closed:
@@ -129,12 +204,16 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   stand on the bond pads' TopMetal2; tried again on r35 with signoff 1.6d,
   same result (26 ports at their pad centres). The top-layer check finds no
   signal wire above Metal5 (`make top-layer-check`).
-- Clock tree: `flow/tree_zones.tcl` moves leaf buffers, and the clock gate
-  buffers, into the spine beside a macro column; the repair mends what
-  that leaves (r35's first round put 8 clock gate buffers back beside their
-  gates, and rounds 2 and 3 moved gray2's back by 34 um each, since
-  legalization leaves it beyond the repair's 20 um reach). The tree stage
-  itself is unchanged in this release.
+- Release 1.1 (clock tree): not released. Two routed attempts are recorded,
+  t19a (runs/t38_tree_trials.rst) and the candidate r39
+  (runs/r39_candidate.rst). Both met the power targets, and neither met
+  CLK's insertion delay (at most 2.5 ns; r39 2.938) or skew (at most
+  0.7 ns; r39 0.873). r39 failed hold at band2's write data, its macro
+  leads fell below release 1.0's, and its repair made clock edits. The
+  repair's far buffers now stand at their sinks' pins (not yet built); the
+  macros' taps still need short wires to their pins. The RTL clock gate
+  that the measurement could have called for was not needed: the sizing
+  alone brought the clock network under its target.
 - Thin margins, each met: hold at the fast corner +0.015 ns (gray2's
   collar capture registers, scan data pins); setup +0.0097 ns (LVALID's
   window at its pin); em-check's worst segments, 0.26 um Metal1 cell-pin
@@ -181,9 +260,12 @@ signoff/jbd_chip.toml` on it, then the own checks (`scan-sim`,
 (`views`, into build/views, ending with `view-check`, the comparison of
 the Liberty models with the flat chip), failing if any of them fails. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
-`make route`, `make eco-route` (one repair round on the routed database),
+`make route`, `make tree-report` (the tree stage's clock report, macro
+leads, video window and clock power by class, the last from a sign-off
+power run's activity), `make eco-route` (one repair round on the routed database),
 `make eco` (that, further rounds while a round's verdict is continue, then
 fill, GDS and seal again), `make final`, `make sealed-gds`,
 `make picture`, `make picture-routed`. Flow runs use 8 threads
-(`NUM_CORES`) by default; runs/runs.csv and the run records name the
+(`NUM_CORES`) by default, and the BIST load's activity 6 (`BIST_LOAD_JOBS`,
+on `BIST_LOAD_CPUS` when given); runs/runs.csv and the run records name the
 counts of their stages.
