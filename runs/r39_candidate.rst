@@ -4,8 +4,10 @@ r39: release 1.1 candidate, the rebuilt clock tree
 One ``make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13`` of
 ``2eeb587`` on a fresh clone with an empty build folder, started at 05:59
 UTC. The tree stage is e27's of runs/t38_tree_trials.rst. Sign-off's
-verdict is SIGNOFF FAIL: hold misses at band2's write data. The candidate is
-not released, and release 1.0 stays current. Figures below are sign-off's,
+verdict is SIGNOFF FAIL with 27 groups passed: slack failed on hold at
+band2's write data, and the record check on the figures that moved from
+release 1.0's; mutants and routing stayed open, as on release 1.0. The
+candidate is not released, and release 1.0 stays current. Figures below are sign-off's,
 or ``scripts/clock_report.tcl`` and ``scripts/tree_power.tcl`` on
 sign-off's extraction, slow corner unless named.
 
@@ -253,13 +255,49 @@ sinks' pins (``flow/clock_cell_buffers.tcl``). A macro's tap needs a short
 wire to its pins, without costing its branch the load of a long stub, so
 the taps are to be fed from a trunk of their own (open).
 
-Other groups
-------------
+Sign-off figures
+----------------
 
-Passed before the hold verdict was read: lock, design, size, structure,
-equivalence, placement, crossings, antenna, bench, parasitics, electrical
-(28 of 28), corners, coverage, clocks, constraints, SDC, exceptions, grid
-and power. Global route had no overflow (568,560 of 3,517,502 resources,
-5,067,352 um) and ended at +0.030 ns. The later groups, the own checks,
-the BIST load and the views are in the run's log where they finished
-before this record.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r35
+     - r39
+   * - setup, func and bist, slow / typical / fast (ns)
+     - +0.0097 / +0.620 / +0.969
+     - +0.114 / +0.866 / +1.166
+   * - setup, shift (ns)
+     - +7.192 / +7.754 / +8.089
+     - +7.201 / +7.685 / +7.752
+   * - hold, slow / typical / fast (ns)
+     - +0.170 / +0.067 / +0.015
+     - -0.213 / -0.111 / -0.074
+   * - clock skew, port skew (ns); clock slew (ps, typical)
+     - 1.508, 0.948; 138.2
+     - 0.951, 0.622; 97.0
+   * - DRC markers; LVS; antenna
+     - 0; 25 of 25; pass
+     - 0; 25 of 25; pass
+   * - IR drop, VDD
+     - 0.83%
+     - 0.43% (5.11 mV)
+   * - placed cells, cell area (um2), wire (um)
+     - 50,172, 832,394, 4,423,253
+     - 48,662, 777,160, 4,174,607
+
+The record check failed on cell_area_um2 (7.7716e+05 against 8.3239e+05),
+hold_slack_ns, power_mw (43.976 against 61.848) and wire_length_um
+(4.1746e+06 against 4.4232e+06). Global route had no overflow (568,560 of
+3,517,502 resources, 5,067,352 um) and ended at +0.030 ns. The BIST load's
+activity, built beside sign-off on CPUs 8 to 13, was ready before sign-off
+ended (ACTIVITY PASS). The own checks passed: scan shift (chains of
+1,343, 1,344, 1,344 and 1,344 flops), four-state simulation, em-check at
+the workload (worst Metal1 piece at 27.6%, against 93.6% on r35) and the
+top-layer check. The BIST load passed at every corner (estimates, abstract
+SRAM views): VDD drop 17.11, 19.23 and 22.58 mV and VSS 14.26, 16.19 and
+18.95 mV at the slow, typical and fast corners (limit 36 mV), worst Metal1
+piece at 50.4% (fast), 117 to 192 mW. The floorplan and flow checks passed.
+Sign-off's verdict came at 08:20 UTC, 2 h 21 min after the start, and the
+BIST load had passed by 08:33; the views were still being written when this
+record was made, and are not judged here.

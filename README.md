@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst) | SIGNOFF FAIL on hold (band2's write data, -0.213 ns); not released |
+| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst) | `make signoff` SIGNOFF FAIL, 27 groups passed: slack (hold, -0.213 ns at band2's write data) and record failed, mutants and routing open; not released |
 
 The release commit of 1.0 adds to `0e27ae1` only documents and records
 (this README, doc/*.rst, the layout picture, runs/), which no stage of the
@@ -103,8 +103,9 @@ macros' lower corners the repair's buffers, placed by the macros' origins
 `BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
 `make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13` as the unassisted
 command. Its wall time is not yet measured: r39 reached sign-off's verdict
-in about 2 h 20 min, and its own checks, BIST load and views had not ended
-when this README was written.
+in 2 h 21 min, its own checks and BIST load passed by 2 h 35 min, with the
+activity built beside sign-off, and its views had not ended when this
+README was written.
 
 ## Targets and measured results
 
@@ -162,13 +163,19 @@ r39's extraction).
 | total power at the workload | at most 50 mW | 61.85 mW | 43.98 mW, met |
 | CLK insertion delay, largest | at most 2.5 ns | 3.647 ns | 2.938 ns, missed |
 | CLK skew at the registers | at most 0.7 ns | 1.389 ns | 0.873 ns, missed |
-| sign-off's clock skew | no worse than 1.508 ns | 1.508 ns | clocks group passed (30 of 30) |
+| sign-off's clock skew | no worse than 1.508 ns | 1.508 ns | 0.951 ns, met |
 | HCLK and SCLK registers in shift | with the CLK registers | 2.969 to 3.846 ns against 2.258 to 3.846 | 1.971 to 2.973 ns against 2.065 to 2.938, met |
 | macro lead over capture registers | at least release 1.0's | 0.567 to 1.011 ns | 0.050 to 0.805 ns, missed at every macro |
 | setup and hold, every mode and corner | met | met | hold missed (-0.213 ns, band2 write data) |
 | LVALID window | met | +0.010 ns | +0.377 ns |
 | post-route clock edits | none | 2 twins, 10 gate buffers moved, 26 buffers | 17 buffers, 14 of them in round 1 |
-| clock slew, port skew, Liberty limits | as release 1.0 | met | clocks 30 of 30, electrical 28 of 28 |
+| clock slew, port skew, Liberty limits | as release 1.0 | 138.2 ps, 0.948 ns, 28 of 28 | 97.0 ps, 0.622 ns, 28 of 28, met |
+| DRC with seal ring and fill, LVS, antenna | clean | 0 markers, 25 of 25, pass | 0 markers, 25 of 25, pass, met |
+| IR drop and em-check at the workload | within 3%, no segment over | 0.83%, worst Metal1 93.6% | 0.43%, worst Metal1 27.6%, met |
+| gate-level simulation, equivalence, crossings | pass | pass | 18 of 18, pass, pass, met |
+| scan shift, four-state simulation | pass | pass | pass, met |
+| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 17.11 / 19.23 / 22.58 mV, VSS 14.26 / 16.19 / 18.95 mV at slow / typical / fast, worst Metal1 50.4% (fast), met (estimates, abstract SRAM views) |
+| floorplan, flow and top-layer checks; views and view-check | pass | pass | floorplan, flow and top-layer checks pass; views not finished when this was written |
 
 ## What is closed and what is open
 
