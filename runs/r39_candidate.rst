@@ -298,6 +298,8 @@ top-layer check. The BIST load passed at every corner (estimates, abstract
 SRAM views): VDD drop 17.11, 19.23 and 22.58 mV and VSS 14.26, 16.19 and
 18.95 mV at the slow, typical and fast corners (limit 36 mV), worst Metal1
 piece at 50.4% (fast), 117 to 192 mW. The floorplan and flow checks passed.
-Sign-off's verdict came at 08:20 UTC, 2 h 21 min after the start, and the
-BIST load had passed by 08:33; the views were still being written when this
-record was made, and are not judged here.
+``make clock-report`` gave the figures above, and ``make views`` wrote
+every view, with view-check passing at every corner. Sign-off's verdict
+came 2 h 21 min after the start, and the whole ``make signoff`` took
+2 h 36 min (155 min 37 s), ending with exit status 2 because sign-off
+failed.

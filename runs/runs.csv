@@ -53,4 +53,4 @@ r35_release,2026-12-25,"0e27ae1 (fresh clone; empty build; make signoff at 8 thr
 r36_release_rebuild,2026-12-25,"aa1cb31 (release commit; fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7; exit 0)",6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed; open mutants and routing; 6_final.odb equal to r35) + own checks + bist-load + views; --release: SIGNOFF FAIL (failed mutants and routing),0.0097,0,0.015,0,0,832394,50172
 r37_clock_baseline,2026-12-26,"aa1cb31 (release 1.0; r35's databases read again: clock power by class, tree stage against sign-off, macro leads)",measurement on r35 (no build),-,-,-,-,-,-,-
 t38_tree_trials,2026-12-26,"315943f (t19a: fresh clone; make signoff at 8 threads, CPUs 0 to 7; BIST load stopped by hand); tree-stage trials e2 to e28 on r35's placement at 4 threads",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record as expected; open mutants and routing),0.129,0,0.025,0,0,786434,49310
-r39_candidate,2026-12-26,"2eeb587 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed slack (hold at band2 write data) and record; open mutants and routing) + own checks,0.114,0,-0.213,0,0,777160,48662
+r39_candidate,2026-12-26,"2eeb587 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed slack (hold at band2 write data) and record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 36 min),0.114,0,-0.213,0,0,777160,48662

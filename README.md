@@ -102,10 +102,9 @@ macros' lower corners the repair's buffers, placed by the macros' origins
 `make signoff` now builds the BIST load's activity beside sign-off, on
 `BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
 `make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13` as the unassisted
-command. Its wall time is not yet measured: r39 reached sign-off's verdict
-in 2 h 21 min, its own checks and BIST load passed by 2 h 35 min, with the
-activity built beside sign-off, and its views had not ended when this
-README was written.
+command. On r39 that run took 2 h 36 min from a fresh clone, with the
+activity ready before sign-off's verdict (2 h 21 min); it exits non-zero
+there, since sign-off failed.
 
 ## Targets and measured results
 
@@ -175,7 +174,7 @@ r39's extraction).
 | gate-level simulation, equivalence, crossings | pass | pass | 18 of 18, pass, pass, met |
 | scan shift, four-state simulation | pass | pass | pass, met |
 | BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 17.11 / 19.23 / 22.58 mV, VSS 14.26 / 16.19 / 18.95 mV at slow / typical / fast, worst Metal1 50.4% (fast), met (estimates, abstract SRAM views) |
-| floorplan, flow and top-layer checks; views and view-check | pass | pass | floorplan, flow and top-layer checks pass; views not finished when this was written |
+| floorplan, flow and top-layer checks; views and view-check | pass | pass | pass, view-check at every corner, met |
 
 ## What is closed and what is open
 
