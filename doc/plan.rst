@@ -339,10 +339,14 @@ half the macro's height. After the tree is built:
   (``flow/clock_taps.tcl``); in shift mode this balances the HCLK and SCLK
   port registers with the CLK ones,
 * the macros' clock pins, kept off the clock net while the tree is built,
-  hang on a tap fed from the branch of their earliest capture register, at
-  the arrival that gives each macro its lead over those registers
-  (``CLOCK_MACRO_LEADS``, release 1.0's leads at sign-off),
+  hang on a chain of clock buffers of their own (``flow/clock_taps.tcl``),
 * every clock buffer is sized for its load (``flow/tree_sizes.tcl``).
+
+The clock gates' and multiplexers' taps are chosen with TEST held high, as
+in shift mode, so that the HCLK and SCLK registers' arrival is CLK's
+through input A1; with TEST free, as the flow's constraints leave it, their
+late arrival was HCLK's or SCLK's through A0. Each tap takes the ancestor
+net whose arrival, with the tap, comes nearest to the branch's target.
 
 Sizing starts every buffer at the smallest size of ``CLOCK_BUFFER_SIZES``
 and steps up any buffer with a sink over ``CLOCK_SINK_SLEW`` (0.10 ns at the
@@ -351,9 +355,49 @@ largest size. A buffer still over at the largest size drives a long wire,
 and its far registers get a buffer among them. The target leaves room below
 the post-route repair's own threshold (0.18 ns at the slow corner), so the
 repair has no clock edit to make; sign-off's limit is 150 ps at the typical
-corner. The flow's clock wire estimate (2.49 ohm/um, 0.145 fF/um) is about
-twice sign-off's extraction in resistance, so a 400 um segment adds about
-58 fF and stays within one buffer's drive.
+corner. The flow's clock wire estimate is sign-off's extraction of r39's
+clock nets, 1.08 ohm/um and 0.174 fF/um before the corner factor
+(``flow/layer_rc.tcl``), where the platform gives 2.49 ohm/um and 0.145 fF/um;
+with it the tree stage reads r39's CLK registers 0.02 ns later than
+sign-off on average (sd 0.09 ns), against 0.20 ns with the platform's. A
+400 um segment adds about 78 fF at the slow corner and stays within one
+buffer's drive. Wires that the router takes round a macro are the exception:
+r39's drain registers came 0.45 ns later at sign-off than on the tree stage,
+behind a level-4 net of the band column that crosses band1 and band2.
+
+Macro clock chains
+------------------
+
+The macros' clock pins sit on the macros' edges, up to 2.3 mm of wire from
+the clock pad. On r39 a single tap beside its net's driver drove up to
+1.5 mm of wire to each macro, the pins' slew reached 0.96 ns on the tree
+stage, the post-route repair buffered ten of the eleven macros, and band2's
+clock came so late that hold failed at its write data (runs/r39_candidate.rst).
+Now a root buffer beside the CLK pad's buffer, fed from the pad like it,
+starts a chain for each macro, or for each pair of macros whose clock pins
+face each other across one channel (band0 and band1, band2 and band3, gray0
+and gray1, gray2 and gray3). The chain's buffers (``sg13g2_buf_16`` before
+sizing) stand at most ``CLOCK_TAP_SPACING`` (700 um) apart on the path that
+crosses the fewest macros (the two L shapes and the Z shapes through the
+middle of the core), and the last one stands in the channel beside the
+pins. A wire over a macro can use only Metal5, which is closed along the
+pin edges, so the router takes it round the macro's end. The chain starts
+at the root or at an ancestor net of the macro's earliest capture register,
+whichever gives the arrival nearest below that register's less the macro's
+lead (``CLOCK_MACRO_LEADS``, release 1.0's leads at sign-off), each chain
+buffer taken as ``CLOCK_TAP_STAGE`` (0.20 ns). A chain's arrival is bound by
+its length: at about 0.2 ns a stage, the band0 and gray0 pins come 1.7 ns
+after the pad on the tree stage, and band2's 1.5 ns (runs/t40_tree_trials.rst).
+
+A twin of a clock pad's buffer stands beside it: one placed among its
+loads stood 160 um away, and the pad's weak output drove the wire to it
+with 0.57 ns of slew (e33).
+
+Two further steps are written and left off (``CLOCK_BALANCE_REACH`` and
+``CLOCK_UNCROSS_REACH`` at 0), since on the trials they put registers later
+at global route, not earlier: moving leaf buffers whose registers arrive
+outside a window to a nearby net (``flow/clock_balance.tcl``), and moving
+clock buffers, or adding repeaters, so that no clock wire crosses a macro.
 
 The tree is built to these figures at the slow corner with sign-off's
 extraction:

@@ -162,8 +162,16 @@ proc twin_clock_buffers {block limit} {
         incr x $load_x
         incr y $load_y
       }
+      set x [expr {$x / [llength $moved]}]
+      set y [expr {$y / [llength $moved]}]
+      # A twin of a buffer fed from a clock pad stands beside it: on e33 the
+      # pad buffer's twin stood 160 um away, among its loads, and the pad's
+      # weak output drove the wire to it with 0.57 ns of slew.
+      if {[string match clock_pad_buffer_* [$inst getName]] || [string match clock_macro_root* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+      }
       insert_clock_buffer $block [[$inst getMaster] getName] $twin_name $twin_net_name \
-        [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}] $input $moved
+        $x $y $input $moved
       incr twins
       incr over
     }

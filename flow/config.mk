@@ -83,6 +83,24 @@ export CLOCK_MACRO_LEADS = u_core.u_band0.u_sram 0.657 u_core.u_band1.u_sram 0.6
 	u_core.u_band2.u_sram 0.897 u_core.u_band3.u_sram 0.841 u_core.u_ctx.u_sram 0.751 \
 	u_core.u_gray0.u_sram 0.750 u_core.u_gray1.u_sram 0.757 u_core.u_gray2.u_sram 0.570 \
 	u_core.u_gray3.u_sram 0.567 u_core.u_pat0.u_sram 0.645 u_core.u_pat1.u_sram 0.751
+# Each macro's tap drives a chain of clock buffers at most this far apart
+# (um), each buffer taken as this much delay (ns, slow corner) in choosing
+# the tap's net (flow/clock_taps.tcl)
+export CLOCK_TAP_SPACING = 700
+export CLOCK_TAP_STAGE = 0.20
+# Leaf balance and macro crossings (flow/clock_balance.tcl), both off: window
+# for the CLK registers' arrival on the tree stage (ns, slow corner,
+# placement estimate), whether every register has it or only those around
+# the macros, the lead margin for the macros' capture registers, how far a
+# leaf buffer may reach for a new net (um, 0 for off), and how far a clock
+# buffer may move to keep its wires clear of the macros (um, 0 for off). On
+# the trials of runs/t40_tree_trials.rst both put registers later at global
+# route, not earlier.
+export CLOCK_WINDOW = 1.80 2.40
+export CLOCK_BALANCE_ALL = 0
+export CLOCK_LEAD_MARGIN = 0.05
+export CLOCK_BALANCE_REACH = 0
+export CLOCK_UNCROSS_REACH = 0
 export HOLD_SLACK_MARGIN = 0.05
 # Margins for the detours of detailed routing. On r14a the flow had met setup
 # and repaired every slew and capacitance limit at global route, and sign-off

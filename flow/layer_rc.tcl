@@ -7,6 +7,13 @@
 #   Sign-off extracts with the view's values.
 # - Corners: sign-off scales every wire capacitance by 1.12 at the slow corner
 #   and by 0.88 at the fast one. The estimates here do the same.
+# - Clock wires: the platform estimates them at 2.49 ohm/um and 0.145 fF/um.
+#   Sign-off's extraction of r39's routed clock nets (the 141 over 300 um,
+#   slow corner) gave a median of 1.08 ohm/um and 0.174 fF/um before the
+#   corner factor, since the tree runs on Metal2 to Metal5 (82% on Metal2
+#   and Metal3). With the platform's values the tree stage read the CLK
+#   registers 0.20 ns later than sign-off on average (r39, 5,187 registers),
+#   and long clock wires most of all. The estimate here takes sign-off's.
 # On r14a the flow read the worst setup path 0.69 ns better than sign-off.
 set ::jbd_layer_rc {}
 set ::jbd_wire_rc {}
@@ -35,6 +42,12 @@ foreach arguments $::jbd_layer_rc {
     set_layer_rc -corner $corner {*}[jbd_scaled_capacitance $arguments $factor]
   }
 }
+set ::jbd_clock_wire_rc {-clock -resistance 1.08E-03 -capacitance 1.74E-04}
+set clock_entries [lsearch -all -index 0 $::jbd_wire_rc -clock]
+if {[llength $clock_entries] != 1} {
+  error "layer_rc: [llength $clock_entries] clock wire entries in the platform's setRC.tcl, 1 expected"
+}
+lset ::jbd_wire_rc [lindex $clock_entries 0] $::jbd_clock_wire_rc
 foreach arguments $::jbd_wire_rc {
   foreach {corner factor} $jbd_corner_factors {
     set_wire_rc -corner $corner {*}[jbd_scaled_capacitance $arguments $factor]

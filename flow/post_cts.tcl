@@ -4,18 +4,54 @@
 # macro column gets channel port buffers, before timing repair, so that
 # repair sees the final topology. The tree builder's buffers stay where it
 # placed them.
+# Each step's start time goes to the log at once.
+proc post_cts_step {what} {
+  puts "post_cts: [clock format [clock seconds] -format %H:%M:%S] $what"
+  flush stdout
+}
 source $::env(JBD_ROOT)/flow/clock_cell_buffers.tcl
 source $::env(JBD_ROOT)/flow/tree_sizes.tcl
-puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned"
-set_propagated_clock [all_clocks]
-size_clock_tree [ord::get_db_block] $::env(CLOCK_BUFFER_SIZES) $::env(CLOCK_SINK_SLEW)
 source $::env(JBD_ROOT)/flow/clock_taps.tcl
-set taps [tap_clock_branches [ord::get_db_block] 0.15]
-incr taps [hang_macro_clocks [ord::get_db_block] $::env(CLOCK_MACRO_LEADS) 0.15]
+source $::env(JBD_ROOT)/flow/clock_balance.tcl
+set_propagated_clock [all_clocks]
+post_cts_step "macro crossings"
+puts "post_cts: [uncross_clock_buffers [ord::get_db_block] $::env(CLOCK_UNCROSS_REACH)] clock buffers moved clear of the macros"
+post_cts_step "twins and sizes"
+puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned"
+size_clock_tree [ord::get_db_block] $::env(CLOCK_BUFFER_SIZES) $::env(CLOCK_SINK_SLEW)
+post_cts_step "branch taps"
+set taps [in_test_mode { tap_clock_branches [ord::get_db_block] 0.15 }]
+post_cts_step "macro chains"
+incr taps [hang_macro_clocks [ord::get_db_block] $::env(CLOCK_MACRO_LEADS) 0.15 \
+  $::env(CLOCK_TAP_SPACING) $::env(CLOCK_TAP_STAGE)]
 if {$taps} {
   puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned after the taps"
   size_clock_tree [ord::get_db_block] $::env(CLOCK_BUFFER_SIZES) $::env(CLOCK_SINK_SLEW)
 }
+# Leaf buffers whose registers arrive outside their window move to a net
+# nearby (flow/clock_balance.tcl); sizes are chosen again after each pass.
+# With CLOCK_BALANCE_ALL = 0, only the registers around the macros have
+# windows (CLOCK_WINDOW bounds them), and the other registers stay.
+lassign $::env(CLOCK_WINDOW) window_low window_high
+if {$::env(CLOCK_BALANCE_ALL)} {
+  lassign $::env(CLOCK_WINDOW) default_low default_high
+} else {
+  lassign {-1e9 1e9} default_low default_high
+}
+for {set pass 1} {$pass <= 2 && $::env(CLOCK_BALANCE_REACH) > 0} {incr pass} {
+  post_cts_step "balance pass $pass"
+  set windows [macro_capture_windows [ord::get_db_block] $::env(CLOCK_MACRO_LEADS) $::env(CLOCK_LEAD_MARGIN) \
+    $window_low $window_high]
+  set moved [balance_clock_leaves [ord::get_db_block] $default_low $default_high $windows $::env(CLOCK_BALANCE_REACH) 8 3]
+  puts "post_cts: pass $pass moved $moved leaf buffers"
+  if {!$moved} break
+  post_cts_step "twins and sizes"
+  puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned after the moves"
+  size_clock_tree [ord::get_db_block] $::env(CLOCK_BUFFER_SIZES) $::env(CLOCK_SINK_SLEW)
+}
+post_cts_step "macro crossings"
+puts "post_cts: [uncross_clock_buffers [ord::get_db_block] $::env(CLOCK_UNCROSS_REACH)] clock buffers moved clear of the macros"
+post_cts_step "placement and channel ports"
 detailed_placement
 source $::env(JBD_ROOT)/flow/channel_ports.tcl
 detailed_placement
@@ -28,7 +64,9 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # The flow's own repair after the tree is skipped (SKIP_CTS_REPAIR_TIMING) so
 # that it runs here, after the channel ports.
+post_cts_step "timing repair"
 repair_timing_helper
+post_cts_step "timing repair done"
 
 # REBUFFER CHAINS
 # Setup repair can string dozens of single-fanout rebuffer cells in a row on
