@@ -377,7 +377,7 @@ Now a root buffer beside the CLK pad's buffer, fed from the pad like it,
 starts a chain for each macro, or for each pair of macros whose clock pins
 face each other across one channel (band0 and band1, band2 and band3, gray0
 and gray1, gray2 and gray3). The chain's buffers (``sg13g2_buf_16`` before
-sizing) stand at most ``CLOCK_TAP_SPACING`` (700 um) apart on the path that
+sizing) stand at most ``CLOCK_TAP_SPACING`` (800 um) apart on the path that
 crosses the fewest macros (the two L shapes and the Z shapes through the
 middle of the core), and the last one stands in the channel beside the
 pins. A wire over a macro can use only Metal5, which is closed along the
@@ -386,8 +386,21 @@ at the root or at an ancestor net of the macro's earliest capture register,
 whichever gives the arrival nearest below that register's less the macro's
 lead (``CLOCK_MACRO_LEADS``, release 1.0's leads at sign-off), each chain
 buffer taken as ``CLOCK_TAP_STAGE`` (0.20 ns). A chain's arrival is bound by
-its length: at about 0.2 ns a stage, the band0 and gray0 pins come 1.7 ns
-after the pad on the tree stage, and band2's 1.5 ns (runs/t40_tree_trials.rst).
+its length: at about 0.2 ns a stage, the band0 and gray0 pins come 1.65 ns
+after the pad on the tree stage, and band2's 1.44 ns (e51,
+runs/t40_tree_trials.rst).
+
+Where a macro's lead still falls short, its early capture registers on each
+leaf net move to a leaf buffer of their own beside them, fed through a
+``CLOCK_CAPTURE_DELAY`` buffer (``sg13g2_buf_2``, about 0.16 ns), one more
+each round, until they arrive at the macro's pins plus its lead and
+``CLOCK_LEAD_MARGIN`` (0.05 ns), or one of them would pass the upper bound
+of ``CLOCK_WINDOW`` (2.48 ns on the tree stage). A capture register that
+also launches one of the macro's inputs is left where it is, since its
+delay would come off that input's setup. The other registers of the leaf
+keep their arrival. On e51 this gave every macro release 1.0's lead on the
+tree stage but gray0 and gray1 (0.678 ns against 0.750 and 0.757 ns), whose
+capture registers reached the bound.
 
 A twin of a clock pad's buffer stands beside it: one placed among its
 loads stood 160 um away, and the pad's weak output drove the wire to it

@@ -508,3 +508,107 @@ proc uncross_clock_buffers {block reach} {
   return [expr {$moved + $repeaters}]
 }
 
+
+# CAPTURE DELAY
+# A macro's lead over its capture registers is bound by the macro's chain
+# (flow/clock_taps.tcl): its pins come no earlier than about 0.2 ns for each
+# 700 um of chain. Where the lead still falls short, the macro's early
+# capture registers on each leaf net move to a buffer of their own beside
+# them, fed from the leaf's input net through buffers of MASTER, one more a
+# round, until they arrive at the macro's pins plus its lead and MARGIN, or
+# one of them would pass HIGH. The leaf's other registers stay as they are;
+# a capture register that also launches one of the macro's inputs stays
+# too, since its delay would come off that input's setup (e43: band0's
+# inputs). Each delay buffer is taken as STEP.
+proc delay_capture_leaves {block leads margin high master rounds {step 0.16}} {
+  set added 0
+  # Split buffer of each early capture register's group, by leaf net name
+  set split_of {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set groups {}
+    dict for {name lead} $leads {
+      set macro [$block findInst $name]
+      set outputs {}
+      set inputs {}
+      set clocks {}
+      foreach iterm [$macro getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[string match ?_DOUT* $pin_name]} {
+          lappend outputs $iterm
+        } elseif {[string match ?_CLK $pin_name]} {
+          lappend clocks $iterm
+        } elseif {[$iterm isInputSignal] && ![string match *CLK $pin_name]} {
+          lappend inputs $iterm
+        }
+      }
+      set clock_arrival 0.0
+      foreach iterm $clocks {
+        set clock_arrival [expr {max($clock_arrival, [balance_arrival $iterm])}]
+      }
+      set wanted [expr {$clock_arrival + $lead + $margin}]
+      set launching {}
+      foreach pin [launch_clock_pins $inputs] {
+        dict set launching [get_full_name $pin] 1
+      }
+      foreach pin [capture_clock_pins $outputs] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival >= $wanted || $arrival + $step > $high} continue
+        if {[dict exists $launching [get_full_name $pin]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver ""
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} continue
+        dict lappend groups [$net getName] $iterm
+      }
+    }
+    if {![dict size $groups]} break
+    set delayed 0
+    dict for {net_name iterms} $groups {
+      set net [$block findNet $net_name]
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+      }
+      set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
+      set iterms [lsort -unique $iterms]
+      if {[string match clock_capture_split_* [$driver getName]] && [llength $loads] == [llength $iterms]} {
+        # Already a group of its own: one more delay in front of it
+        set leaf $driver
+      } else {
+        # The group moves to a buffer of its own, beside its registers
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+          lassign [[$iterm getInst] getLocation] ix iy
+          incr x $ix
+          incr y $iy
+        }
+        set index 0
+        while {[$block findInst clock_capture_split_$index] ne "NULL" || [$block findNet clock_capture_split_net_$index] ne "NULL"} {
+          incr index
+        }
+        set leaf [insert_clock_buffer $block [[$driver getMaster] getName] clock_capture_split_$index \
+          clock_capture_split_net_$index [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}] \
+          [[$driver findITerm A] getNet] $iterms]
+        incr added
+      }
+      set input [$leaf findITerm A]
+      set index 0
+      while {[$block findInst clock_capture_delay_$index] ne "NULL" || [$block findNet clock_capture_delay_net_$index] ne "NULL"} {
+        incr index
+      }
+      insert_clock_buffer $block $master clock_capture_delay_$index clock_capture_delay_net_$index \
+        {*}[$leaf getLocation] [$input getNet] [list $input]
+      incr added
+      incr delayed
+    }
+    estimate_parasitics -placement
+    puts "clock_balance: capture delay round $round, $delayed register groups delayed"
+    flush stdout
+  }
+  return $added
+}

@@ -85,8 +85,10 @@ export CLOCK_MACRO_LEADS = u_core.u_band0.u_sram 0.657 u_core.u_band1.u_sram 0.6
 	u_core.u_gray3.u_sram 0.567 u_core.u_pat0.u_sram 0.645 u_core.u_pat1.u_sram 0.751
 # Each macro's tap drives a chain of clock buffers at most this far apart
 # (um), each buffer taken as this much delay (ns, slow corner) in choosing
-# the tap's net (flow/clock_taps.tcl)
-export CLOCK_TAP_SPACING = 700
+# the tap's net (flow/clock_taps.tcl). At 800 um against 700 the band2 and
+# band3 pins came 0.08 ns and the gray0 and gray1 pins 0.09 ns earlier on the
+# tree stage (e50 against e45).
+export CLOCK_TAP_SPACING = 800
 export CLOCK_TAP_STAGE = 0.20
 # Leaf balance and macro crossings (flow/clock_balance.tcl), both off: window
 # for the CLK registers' arrival on the tree stage (ns, slow corner,
@@ -96,11 +98,16 @@ export CLOCK_TAP_STAGE = 0.20
 # buffer may move to keep its wires clear of the macros (um, 0 for off). On
 # the trials of runs/t40_tree_trials.rst both put registers later at global
 # route, not earlier.
-export CLOCK_WINDOW = 1.80 2.40
+export CLOCK_WINDOW = 1.80 2.48
 export CLOCK_BALANCE_ALL = 0
 export CLOCK_LEAD_MARGIN = 0.05
 export CLOCK_BALANCE_REACH = 0
 export CLOCK_UNCROSS_REACH = 0
+# Buffer put in front of a macro's early capture registers, which move to a
+# leaf buffer of their own, until the macro has its lead and
+# CLOCK_LEAD_MARGIN, within CLOCK_WINDOW's upper bound (flow/clock_balance.tcl;
+# empty for none)
+export CLOCK_CAPTURE_DELAY = sg13g2_buf_2
 export HOLD_SLACK_MARGIN = 0.05
 # Margins for the detours of detailed routing. On r14a the flow had met setup
 # and repaired every slew and capacitance limit at global route, and sign-off

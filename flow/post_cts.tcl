@@ -51,6 +51,12 @@ for {set pass 1} {$pass <= 2 && $::env(CLOCK_BALANCE_REACH) > 0} {incr pass} {
 }
 post_cts_step "macro crossings"
 puts "post_cts: [uncross_clock_buffers [ord::get_db_block] $::env(CLOCK_UNCROSS_REACH)] clock buffers moved clear of the macros"
+if {$::env(CLOCK_CAPTURE_DELAY) ne ""} {
+  post_cts_step "capture delays"
+  puts "post_cts: [delay_capture_leaves [ord::get_db_block] $::env(CLOCK_MACRO_LEADS) $::env(CLOCK_LEAD_MARGIN) \
+    [lindex $::env(CLOCK_WINDOW) 1] $::env(CLOCK_CAPTURE_DELAY) 3] capture delay buffers"
+  puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned after the capture delays"
+}
 post_cts_step "placement and channel ports"
 detailed_placement
 source $::env(JBD_ROOT)/flow/channel_ports.tcl
