@@ -209,12 +209,12 @@ database and through the tree-stage trials of runs/t38_tree_trials.rst.
      - The band read has 0.37 ns at the slow corner before on-chip variation and counts on the macro clock's lead over its capture registers. With the macros left to the tree builder, t19a's leads at sign-off fell to 0.402 ns at band2 and 0.329 ns at gray2, against 0.897 and 0.570 ns on release 1.0.
      - serious
      - The macros' clock pins are kept off the clock net while the tree is built and hung afterwards on taps fed from their capture registers' branch, at release 1.0's lead.
-     - Not closed. r39's tree stage gave leads of 0.358 to 0.923 ns, but at sign-off they were 0.050 to 0.805 ns, below release 1.0's at every macro: the taps drive long wires to the macros, whose pins the repair then buffered. The band read's own setup held (band0 +0.114 ns against +0.135 ns), and band2's write data missed hold by 0.213 ns (runs/r39_candidate.rst)
+     - Not closed. r39's tree stage gave leads of 0.358 to 0.923 ns, but at sign-off they were 0.050 to 0.805 ns, below release 1.0's at every macro: the taps drive long wires to the macros, whose pins the repair then buffered. The band read's own setup held (band0 +0.114 ns against +0.135 ns), and band2's write data missed hold by 0.213 ns (runs/r39_candidate.rst). The macros now hang on chains of their own, and their early capture registers get capture delays: on the tree stage of trial e51 every macro had release 1.0's lead but gray0 and gray1 (0.678 ns); no routed build has run the capture delays yet (runs/t40_tree_trials.rst)
    * - C3
      - A tree sized for 0.10 ns at the tree stage still left leaves with far registers over the post-route repair's threshold of 0.18 ns at the slow corner: t19a's repair added 16 clock buffers and 3 twins in its rounds, and the registers behind them came 0.3 to 0.5 ns later than on the tree stage.
      - moderate
      - A buffer over the target at the largest size gets buffers among its far registers at the tree stage, and clock buffers over the fanout limit are twinned there. The repair's thresholds are as released.
-     - Not closed. r39's repair made 17 clock edits, 14 of them in round 1, on the macros' clock pins and two lane branches. Its far buffers were placed by a macro's origin, 580 um from the clock pin, and now stand at the pins; no build has run with that yet
+     - Not closed. r39's repair made 17 clock edits, 14 of them in round 1, on the macros' clock pins and two lane branches. Its far buffers were placed by a macro's origin, 580 um from the clock pin, and now stand at the pins. With the macros on chains, no macro clock pin was over 0.18 ns at global route on trials e38 and e45, and the first repair round of the candidate r41 (``bc3f0f4``) added 5 clock buffers on three lane branches, none on a macro (runs/t40_tree_trials.rst)
    * - C4
      - LVALID's setup window at its pin was release 1.0's worst setup (+0.0097 ns, slow corner). The flow's constraints false-path VDO and LVALID, so no stage before sign-off sees a tree that moves the DOTCLK divider's clock.
      - serious

@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst) | `make signoff` SIGNOFF FAIL, 27 groups passed: slack (hold, -0.213 ns at band2's write data) and record failed, mutants and routing open; not released |
+| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst); candidate r41, the same of `bc3f0f4`, started 11:39 UTC on 2026-12-26 | r39: `make signoff` SIGNOFF FAIL, 27 groups passed: slack (hold, -0.213 ns at band2's write data) and record failed, mutants and routing open; r41: no verdict yet; not released |
 
 The release commit of 1.0 adds to `0e27ae1` only documents and records
 (this README, doc/*.rst, the layout picture, runs/), which no stage of the
@@ -15,7 +15,8 @@ flow reads; sign-off reads runs/signoff.csv, which holds r35's figures.
 of `signoff run signoff/jbd_chip.toml --release` is SIGNOFF FAIL, on the
 same two open rows, since the release bars let nothing stay open (section
 What is closed and what is open). Figures in this README are release
-1.0's (r35) unless a row names release 1.1's candidate (r39).
+1.0's (r35) unless a row names release 1.1's candidate (r39) or a trial of
+runs/t40_tree_trials.rst.
 
 Release 1.0 still builds from its commit:
 
@@ -82,9 +83,30 @@ cut the clock network to 18.64 mW and the total to 43.98 mW, and CLK's
 insertion delay to 2.065 to 2.938 ns at the slow corner (skew 0.873 ns;
 targets 2.5 and 0.7 ns). It failed hold at band2's write data (-0.213 ns),
 after the repair buffered band2's clock pin in each of its four rounds
-(runs/r39_candidate.rst), so it is not released. The current commit adds
-to `2eeb587` the repair's far buffers placed by their sinks' pins, which
-no build has run yet.
+(runs/r39_candidate.rst), so it is not released.
+
+The third attempt (runs/t40_tree_trials.rst) gives the macros' clock pins
+chains of clock buffers of their own from a root beside the CLK pad's
+buffer, on paths clear of the other macros, in place of r39's single taps
+that drove up to 1.5 mm of wire; it sets the flow's clock wire estimate to
+sign-off's extraction of r39's clock nets, so that the tree stage reads
+r39's registers within 0.02 ns of sign-off on average, and chooses the
+branch taps with TEST held high (doc/plan.rst, Clock tree). Its candidate
+r41 is `make signoff` of `bc3f0f4` on a fresh clone (tree stage of trial
+e45: CLK registers 2.072 to 2.526 ns, macro leads 0.430 to 1.199 ns); it had
+not reached sign-off when this commit landed, and its repair's first round
+added 5 clock buffers on three lane branches and none on a macro. The
+current commit adds capture delays, which move each macro's early capture
+registers to a leaf buffer of their own behind a `sg13g2_buf_2` until the
+macro has release 1.0's lead, and chain buffers up to 800 um apart: on the
+tree stage of trial e51 every macro but gray0 and gray1 (0.678 ns against
+0.750 and 0.757 ns) had release 1.0's lead, with the CLK registers at 2.088
+to 2.548 ns, and global route ended at +0.108 ns. No routed build has run
+it yet. At global route both trees still show the detours of clock wires
+that the router takes round the band column's macros (CLK registers up to
+3.89 ns on e45 and 3.76 ns on e51 at global route, an estimate that read
+r39's registers 0.55 ns later than sign-off, and r39's largest at
+3.61 ns).
 
 | release 1.0 (r35) | release 1.1 candidate (r39) |
 |---|---|
@@ -216,10 +238,15 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   CLK's insertion delay (at most 2.5 ns; r39 2.938) or skew (at most
   0.7 ns; r39 0.873). r39 failed hold at band2's write data, its macro
   leads fell below release 1.0's, and its repair made clock edits. The
-  repair's far buffers now stand at their sinks' pins (not yet built); the
-  macros' taps still need short wires to their pins. The RTL clock gate
-  that the measurement could have called for was not needed: the sizing
-  alone brought the clock network under its target.
+  third attempt (macro chains, the calibrated clock wire estimate) is at
+  its candidate r41 (`bc3f0f4`), whose `make signoff` had not ended when
+  this commit landed; the capture delays of the current commit have been
+  run to global route only (runs/t40_tree_trials.rst). A release needs
+  every macro's lead at release 1.0's or more: the macros' chains arrive
+  no earlier than 1.4 to 1.7 ns, so their capture registers must come at
+  2.3 to 2.5 ns, against the 2.5 ns bound on the largest insertion delay.
+  The RTL clock gate that the measurement could have called for was not
+  needed: the sizing alone brought the clock network under its target.
 - Thin margins, each met: hold at the fast corner +0.015 ns (gray2's
   collar capture registers, scan data pins); setup +0.0097 ns (LVALID's
   window at its pin); em-check's worst segments, 0.26 um Metal1 cell-pin
