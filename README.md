@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst); candidate r41, the same of `bc3f0f4`, started 11:39 UTC on 2026-12-26 | r39: `make signoff` SIGNOFF FAIL, 27 groups passed: slack (hold, -0.213 ns at band2's write data) and record failed, mutants and routing open; r41: no verdict yet; not released |
+| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst); candidate r41, the same of `bc3f0f4` (runs/r41_candidate.rst) | r39: `make signoff` SIGNOFF FAIL, 27 groups passed: slack (hold, -0.213 ns at band2's write data) and record failed, mutants and routing open; r41: SIGNOFF FAIL, 26 groups passed: slack (setup, -1.052 ns at band0's write data), electrical (slew at gray0's and gray1's `A_BM[61]`) and record failed, mutants and routing open; not released |
 
 The release commit of 1.0 adds to `0e27ae1` only documents and records
 (this README, doc/*.rst, the layout picture, runs/), which no stage of the
@@ -15,8 +15,8 @@ flow reads; sign-off reads runs/signoff.csv, which holds r35's figures.
 of `signoff run signoff/jbd_chip.toml --release` is SIGNOFF FAIL, on the
 same two open rows, since the release bars let nothing stay open (section
 What is closed and what is open). Figures in this README are release
-1.0's (r35) unless a row names release 1.1's candidate (r39) or a trial of
-runs/t40_tree_trials.rst.
+1.0's (r35) unless a row names release 1.1's candidates (r39, r41) or a
+trial of runs/t40_tree_trials.rst.
 
 Release 1.0 still builds from its commit:
 
@@ -92,10 +92,14 @@ that drove up to 1.5 mm of wire; it sets the flow's clock wire estimate to
 sign-off's extraction of r39's clock nets, so that the tree stage reads
 r39's registers within 0.02 ns of sign-off on average, and chooses the
 branch taps with TEST held high (doc/plan.rst, Clock tree). Its candidate
-r41 is `make signoff` of `bc3f0f4` on a fresh clone (tree stage of trial
-e45: CLK registers 2.072 to 2.526 ns, macro leads 0.430 to 1.199 ns); it had
-not reached sign-off when this commit landed, and its repair's first round
-added 5 clock buffers on three lane branches and none on a macro. The
+r41, `make signoff` of `bc3f0f4` on a fresh clone, met hold in every mode
+and corner (+0.041 ns at the fast corner) and the power targets (clock
+network 18.43 mW, total 43.78 mW), and its repair put no buffer on a macro
+clock pin (5 on three lane branches). It failed setup at band0's write
+data (-1.052 ns: a chip-long input path with a hold delay cell, against
+band0's clock at 1.566 ns) and the slew limit at gray0's and gray1's
+`A_BM[61]`, and missed CLK's insertion delay and skew (1.991 to 3.065 ns,
+skew 1.074 ns) and seven macros' leads (runs/r41_candidate.rst). The
 current commit adds capture delays, which move each macro's early capture
 registers to a leaf buffer of their own behind a `sg13g2_buf_2` until the
 macro has release 1.0's lead, and chain buffers up to 800 um apart: on the
@@ -108,9 +112,9 @@ that the router takes round the band column's macros (CLK registers up to
 r39's registers 0.55 ns later than sign-off, and r39's largest at
 3.61 ns).
 
-| release 1.0 (r35) | release 1.1 candidate (r39) |
-|---|---|
-| ![Clock tree of r35](doc/clock_tree_r35.png) | ![Clock tree of r39](doc/clock_tree_r39.png) |
+| release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) |
+|---|---|---|
+| ![Clock tree of r35](doc/clock_tree_r35.png) | ![Clock tree of r39](doc/clock_tree_r39.png) | ![Clock tree of r41](doc/clock_tree_r41.png) |
 
 The clock nets of the routed chips over the floorplan, each a star from
 its driver to its sinks, coloured from the pad (blue) to the leaves (pale
@@ -119,7 +123,9 @@ rows at the ends of the central channel with leaf nets up to 1.75 mm long
 (970 mm of stars in all); r39's stand among their registers (359 mm). The
 long green lines of r39 are its macro taps, and the short ones to the
 macros' lower corners the repair's buffers, placed by the macros' origins
-(runs/r39_candidate.rst).
+(runs/r39_candidate.rst). r41's macro chains run from the pad down the
+middle of the core and along the channels to the macros' pins (323 mm of
+stars).
 
 `make signoff` now builds the BIST load's activity beside sign-off, on
 `BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
@@ -173,30 +179,32 @@ Rows before the routed chip rest on estimated wires and are estimates.
 
 ### Release 1.1 targets
 
-Release 1.0 (r35) beside the release 1.1 candidate r39 (`2eeb587`,
-runs/r39_candidate.rst). Clock figures are CLK at the registers, func mode,
-slow corner, sign-off's extraction (`make clock-report`, or its script on
-r39's extraction).
+Release 1.0 (r35) beside the release 1.1 candidates r39 (`2eeb587`,
+runs/r39_candidate.rst) and r41 (`bc3f0f4`, runs/r41_candidate.rst). Clock
+figures are CLK at the registers, func mode, slow corner, sign-off's
+extraction (`make clock-report`, or its script on the candidate's
+extraction). r41's own checks after sign-off were not judged when this
+commit landed.
 
-| target | 1.1 goal | 1.0 (r35) | 1.1 candidate (r39) |
-|---|---|---|---|
-| clock network power at the workload | at most 22 mW | 36.51 mW | 18.64 mW, met |
-| total power at the workload | at most 50 mW | 61.85 mW | 43.98 mW, met |
-| CLK insertion delay, largest | at most 2.5 ns | 3.647 ns | 2.938 ns, missed |
-| CLK skew at the registers | at most 0.7 ns | 1.389 ns | 0.873 ns, missed |
-| sign-off's clock skew | no worse than 1.508 ns | 1.508 ns | 0.951 ns, met |
-| HCLK and SCLK registers in shift | with the CLK registers | 2.969 to 3.846 ns against 2.258 to 3.846 | 1.971 to 2.973 ns against 2.065 to 2.938, met |
-| macro lead over capture registers | at least release 1.0's | 0.567 to 1.011 ns | 0.050 to 0.805 ns, missed at every macro |
-| setup and hold, every mode and corner | met | met | hold missed (-0.213 ns, band2 write data) |
-| LVALID window | met | +0.010 ns | +0.377 ns |
-| post-route clock edits | none | 2 twins, 10 gate buffers moved, 26 buffers | 17 buffers, 14 of them in round 1 |
-| clock slew, port skew, Liberty limits | as release 1.0 | 138.2 ps, 0.948 ns, 28 of 28 | 97.0 ps, 0.622 ns, 28 of 28, met |
-| DRC with seal ring and fill, LVS, antenna | clean | 0 markers, 25 of 25, pass | 0 markers, 25 of 25, pass, met |
-| IR drop and em-check at the workload | within 3%, no segment over | 0.83%, worst Metal1 93.6% | 0.43%, worst Metal1 27.6%, met |
-| gate-level simulation, equivalence, crossings | pass | pass | 18 of 18, pass, pass, met |
-| scan shift, four-state simulation | pass | pass | pass, met |
-| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 17.11 / 19.23 / 22.58 mV, VSS 14.26 / 16.19 / 18.95 mV at slow / typical / fast, worst Metal1 50.4% (fast), met (estimates, abstract SRAM views) |
-| floorplan, flow and top-layer checks; views and view-check | pass | pass | pass, view-check at every corner, met |
+| target | 1.1 goal | 1.0 (r35) | 1.1 candidate (r39) | 1.1 candidate (r41) |
+|---|---|---|---|---|
+| clock network power at the workload | at most 22 mW | 36.51 mW | 18.64 mW, met | 18.43 mW, met |
+| total power at the workload | at most 50 mW | 61.85 mW | 43.98 mW, met | 43.78 mW, met |
+| CLK insertion delay, largest | at most 2.5 ns | 3.647 ns | 2.938 ns, missed | 3.065 ns, missed |
+| CLK skew at the registers | at most 0.7 ns | 1.389 ns | 0.873 ns, missed | 1.074 ns, missed |
+| sign-off's clock skew | no worse than 1.508 ns | 1.508 ns | 0.951 ns, met | 1.023 ns, met |
+| HCLK and SCLK registers in shift | with the CLK registers | 2.969 to 3.846 ns against 2.258 to 3.846 | 1.971 to 2.973 ns against 2.065 to 2.938, met | 2.175 to 2.941 ns against 1.991 to 3.065, met |
+| macro lead over capture registers | at least release 1.0's | 0.567 to 1.011 ns | 0.050 to 0.805 ns, missed at every macro | 0.284 to 1.014 ns, release 1.0's at band1, ctx, pat0 and pat1 |
+| setup and hold, every mode and corner | met | met | hold missed (-0.213 ns, band2 write data) | setup missed (-1.052 ns, band0 write data); hold met |
+| LVALID window | met | +0.010 ns | +0.377 ns | +0.290 ns |
+| post-route clock edits | none | 2 twins, 10 gate buffers moved, 26 buffers | 17 buffers, 14 of them in round 1 | 5 buffers on three lane branches in round 1, none on a macro |
+| clock slew, port skew, Liberty limits | as release 1.0 | 138.2 ps, 0.948 ns, 28 of 28 | 97.0 ps, 0.622 ns, 28 of 28, met | 80.9 ps, 0.735 ns, slew missed at two macro inputs |
+| DRC with seal ring and fill, LVS, antenna | clean | 0 markers, 25 of 25, pass | 0 markers, 25 of 25, pass, met | 0 markers, 25 of 25, pass, met |
+| IR drop and em-check at the workload | within 3%, no segment over | 0.83%, worst Metal1 93.6% | 0.43%, worst Metal1 27.6%, met | 0.43%, worst Metal1 36.3%, met |
+| gate-level simulation, equivalence, crossings | pass | pass | 18 of 18, pass, pass, met | 18 of 18, pass, pass, met |
+| scan shift, four-state simulation | pass | pass | pass, met | pass, met |
+| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 17.11 / 19.23 / 22.58 mV, VSS 14.26 / 16.19 / 18.95 mV at slow / typical / fast, worst Metal1 50.4% (fast), met (estimates, abstract SRAM views) | not judged |
+| floorplan, flow and top-layer checks; views and view-check | pass | pass | pass, view-check at every corner, met | not judged |
 
 ## What is closed and what is open
 
@@ -238,10 +246,13 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   CLK's insertion delay (at most 2.5 ns; r39 2.938) or skew (at most
   0.7 ns; r39 0.873). r39 failed hold at band2's write data, its macro
   leads fell below release 1.0's, and its repair made clock edits. The
-  third attempt (macro chains, the calibrated clock wire estimate) is at
-  its candidate r41 (`bc3f0f4`), whose `make signoff` had not ended when
-  this commit landed; the capture delays of the current commit have been
-  run to global route only (runs/t40_tree_trials.rst). A release needs
+  third attempt (macro chains, the calibrated clock wire estimate), its
+  candidate r41 (`bc3f0f4`, runs/r41_candidate.rst), met hold and left no
+  clock edit on a macro, and failed setup at band0's write data and the
+  slew limit at two macro inputs; its insertion delay (3.065 ns) and skew
+  (1.074 ns) were no better than r39's. The capture delays of the current
+  commit have been run to global route only (runs/t40_tree_trials.rst).
+  A release needs
   every macro's lead at release 1.0's or more: the macros' chains arrive
   no earlier than 1.4 to 1.7 ns, so their capture registers must come at
   2.3 to 2.5 ns, against the 2.5 ns bound on the largest insertion delay.
