@@ -106,6 +106,77 @@ clock wire estimate holds for most of the tree; the outliers, up to
 0.606 ns later, are the drain's registers behind the band column's level-4
 net, which the router takes round band1 and band2, as on r39.
 
+.. list-table:: Clock network by class, typical corner, sign-off's workload activity, sign-off's extraction (mW)
+   :header-rows: 1
+
+   * - class
+     - r35 cells
+     - r35
+     - r39 cells
+     - r39
+     - r41 cells
+     - r41
+   * - leaf buffers
+     - 808
+     - 20.695
+     - 802
+     - 10.293
+     - 802
+     - 10.337
+   * - branch buffers and repeaters
+     - 665
+     - 11.617
+     - 555
+     - 6.557
+     - 555
+     - 6.604
+   * - taps and macro chains
+     - 0
+     - 0
+     - 30
+     - 1.301
+     - 39, and the chains' root
+     - 1.321
+   * - far register buffers (tree stage and repair)
+     - 26
+     - 0.211
+     - 29
+     - 0.376
+     - 16
+     - 0.062
+   * - pad, gate and multiplexer buffers, gates, multiplexers
+     - 40
+     - 0.056
+     - 43
+     - 0.110
+     - 43
+     - 0.108
+   * - dummy loads and the tree builder's wire repeaters
+     - 700
+     - 3.923
+     - 0
+     - 0
+     - 0
+     - 0
+   * - DOTCLK buffer and divider inverters
+     - 9
+     - 0.012
+     - 9
+     - 0.003
+     - 9
+     - 0.003
+   * - clock network
+     - 2,248
+     - 36.513
+     - 1,468
+     - 18.641
+     - 1,465
+     - 18.435
+
+``scripts/tree_power.tcl`` on r41's final database, sign-off's typical
+extraction and its workload activity; sign-off's clock group read
+18.431 mW.
+
 Macro leads
 -----------
 

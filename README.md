@@ -237,8 +237,9 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
 - Mutants: 23 of 30 caught (limit 85%), each survivor's cause in
   `tb/pending`.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
-  stand on the bond pads' TopMetal2; tried again on r35 with signoff 1.6d,
-  same result (26 ports at their pad centres). The top-layer check finds no
+  stand on the bond pads' TopMetal2; tried again on r35 (2026-12-25) and
+  on r39 and r41 (2026-12-26) with signoff 1.6d, same result (26 ports at
+  their pad centres). The top-layer check finds no
   signal wire above Metal5 (`make top-layer-check`).
 - Release 1.1 (clock tree): not released. Two routed attempts are recorded,
   t19a (runs/t38_tree_trials.rst) and the candidate r39
