@@ -357,9 +357,13 @@ The own checks after sign-off: scan shift passed (chains of 1,343, 1,344,
 passed, em-check at the workload passed (worst Metal1 piece at 36.2% on VDD
 and 36.3% on VSS), and the top-layer check found no signal wire above
 Metal5. The BIST load's grid passed at the slow corner (VDD 17.08 mV,
-VSS 15.12 mV, limit 36 mV; estimates, abstract SRAM views). The BIST load at the typical and fast corners, the floorplan
-and flow checks, the clock report and the views were still running when
-this record was written.
+VSS 15.12 mV, limit 36 mV; estimates, abstract SRAM views), at the typical corner (VDD 19.21 mV, VSS 16.95 mV, worst Metal1
+piece at 40.8%) and at the fast corner (VDD 22.56 mV, VSS 19.76 mV, worst
+Metal1 piece at 48.4%). The floorplan and flow checks passed, ``make
+clock-report`` gave the figures above, and ``make views`` wrote every view,
+with view-check passing at every corner. The whole ``make signoff`` took
+2 h 25 min (11:39:37 to 14:04:36 UTC), ending with exit status 2 because
+sign-off failed.
 
 What the third attempt leaves
 -----------------------------

@@ -131,8 +131,9 @@ stars).
 `BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
 `make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13` as the unassisted
 command. On r39 that run took 2 h 36 min from a fresh clone, with the
-activity ready before sign-off's verdict (2 h 21 min); it exits non-zero
-there, since sign-off failed.
+activity ready before sign-off's verdict (2 h 21 min), and on r41 2 h 25 min
+(verdict after 2 h 6 min, two repair rounds); both exit non-zero, since
+sign-off failed.
 
 ## Targets and measured results
 
@@ -183,8 +184,7 @@ Release 1.0 (r35) beside the release 1.1 candidates r39 (`2eeb587`,
 runs/r39_candidate.rst) and r41 (`bc3f0f4`, runs/r41_candidate.rst). Clock
 figures are CLK at the registers, func mode, slow corner, sign-off's
 extraction (`make clock-report`, or its script on the candidate's
-extraction). r41's own checks after sign-off were not judged when this
-commit landed.
+extraction).
 
 | target | 1.1 goal | 1.0 (r35) | 1.1 candidate (r39) | 1.1 candidate (r41) |
 |---|---|---|---|---|
@@ -203,8 +203,8 @@ commit landed.
 | IR drop and em-check at the workload | within 3%, no segment over | 0.83%, worst Metal1 93.6% | 0.43%, worst Metal1 27.6%, met | 0.43%, worst Metal1 36.3%, met |
 | gate-level simulation, equivalence, crossings | pass | pass | 18 of 18, pass, pass, met | 18 of 18, pass, pass, met |
 | scan shift, four-state simulation | pass | pass | pass, met | pass, met |
-| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 17.11 / 19.23 / 22.58 mV, VSS 14.26 / 16.19 / 18.95 mV at slow / typical / fast, worst Metal1 50.4% (fast), met (estimates, abstract SRAM views) | not judged |
-| floorplan, flow and top-layer checks; views and view-check | pass | pass | pass, view-check at every corner, met | not judged |
+| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 17.11 / 19.23 / 22.58 mV, VSS 14.26 / 16.19 / 18.95 mV at slow / typical / fast, worst Metal1 50.4% (fast), met (estimates, abstract SRAM views) | VDD 17.08 / 19.21 / 22.56 mV, VSS 15.12 / 16.95 / 19.76 mV, worst Metal1 48.4% (fast), met (estimates) |
+| floorplan, flow and top-layer checks; views and view-check | pass | pass | pass, view-check at every corner, met | pass, view-check at every corner, met |
 
 ## What is closed and what is open
 
