@@ -399,8 +399,9 @@ of ``CLOCK_WINDOW`` (2.48 ns on the tree stage). A capture register that
 also launches one of the macro's inputs is left where it is, since its
 delay would come off that input's setup. The other registers of the leaf
 keep their arrival. On e51 this gave every macro release 1.0's lead on the
-tree stage but gray0 and gray1 (0.678 ns against 0.750 and 0.757 ns), whose
-capture registers reached the bound.
+tree stage but gray0 and gray1 (0.678 ns against 0.750 and 0.757 ns). Their
+earliest capture registers were not delayed, and not for the bound: at
+2.50 ns they stayed the same (e52). What holds them is not yet found.
 
 A twin of a clock pad's buffer stands beside it: one placed among its
 loads stood 160 um away, and the pad's weak output drove the wire to it

@@ -54,5 +54,5 @@ r36_release_rebuild,2026-12-25,"aa1cb31 (release commit; fresh clone; empty buil
 r37_clock_baseline,2026-12-26,"aa1cb31 (release 1.0; r35's databases read again: clock power by class, tree stage against sign-off, macro leads)",measurement on r35 (no build),-,-,-,-,-,-,-
 t38_tree_trials,2026-12-26,"315943f (t19a: fresh clone; make signoff at 8 threads, CPUs 0 to 7; BIST load stopped by hand); tree-stage trials e2 to e28 on r35's placement at 4 threads",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record as expected; open mutants and routing),0.129,0,0.025,0,0,786434,49310
 r39_candidate,2026-12-26,"2eeb587 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed slack (hold at band2 write data) and record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 36 min),0.114,0,-0.213,0,0,777160,48662
-t40_tree_trials,2026-12-26,"bc3f0f4 and the working trees around it (tree-stage trials e32 to e51 on r35's placement at 4 threads, most through global route)",4_cts and 5_1_grt (trials; figures of e51: the settings after bc3f0f4),0.108,0,-,0,-,-,-
+t40_tree_trials,2026-12-26,"bc3f0f4 and the working trees around it (tree-stage trials e32 to e52 on r35's placement at 4 threads, most through global route)",4_cts and 5_1_grt (trials; figures of e51: the settings after bc3f0f4),0.108,0,-,0,-,-,-
 r41_candidate,2026-12-26,"bc3f0f4 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 26 passed; failed slack (setup at band0 write data) electrical (slew at gray0 and gray1 A_BM[61]) and record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 25 min),-1.052,-2.556,0.041,0,0,776315,48632

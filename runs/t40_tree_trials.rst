@@ -122,6 +122,11 @@ Trials
      - 2.088 / 2.306 / 2.548 / 0.460
      - 18.87
      - 2.238 / 2.660 / 3.759 / 1.521
+   * - e52
+     - e51 with the bound at 2.50 ns
+     - 2.088 / 2.306 / 2.573 / 0.485
+     - 19.02
+     - 2.241 / 2.612 / 4.372 / 2.131
 
 e34 to e37, e42, e44, e47 and e48 were stopped before their results, and e50
 after its tree stage. e34 to
@@ -267,11 +272,16 @@ What each step showed
 - The candidate of the third attempt, r41, takes e45's settings: the tree of
   r39 with the chains, the new estimate and the branch taps chosen with
   TEST high.
+- Global route's largest arrival moves far between trees that differ little
+  (e51 3.759 ns, e52 4.372 ns): it follows which branch the router takes
+  round a macro.
 - A macro's early capture registers can arrive later without moving the
   rest of the tree: moved to a leaf buffer of their own, with a
   ``sg13g2_buf_2`` in front, they gave every macro release 1.0's lead on
-  e51's tree stage but gray0 and gray1 (0.678 ns), whose registers reached
-  the 2.48 ns bound, and the CLK registers kept 2.088 to 2.548 ns. At global
+  e51's tree stage but gray0 and gray1 (0.678 ns), and the CLK registers
+  kept 2.088 to 2.548 ns. With the bound at 2.50 ns (e52) gray0's and
+  gray1's leads stayed at 0.668 and 0.670 ns, so the bound does not hold
+  their earliest capture registers; what does is not yet found. At global
   route gray3 was 0.008 ns short and the rest over, and the flow's repair
   there ended at +0.108 ns (r39: +0.030 ns). Put in front of the whole leaf
   (e49), the delay also moved registers that were not the macro's.
