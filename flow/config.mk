@@ -98,9 +98,16 @@ export CLOCK_TAP_STAGE = 0.20
 # buffer may move to keep its wires clear of the macros (um, 0 for off). On
 # the trials of runs/t40_tree_trials.rst both put registers later at global
 # route, not earlier.
-export CLOCK_WINDOW = 1.80 2.48
+# The upper bound and the lead margin serve the capture delays below: on
+# r41 the chains of band2, band3, gray2 and gray3 reached their macros 0.20
+# to 0.30 ns later at sign-off than on the tree stage (detours round the
+# macros), while the registers came 0.02 ns earlier on average, so the tree
+# stage asks 0.25 ns over each macro's lead. At the bound of 2.48 ns
+# gray0's and gray1's capture registers (2.33 ns) took no delay on e51, one
+# step of 0.16 ns putting them over it.
+export CLOCK_WINDOW = 1.80 2.75
 export CLOCK_BALANCE_ALL = 0
-export CLOCK_LEAD_MARGIN = 0.05
+export CLOCK_LEAD_MARGIN = 0.25
 export CLOCK_BALANCE_REACH = 0
 export CLOCK_UNCROSS_REACH = 0
 # Buffer put in front of a macro's early capture registers, which move to a

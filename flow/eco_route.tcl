@@ -190,6 +190,56 @@ proc failing_detours {block detoured} {
   return $failing
 }
 
+# NEW BUFFERS ON UNEXTRACTED NETS
+# The round's timer reads the extracted routes, and a net that the repair
+# adds has none: its driver sees only the pins. On r41 the second round's
+# repair_design split two nets with sg13g2_buf_1 (fanout10421 to
+# fanout10423), which sign-off then read at 226 fF and 1.17 ns of slew on
+# band0's write data (0.93 ns of the -1.052 ns miss) and at 1.06 ns on
+# gray0's and gray1's A_BM[61] (limit 0.595 ns). Each buffer that is new in
+# the round gets the smallest drive that takes its estimated load: the half
+# perimeter of its net at 0.23 fF/um (the figure of the detour check above,
+# over the platform's 0.173 fF/um signal wire estimate, for the routes'
+# detours), times 1.2 for the branches and 1.12 for the slow corner, and
+# 5 fF a pin, against 60 fF for each unit of drive
+# (sg13g2_buf_1 reached 1.17 ns at 226 fF on r41, so 60 fF is about 0.3 ns).
+proc size_new_buffers {block masters_before label} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] || [string match clock* $name] || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set pins 0
+    foreach iterm [[$output getNet] getITerms] {
+      lassign [$iterm getAvgXY] placed x y
+      if {!$placed} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal]} { incr pins }
+    }
+    if {[llength $xs] < 2} continue
+    set half_perimeter [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set load [expr {0.23 * 1.2 * 1.12 * $half_perimeter + 5.0 * $pins}]
+    set wanted 1
+    while {$wanted < 16 && 60.0 * $wanted < $load} { set wanted [expr {$wanted * 2}] }
+    if {$wanted <= $size} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$wanted]
+    puts "eco_route: $label: $name from $master to sg13g2_buf_$wanted, [format %.0f $load] fF estimated over [format %.0f $half_perimeter] um, $pins pins"
+    incr resized
+  }
+  puts "eco_route: $label: $resized new buffers resized"
+  return $resized
+}
+
 # REPAIR ROUND
 proc repair_round {round detoured} {
   set block [ord::get_db_block]
@@ -373,6 +423,7 @@ proc repair_round {round detoured} {
     incr out_buffers
   }
   puts "eco_route: $out_buffers macro output buffers"
+  size_new_buffers $block $masters_before "after repair_design"
 
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
@@ -419,6 +470,7 @@ proc repair_round {round detoured} {
     incr hold_cells
   }
   puts "eco_route: $hold_cells hold delay cells"
+  size_new_buffers $block $masters_before "after repair_timing"
 
   # MACRO INPUT SLEW
   # The SRAMs' slow view limits an input's slew to 0.595 ns, and

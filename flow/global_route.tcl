@@ -87,3 +87,34 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global_route: non-default rule dropped on $ndr_nets nets"
+
+# SETUP REPAIR ONLY AT GLOBAL ROUTE
+# The global router's estimate reads the clock tree late and unevenly: on r39
+# it put the CLK registers 0.552 ns later than sign-off's extraction (sd
+# 0.074 ns), while the tree stage reads them within 0.02 ns on average. On
+# r41 the stage's hold repair then found 570 endpoints (-1.342 ns at worst),
+# and the stage's database held 847 cells named hold*, against 134 on the
+# tree stage's. One of them, hold9817 (0.76 ns), sat on the drain's
+# read_request ahead of band0's write data, where sign-off read -1.052 ns,
+# and every hold check through it had 1.49 ns of slack on sign-off's
+# extraction (func mode, slow corner; 0.8 ns without the cell; the fast
+# corner was not read). The stage's repair here takes
+# setup only. Hold is repaired after the tree stage (flow/post_cts.tcl) on
+# the placement estimate, and after routing on the extracted routes, at the
+# slow and fast corners, by every round of flow/eco_route.tcl.
+proc ::repair_timing_helper {args} {
+  set additional_args {-setup}
+  append_env_var additional_args SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var additional_args SETUP_MOVE_SEQUENCE -sequence 1
+  append_env_var additional_args TNS_END_PERCENT -repair_tns 1
+  append_env_var additional_args SKIP_PIN_SWAP -skip_pin_swap 0
+  append_env_var additional_args SKIP_GATE_CLONING -skip_gate_cloning 0
+  append_env_var additional_args SKIP_BUFFER_REMOVAL -skip_buffer_removal 0
+  append_env_var additional_args SKIP_LAST_GASP -skip_last_gasp 0
+  append_env_var additional_args SKIP_VT_SWAP -skip_vt_swap 0
+  append_env_var additional_args SKIP_CRIT_VT_SWAP -skip_crit_vt_swap 0
+  append_env_var additional_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+  lappend additional_args {*}$args -verbose
+  puts "global_route: setup repair only (flow/global_route.tcl)"
+  log_cmd repair_timing {*}$additional_args
+}
