@@ -514,13 +514,13 @@ proc uncross_clock_buffers {block reach} {
 # (flow/clock_taps.tcl): its pins come no earlier than about 0.2 ns for each
 # 700 um of chain. Where the lead still falls short, the macro's early
 # capture registers on each leaf net move to a buffer of their own beside
-# them, fed from the leaf's input net through buffers of MASTER, one more a
-# round, until they arrive at the macro's pins plus its lead and MARGIN, or
+# them (of SPLIT_MASTER), fed from the leaf's input net through buffers of
+# MASTER, one more a round (ROUNDS at most), until they arrive at the macro's pins plus its lead and MARGIN, or
 # one of them would pass HIGH. The leaf's other registers stay as they are;
 # a capture register that also launches one of the macro's inputs stays
 # too, since its delay would come off that input's setup (e43: band0's
 # inputs). Each delay buffer is taken as STEP.
-proc delay_capture_leaves {block leads margin high master rounds {step 0.16}} {
+proc delay_capture_leaves {block leads margin high master rounds split_master {step 0.16}} {
   set added 0
   # Split buffer of each early capture register's group, by leaf net name
   set split_of {}
@@ -591,7 +591,7 @@ proc delay_capture_leaves {block leads margin high master rounds {step 0.16}} {
         while {[$block findInst clock_capture_split_$index] ne "NULL" || [$block findNet clock_capture_split_net_$index] ne "NULL"} {
           incr index
         }
-        set leaf [insert_clock_buffer $block [[$driver getMaster] getName] clock_capture_split_$index \
+        set leaf [insert_clock_buffer $block $split_master clock_capture_split_$index \
           clock_capture_split_net_$index [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}] \
           [[$driver findITerm A] getNet] $iterms]
         incr added

@@ -98,16 +98,19 @@ export CLOCK_TAP_STAGE = 0.20
 # buffer may move to keep its wires clear of the macros (um, 0 for off). On
 # the trials of runs/t40_tree_trials.rst both put registers later at global
 # route, not earlier.
-# The upper bound and the lead margin serve the capture delays below: on
-# r41 the chains of band2, band3, gray2 and gray3 reached their macros 0.20
-# to 0.30 ns later at sign-off than on the tree stage (detours round the
-# macros), while the registers came 0.02 ns earlier on average, so the tree
-# stage asks 0.25 ns over each macro's lead. At the bound of 2.48 ns
-# gray0's and gray1's capture registers (2.33 ns) took no delay on e51, one
-# step of 0.16 ns putting them over it.
-export CLOCK_WINDOW = 1.80 2.75
+# The upper bound and the lead margin serve the capture delays below. From
+# r41's tree stage (e45) to its sign-off, the leads of band2 and band3 fell
+# by 0.29 ns, gray2's and gray3's by 0.22, pat0's and pat1's by 0.19 and
+# ctx's by 0.09 ns (their chains' last wires detoured round the channels,
+# band2's and band3's 1,796 um of wire over 531 um), while band0's and
+# band1's rose by 0.10 and 0.14 ns. The tree stage therefore asks 0.35 ns over
+# each macro's lead: with 0.30 band2's lead on the tree stage was 1.156 ns
+# (e54), 0.03 ns short of 0.897 after r41's fall, and 1.201 ns with 0.35
+# (e53). At the bound of 2.48 ns gray0's and gray1's capture registers
+# (2.33 ns) took no delay on e51, one step of 0.16 ns putting them over it.
+export CLOCK_WINDOW = 1.80 2.80
 export CLOCK_BALANCE_ALL = 0
-export CLOCK_LEAD_MARGIN = 0.25
+export CLOCK_LEAD_MARGIN = 0.35
 export CLOCK_BALANCE_REACH = 0
 export CLOCK_UNCROSS_REACH = 0
 # Buffer put in front of a macro's early capture registers, which move to a
@@ -115,6 +118,12 @@ export CLOCK_UNCROSS_REACH = 0
 # CLOCK_LEAD_MARGIN, within CLOCK_WINDOW's upper bound (flow/clock_balance.tcl;
 # empty for none)
 export CLOCK_CAPTURE_DELAY = sg13g2_buf_2
+# Rounds of capture delays at most (44 register groups took a fourth on e53),
+# and the buffer that takes a group of at most 8 capture registers off its
+# leaf net: with the leaf's own sg13g2_buf_8 the 318 such buffers took
+# 1.97 mW on the tree stage (r42), with sg13g2_buf_4 1.22 mW for 323 (e53).
+export CLOCK_CAPTURE_ROUNDS = 5
+export CLOCK_CAPTURE_SPLIT = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.05
 # Margins for the detours of detailed routing. On r14a the flow had met setup
 # and repaired every slew and capacitance limit at global route, and sign-off

@@ -54,7 +54,8 @@ puts "post_cts: [uncross_clock_buffers [ord::get_db_block] $::env(CLOCK_UNCROSS_
 if {$::env(CLOCK_CAPTURE_DELAY) ne ""} {
   post_cts_step "capture delays"
   puts "post_cts: [delay_capture_leaves [ord::get_db_block] $::env(CLOCK_MACRO_LEADS) $::env(CLOCK_LEAD_MARGIN) \
-    [lindex $::env(CLOCK_WINDOW) 1] $::env(CLOCK_CAPTURE_DELAY) 3] capture delay buffers"
+    [lindex $::env(CLOCK_WINDOW) 1] $::env(CLOCK_CAPTURE_DELAY) $::env(CLOCK_CAPTURE_ROUNDS) \
+    $::env(CLOCK_CAPTURE_SPLIT)] capture delay buffers"
   puts "post_cts: [twin_clock_buffers [ord::get_db_block] 8] clock buffers twinned after the capture delays"
 }
 post_cts_step "placement and channel ports"
