@@ -391,17 +391,30 @@ after the pad on the tree stage, and band2's 1.44 ns (e51,
 runs/t40_tree_trials.rst).
 
 Where a macro's lead still falls short, its early capture registers on each
-leaf net move to a leaf buffer of their own beside them, fed through a
+leaf net move to a leaf buffer of their own beside them
+(``CLOCK_CAPTURE_SPLIT``, ``sg13g2_buf_4``), fed through a
 ``CLOCK_CAPTURE_DELAY`` buffer (``sg13g2_buf_2``, about 0.16 ns), one more
-each round, until they arrive at the macro's pins plus its lead and
-``CLOCK_LEAD_MARGIN`` (0.05 ns), or one of them would pass the upper bound
-of ``CLOCK_WINDOW`` (2.48 ns on the tree stage). A capture register that
-also launches one of the macro's inputs is left where it is, since its
-delay would come off that input's setup. The other registers of the leaf
-keep their arrival. On e51 this gave every macro release 1.0's lead on the
-tree stage but gray0 and gray1 (0.678 ns against 0.750 and 0.757 ns). Their
-earliest capture registers were not delayed, and not for the bound: at
-2.50 ns they stayed the same (e52). What holds them is not yet found.
+each round (``CLOCK_CAPTURE_ROUNDS``, 5 at most), until they arrive at the
+macro's pins plus its lead and ``CLOCK_LEAD_MARGIN`` (0.35 ns), or one of
+them would pass the upper bound of ``CLOCK_WINDOW`` (2.80 ns on the tree
+stage). A capture register that also launches one of the macro's inputs is
+left where it is, since its delay would come off that input's setup. The
+other registers of the leaf keep their arrival.
+
+The margin is the leads' fall from the tree stage to sign-off on r41:
+0.29 ns at band2 and band3, whose chain's last wire the router took
+1,796 um round for 531 um between its ends, 0.22 ns at gray2 and gray3
+(1,545 um for 565 um), 0.19 ns at pat0 and pat1 and 0.09 ns at ctx, while
+band0's and band1's leads rose by 0.10 and 0.14 ns. With a margin of
+0.05 ns and a bound of 2.48 ns (e51) gray0's and gray1's earliest capture
+registers (2.33 ns) took no delay, since one step would have put them over
+the bound. With 0.35 ns and 2.80 ns (e53, runs/t42_capture_trials.rst) the
+tree stage gives every macro 0.21 ns (ctx) to 0.35 ns over release 1.0's
+lead, the CLK registers arrive at 2.088 to 2.818 ns, and the clock network
+estimate at the workload is 20.70 mW. The 2.5 ns bound on the registers'
+arrival is given up to these leads: release 1.1 needs every lead at
+release 1.0's, and the chains bring the macros no earlier than 1.03 to
+1.65 ns on the tree stage.
 
 A twin of a clock pad's buffer stands beside it: one placed among its
 loads stood 160 um away, and the pad's weak output drove the wire to it
@@ -417,7 +430,7 @@ The tree is built to these figures at the slow corner with sign-off's
 extraction:
 
 * CLK at the registers within 2.5 ns of the pad, and within 0.7 ns of each
-  other,
+  other (given up to the leads since the fourth attempt, see above),
 * clock pin slew at most 150 ps at the typical corner (sign-off's limit),
 * port registers of each mode within 1.2 ns of their mean arrival (port
   skew),
@@ -427,6 +440,23 @@ extraction:
 The measured insertion delay and skew of each clock group come from
 ``make clock-report``, and those of the tree stage from ``make
 tree-report``, and are recorded with each run in runs/.
+
+Repair after the tree
+---------------------
+
+Setup and hold are repaired after the tree stage on the placement estimate
+(``flow/post_cts.tcl``), whose clock arrivals are within 0.02 ns of
+sign-off's on average. At global route the stage repairs setup only
+(``flow/global_route.tcl``): the global router's estimate put r39's CLK
+registers 0.55 ns later than sign-off, unevenly, and on r41 its hold repair
+left 713 delay cells more than the tree stage had, one of them 0.76 ns on
+the way to band0's write data, where sign-off failed setup. Hold is
+repaired again after routing, on the extracted routes at the slow and fast
+corners, in every round of the post-route repair (``flow/eco_route.tcl``).
+That repair's timer has no parasitics for the nets it adds, so each buffer
+that a round adds is sized for its load estimated from the net's half
+perimeter before the round's routing (r41's second round had left three
+``sg13g2_buf_1`` on nets of up to 226 fF).
 
 Pins and pads
 =============

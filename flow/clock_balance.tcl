@@ -578,7 +578,16 @@ proc delay_capture_leaves {block leads margin high master rounds split_master {s
       if {[string match clock_capture_split_* [$driver getName]] && [llength $loads] == [llength $iterms]} {
         # Already a group of its own: one more delay in front of it
         set leaf $driver
+        set delay_location [$leaf getLocation]
       } else {
+        # The group's first delay stands beside the group's old driver, which
+        # is already a load of the net that the delay joins. Beside the
+        # registers it lengthened that net: on r42 a delay in band2's and
+        # band3's channel (clock_capture_delay_126) hung on a branch net
+        # driven from west of band2, a wire round the macro, and the drain's
+        # registers behind that branch reached 3.559 ns at sign-off, against
+        # 3.065 ns on r41, which had no capture delays.
+        set delay_location [$driver getLocation]
         # The group moves to a buffer of its own, beside its registers
         set x 0
         set y 0
@@ -602,7 +611,7 @@ proc delay_capture_leaves {block leads margin high master rounds split_master {s
         incr index
       }
       insert_clock_buffer $block $master clock_capture_delay_$index clock_capture_delay_net_$index \
-        {*}[$leaf getLocation] [$input getNet] [list $input]
+        {*}$delay_location [$input getNet] [list $input]
       incr added
       incr delayed
     }

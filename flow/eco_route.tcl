@@ -274,10 +274,14 @@ proc repair_round {round detoured} {
   # capture gate 470 um from the gate into the gray column's spine: the gate
   # drove 305.8 fF (limit 300 fF, slow corner) and the 64 capture registers
   # behind it came 1.74 ns after the mean CLK arrival in shift (port skew
-  # limit 1.2 ns). A clock gate or multiplexer buffer more than 20 um from
-  # its driver goes back beside it.
+  # limit 1.2 ns). A clock gate or multiplexer buffer more than 40 um from
+  # its driver goes back beside it. (At 20 um, on r43, the legalizer put
+  # lanes[1]'s write gate buffer back 21 um from its gate in each of three
+  # rounds, each move routed the gated branch again, and sign-off then read
+  # hold misses at the write address registers' scan inputs, -0.071 ns at
+  # the fast corner.)
   set moved_cells [dict create]
-  set gate_reach [ord::microns_to_dbu 20.0]
+  set gate_reach [ord::microns_to_dbu 40.0]
   foreach inst [$block getInsts] {
     if {![string match clock_gate_buffer_* [$inst getName]]} continue
     set input [[$inst findITerm A] getNet]
