@@ -56,3 +56,6 @@ t38_tree_trials,2026-12-26,"315943f (t19a: fresh clone; make signoff at 8 thread
 r39_candidate,2026-12-26,"2eeb587 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed slack (hold at band2 write data) and record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 36 min),0.114,0,-0.213,0,0,777160,48662
 t40_tree_trials,2026-12-26,"bc3f0f4 and the working trees around it (tree-stage trials e32 to e52 on r35's placement at 4 threads, most through global route)",4_cts and 5_1_grt (trials; figures of e51: the settings after bc3f0f4),0.108,0,-,0,-,-,-
 r41_candidate,2026-12-26,"bc3f0f4 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 26 passed; failed slack (setup at band0 write data) electrical (slew at gray0 and gray1 A_BM[61]) and record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 25 min),-1.052,-2.556,0.041,0,0,776315,48632
+t42_capture_trials,2026-12-26,"6531743 and 348bab8 (tree-stage trials e53 and e54 on r35's placement at 4 threads, through global route; r42's tree stage)",4_cts and 5_1_grt (trials; figures of e53: the settings of 348bab8),-0.401,-,-,0,-,-,-
+r42_candidate,2026-12-26,"6531743 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 31 min; leads of band2 and band3 short; clock network 22.009 mW),0.095,0,0.021,0,0,782344,49031
+r43_candidate,2026-12-26,"348bab8 (fresh clone; empty build; make signoff at 8 threads, CPUs 7 to 14)",6_final + signoff stopped after its slack group failed (hold -0.071 ns at lanes[1] write address scan inputs; no verdict),0.121,-,-0.071,0,-,-,-
