@@ -392,12 +392,16 @@ runs/t40_tree_trials.rst).
 
 Where a macro's lead still falls short, its early capture registers on each
 leaf net move to a leaf buffer of their own beside them
-(``CLOCK_CAPTURE_SPLIT``, ``sg13g2_buf_4``), fed through a
-``CLOCK_CAPTURE_DELAY`` buffer (``sg13g2_buf_2``, about 0.16 ns), one more
-each round (``CLOCK_CAPTURE_ROUNDS``, 5 at most), until they arrive at the
-macro's pins plus its lead and ``CLOCK_LEAD_MARGIN`` (0.35 ns), or one of
-them would pass the upper bound of ``CLOCK_WINDOW`` (2.80 ns on the tree
-stage). A capture register that also launches one of the macro's inputs is
+(``CLOCK_CAPTURE_SPLIT``, ``sg13g2_buf_4``), fed from their old leaf's
+output through a ``CLOCK_CAPTURE_DELAY`` buffer (``sg13g2_buf_2``, about
+0.16 ns) beside it, one more each round (``CLOCK_CAPTURE_ROUNDS``, 5 at
+most), until they arrive at the macro's pins plus its lead and
+``CLOCK_LEAD_MARGIN`` (0.35 ns), or one of them would pass the upper bound
+of ``CLOCK_WINDOW`` (2.95 ns on the tree stage). Fed from the old leaf's
+output, whose wire already reaches them, the group adds no wire to the
+branch nets: fed from its input net (r42) a group across band2 lengthened a
+branch, and with the first delay beside the old leaf (r44) a
+``sg13g2_buf_2`` drove the wire to its group (runs/r44_candidate.rst). A capture register that also launches one of the macro's inputs is
 left where it is, since its delay would come off that input's setup. The
 other registers of the leaf keep their arrival.
 
@@ -409,9 +413,11 @@ band0's and band1's leads rose by 0.10 and 0.14 ns. With a margin of
 0.05 ns and a bound of 2.48 ns (e51) gray0's and gray1's earliest capture
 registers (2.33 ns) took no delay, since one step would have put them over
 the bound. With 0.35 ns and 2.80 ns (e53, runs/t42_capture_trials.rst) the
-tree stage gives every macro 0.21 ns (ctx) to 0.35 ns over release 1.0's
-lead, the CLK registers arrive at 2.088 to 2.818 ns, and the clock network
-estimate at the workload is 20.70 mW. The 2.5 ns bound on the registers'
+tree stage gave every macro 0.21 ns (ctx) to 0.58 ns (pat0) over release
+1.0's lead, and r43 kept every lead at sign-off; with the groups fed from
+their old leaf and 2.95 ns (e57) the CLK registers arrive at 2.088 to
+2.962 ns on the tree stage, and the clock network estimate at the workload
+is 19.92 mW. The 2.5 ns bound on the registers'
 arrival is given up to these leads: release 1.1 needs every lead at
 release 1.0's, and the chains bring the macros no earlier than 1.03 to
 1.65 ns on the tree stage.

@@ -562,6 +562,9 @@ proc delay_capture_leaves {block leads margin high master rounds split_master {s
           if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
         if {$driver eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} continue
+        # A register still on its old driver's net takes the split buffer's
+        # delay too, about one more step.
+        if {![string match clock_capture_split_* [$driver getName]] && $arrival + 2 * $step > $high} continue
         dict lappend groups [$net getName] $iterm
       }
     }
@@ -580,15 +583,19 @@ proc delay_capture_leaves {block leads margin high master rounds split_master {s
         set leaf $driver
         set delay_location [$leaf getLocation]
       } else {
-        # The group's first delay stands beside the group's old driver, which
-        # is already a load of the net that the delay joins. Beside the
-        # registers it lengthened that net: on r42 a delay in band2's and
-        # band3's channel (clock_capture_delay_126) hung on a branch net
-        # driven from west of band2, a wire round the macro, and the drain's
-        # registers behind that branch reached 3.559 ns at sign-off, against
-        # 3.065 ns on r41, which had no capture delays.
-        set delay_location [$driver getLocation]
-        # The group moves to a buffer of its own, beside its registers
+        # The group moves to a buffer of its own, beside its registers, fed
+        # from its old driver's output net, whose wire already reaches them,
+        # with its first delay beside it. Fed from the old driver's input
+        # net, the group lengthened that branch net: on r42 a delay in
+        # band2's and band3's channel (clock_capture_delay_126) hung on a
+        # branch net driven from west of band2, a wire round the macro, and
+        # the drain's registers behind that branch reached 3.559 ns at
+        # sign-off, against 3.065 ns on r41, which had no capture delays.
+        # With the first delay beside the old driver instead (r44), a
+        # sg13g2_buf_2 drove the wire to its group: band3's collar capture
+        # registers came at 3.946 ns in shift mode, 1.649 ns of port skew.
+        # The old driver now stays in the group's path, so a new group's
+        # first round adds the split buffer's delay to CLOCK_CAPTURE_DELAY's.
         set x 0
         set y 0
         foreach iterm $iterms {
@@ -602,7 +609,8 @@ proc delay_capture_leaves {block leads margin high master rounds split_master {s
         }
         set leaf [insert_clock_buffer $block $split_master clock_capture_split_$index \
           clock_capture_split_net_$index [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}] \
-          [[$driver findITerm A] getNet] $iterms]
+          [[$driver findITerm X] getNet] $iterms]
+        set delay_location [$leaf getLocation]
         incr added
       }
       set input [$leaf findITerm A]

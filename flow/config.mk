@@ -108,7 +108,10 @@ export CLOCK_TAP_STAGE = 0.20
 # (e54), 0.03 ns short of 0.897 after r41's fall, and 1.201 ns with 0.35
 # (e53). At the bound of 2.48 ns gray0's and gray1's capture registers
 # (2.33 ns) took no delay on e51, one step of 0.16 ns putting them over it.
-export CLOCK_WINDOW = 1.80 2.80
+# A new group's first step now includes its split buffer (about 0.32 ns in
+# all); at 2.80 ns that left band2's lead at 1.050 ns on the tree stage
+# (e56), at 2.95 ns 1.253 ns (e57), with the CLK registers up to 2.962 ns.
+export CLOCK_WINDOW = 1.80 2.95
 export CLOCK_BALANCE_ALL = 0
 export CLOCK_LEAD_MARGIN = 0.35
 export CLOCK_BALANCE_REACH = 0

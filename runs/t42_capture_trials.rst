@@ -151,3 +151,44 @@ What was learnt
   fetch's queue count to band0's address) at +0.68 ns.
 - The candidate of the fourth attempt, r43, takes e53's settings
   (``348bab8``).
+
+After r42, r43 and r44
+----------------------
+
+Three more trials on the tree stage, the same way (runs/r42_candidate.rst
+to runs/r44_candidate.rst for the routed builds):
+
+.. list-table:: Tree stage (slow corner): leads (ns) and CLK registers; clock network estimate (mW)
+   :header-rows: 1
+
+   * - trial
+     - band0, band2, band3, gray0, gray2, ctx
+     - CLK min / median / max
+     - capture buffers
+     - clock network
+   * - e55 (``c7c1553``: first delay beside the old driver; r44's tree stage)
+     - 0.989, 1.203, 1.178, 0.980, 0.910, 0.951
+     - 2.088 / 2.314 / 2.827
+     - 995
+     - 20.74
+   * - e56 (groups fed from the old driver's output, bound 2.80 ns)
+     - 0.839, 1.050, 1.051, 1.016, 0.927, 0.967
+     - 2.088 / 2.311 / 2.799
+     - 786
+     - 19.74
+   * - e57 (the same, bound 2.95 ns)
+     - 1.015, 1.253, 1.195, 1.130, 0.927, 0.967
+     - 2.088 / 2.311 / 2.962
+     - 921
+     - 19.92
+
+- r44 showed what the tree stage did not: with the first delay beside the
+  old driver, a ``sg13g2_buf_2`` drove the wire to its group, and the
+  registers behind such groups came up to 4.171 ns at sign-off.
+- Fed from the old driver's output net, a new group keeps the old driver
+  in its path, so its first step is about 0.32 ns (split and delay), and
+  the bound check counts two steps for it. At 2.80 ns that held band2 at
+  1.050 ns on the tree stage, 0.06 ns under release 1.0's lead plus r43's
+  fall from the tree stage to sign-off (0.21 ns); at 2.95 ns (e57) band2
+  and band3 are at 1.253 and 1.195 ns. e57's settings are the current
+  commit's; no routed build has run them.

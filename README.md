@@ -100,17 +100,26 @@ data (-1.052 ns: a chip-long input path with a hold delay cell, against
 band0's clock at 1.566 ns) and the slew limit at gray0's and gray1's
 `A_BM[61]`, and missed CLK's insertion delay and skew (1.991 to 3.065 ns,
 skew 1.074 ns) and seven macros' leads (runs/r41_candidate.rst). The
-current commit adds capture delays, which move each macro's early capture
-registers to a leaf buffer of their own behind a `sg13g2_buf_2` until the
-macro has release 1.0's lead, and chain buffers up to 800 um apart: on the
-tree stage of trial e51 every macro but gray0 and gray1 (0.678 ns against
-0.750 and 0.757 ns) had release 1.0's lead, with the CLK registers at 2.088
-to 2.548 ns, and global route ended at +0.108 ns. No routed build has run
-it yet. At global route both trees still show the detours of clock wires
-that the router takes round the band column's macros (CLK registers up to
-3.89 ns on e45 and 3.76 ns on e51 at global route, an estimate that read
-r39's registers 0.55 ns later than sign-off, and r39's largest at
-3.61 ns).
+fourth attempt (runs/t42_capture_trials.rst) adds capture delays, which move
+each macro's early capture registers to a leaf buffer of their own behind
+one to five `sg13g2_buf_2` until the macro has release 1.0's lead and a
+margin for routing; it repairs setup only at global route, whose estimate
+reads the clock 0.55 ns late (r41's hold cell on band0's write data came
+from there), and sizes each buffer that a post-route repair round adds for
+its estimated load (r41's `sg13g2_buf_1` splits) (doc/plan.rst, Clock tree
+and Repair after the tree). Its first candidate, r42 (`6531743`, margin
+0.25 ns), failed sign-off on its record check alone, as a candidate must,
+with mutants and routing open as on release 1.0: setup +0.095 ns, hold
++0.021 ns at the fast corner, no hold delay cell from global route. It
+left band2's and band3's leads 0.105 and 0.017 ns short, the clock network
+at 22.009 mW (target 22) and the drain's registers at 3.559 ns, behind a
+capture delay hung across band2 (runs/r42_candidate.rst). The second, r43
+(`348bab8`, margin 0.35 ns), met every macro's lead at sign-off, and failed
+hold at lanes[1]'s write address scan inputs (-0.071 ns) after its repair
+had moved that lane's gate buffer in each of three rounds
+(runs/r43_candidate.rst). The current commit's flow, `c7c1553`, puts each
+capture group's first delay beside the group's old driver and moves a gate
+buffer back only beyond 40 um; its candidate r44 is under way.
 
 | release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) |
 |---|---|---|
