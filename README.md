@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidate r39, `make signoff` of `2eeb587` on a fresh clone (runs/r39_candidate.rst); candidate r41, the same of `bc3f0f4` (runs/r41_candidate.rst) | r39: `make signoff` SIGNOFF FAIL, 27 groups passed: slack (hold, -0.213 ns at band2's write data) and record failed, mutants and routing open; r41: SIGNOFF FAIL, 26 groups passed: slack (setup, -1.052 ns at band0's write data), electrical (slew at gray0's and gray1's `A_BM[61]`) and record failed, mutants and routing open; not released |
+| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`) (runs/r39_candidate.rst to runs/r44_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; mutants and routing open on each; not released |
 
 The release commit of 1.0 adds to `0e27ae1` only documents and records
 (this README, doc/*.rst, the layout picture, runs/), which no stage of the
@@ -15,8 +15,8 @@ flow reads; sign-off reads runs/signoff.csv, which holds r35's figures.
 of `signoff run signoff/jbd_chip.toml --release` is SIGNOFF FAIL, on the
 same two open rows, since the release bars let nothing stay open (section
 What is closed and what is open). Figures in this README are release
-1.0's (r35) unless a row names release 1.1's candidates (r39, r41) or a
-trial of runs/t40_tree_trials.rst.
+1.0's (r35) unless a row names release 1.1's candidates (r39 to r44) or a
+trial of runs/t40_tree_trials.rst or runs/t42_capture_trials.rst.
 
 Release 1.0 still builds from its commit:
 
@@ -117,9 +117,18 @@ capture delay hung across band2 (runs/r42_candidate.rst). The second, r43
 (`348bab8`, margin 0.35 ns), met every macro's lead at sign-off, and failed
 hold at lanes[1]'s write address scan inputs (-0.071 ns) after its repair
 had moved that lane's gate buffer in each of three rounds
-(runs/r43_candidate.rst). The current commit's flow, `c7c1553`, puts each
-capture group's first delay beside the group's old driver and moves a gate
-buffer back only beyond 40 um; its candidate r44 is under way.
+(runs/r43_candidate.rst). The third, r44 (`c7c1553`), moved a gate buffer
+back only beyond 40 um and put each capture group's first delay beside the
+group's old driver: hold and setup held (+0.025 and +0.110 ns), every
+macro had release 1.0's lead, the clock network took 21.49 mW and the
+total 46.83 mW, but the `sg13g2_buf_2` delays now drove the wires to their
+groups, the CLK registers reached 4.171 ns and sign-off failed port skew in
+shift (1.649 ns at band3's collar capture registers; runs/r44_candidate.rst).
+The current commit's flow, `5ef05f3`, feeds each group from its old leaf's output
+net, whose wire already reaches the group, with the bound at 2.95 ns: on
+the tree stage of e57 every macro is 0.21 ns or more over release 1.0's
+lead and the CLK registers arrive at 2.088 to 2.962 ns
+(runs/t42_capture_trials.rst). No routed build has run it yet.
 
 | release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) |
 |---|---|---|
@@ -140,9 +149,10 @@ stars).
 `BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
 `make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13` as the unassisted
 command. On r39 that run took 2 h 36 min from a fresh clone, with the
-activity ready before sign-off's verdict (2 h 21 min), and on r41 2 h 25 min
-(verdict after 2 h 6 min, two repair rounds); both exit non-zero, since
-sign-off failed.
+activity ready before sign-off's verdict (2 h 21 min), on r41 2 h 25 min
+(verdict after 2 h 6 min, two repair rounds), and on r42 2 h 31 min (two
+repair rounds, with r43 beside it from its second hour); each exits
+non-zero, since sign-off failed.
 
 ## Targets and measured results
 
@@ -189,31 +199,33 @@ Rows before the routed chip rest on estimated wires and are estimates.
 
 ### Release 1.1 targets
 
-Release 1.0 (r35) beside the release 1.1 candidates r39 (`2eeb587`,
-runs/r39_candidate.rst) and r41 (`bc3f0f4`, runs/r41_candidate.rst). Clock
-figures are CLK at the registers, func mode, slow corner, sign-off's
-extraction (`make clock-report`, or its script on the candidate's
-extraction).
+Release 1.0 (r35) beside the release 1.1 candidates r41 (`bc3f0f4`,
+runs/r41_candidate.rst), r42 (`6531743`, runs/r42_candidate.rst) and r44
+(`c7c1553`, runs/r44_candidate.rst); r39's figures are in
+runs/r39_candidate.rst and r43's, stopped after sign-off's slack group, in
+runs/r43_candidate.rst. Clock figures are CLK at the registers, func mode,
+slow corner, sign-off's extraction (`make clock-report`, or its script on
+the candidate's extraction).
 
-| target | 1.1 goal | 1.0 (r35) | 1.1 candidate (r39) | 1.1 candidate (r41) |
-|---|---|---|---|---|
-| clock network power at the workload | at most 22 mW | 36.51 mW | 18.64 mW, met | 18.43 mW, met |
-| total power at the workload | at most 50 mW | 61.85 mW | 43.98 mW, met | 43.78 mW, met |
-| CLK insertion delay, largest | at most 2.5 ns | 3.647 ns | 2.938 ns, missed | 3.065 ns, missed |
-| CLK skew at the registers | at most 0.7 ns | 1.389 ns | 0.873 ns, missed | 1.074 ns, missed |
-| sign-off's clock skew | no worse than 1.508 ns | 1.508 ns | 0.951 ns, met | 1.023 ns, met |
-| HCLK and SCLK registers in shift | with the CLK registers | 2.969 to 3.846 ns against 2.258 to 3.846 | 1.971 to 2.973 ns against 2.065 to 2.938, met | 2.175 to 2.941 ns against 1.991 to 3.065, met |
-| macro lead over capture registers | at least release 1.0's | 0.567 to 1.011 ns | 0.050 to 0.805 ns, missed at every macro | 0.284 to 1.014 ns, release 1.0's at band1, ctx, pat0 and pat1 |
-| setup and hold, every mode and corner | met | met | hold missed (-0.213 ns, band2 write data) | setup missed (-1.052 ns, band0 write data); hold met |
-| LVALID window | met | +0.010 ns | +0.377 ns | +0.290 ns |
-| post-route clock edits | none | 2 twins, 10 gate buffers moved, 26 buffers | 17 buffers, 14 of them in round 1 | 5 buffers on three lane branches in round 1, none on a macro |
-| clock slew, port skew, Liberty limits | as release 1.0 | 138.2 ps, 0.948 ns, 28 of 28 | 97.0 ps, 0.622 ns, 28 of 28, met | 80.9 ps, 0.735 ns, slew missed at two macro inputs |
-| DRC with seal ring and fill, LVS, antenna | clean | 0 markers, 25 of 25, pass | 0 markers, 25 of 25, pass, met | 0 markers, 25 of 25, pass, met |
-| IR drop and em-check at the workload | within 3%, no segment over | 0.83%, worst Metal1 93.6% | 0.43%, worst Metal1 27.6%, met | 0.43%, worst Metal1 36.3%, met |
-| gate-level simulation, equivalence, crossings | pass | pass | 18 of 18, pass, pass, met | 18 of 18, pass, pass, met |
-| scan shift, four-state simulation | pass | pass | pass, met | pass, met |
-| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 17.11 / 19.23 / 22.58 mV, VSS 14.26 / 16.19 / 18.95 mV at slow / typical / fast, worst Metal1 50.4% (fast), met (estimates, abstract SRAM views) | VDD 17.08 / 19.21 / 22.56 mV, VSS 15.12 / 16.95 / 19.76 mV, worst Metal1 48.4% (fast), met (estimates) |
-| floorplan, flow and top-layer checks; views and view-check | pass | pass | pass, view-check at every corner, met | pass, view-check at every corner, met |
+| target | 1.1 goal | 1.0 (r35) | r41 | r42 | r44 |
+|---|---|---|---|---|---|
+| clock network power at the workload | at most 22 mW | 36.51 mW | 18.43 mW, met | 22.009 mW, missed | 21.49 mW, met |
+| total power at the workload | at most 50 mW | 61.85 mW | 43.78 mW, met | 47.36 mW, met | 46.83 mW, met |
+| CLK insertion delay, largest | at most 2.5 ns | 3.647 ns | 3.065 ns, missed | 3.559 ns, missed | 4.171 ns, missed, over 1.0's |
+| CLK skew at the registers | at most 0.7 ns | 1.389 ns | 1.074 ns, missed | 1.556 ns, missed, over 1.0's | 2.159 ns, missed, over 1.0's |
+| sign-off's clock skew | no worse than 1.508 ns | 1.508 ns | 1.023 ns, met | 1.481 ns, met | 2.056 ns, missed |
+| HCLK and SCLK registers in shift | with the CLK registers | 2.969 to 3.846 ns against 2.258 to 3.846 | 2.175 to 2.941 ns against 1.991 to 3.065, met | 2.177 to 2.938 ns against 2.003 to 3.559, met | 2.185 to 2.950 ns against 2.012 to 4.171; port skew failed |
+| macro lead over capture registers | at least release 1.0's | 0.567 to 1.011 ns | 0.284 to 1.014 ns, met at band1, ctx, pat0 and pat1 | 0.792 to 1.007 ns, band2 and band3 short | 0.691 to 1.168 ns, met at every macro |
+| setup and hold, every mode and corner | met | met | setup missed (-1.052 ns), hold met | met (+0.095, +0.021 ns) | met (+0.110, +0.025 ns) |
+| LVALID window | met | +0.010 ns | +0.290 ns | +0.327 ns | +0.342 ns |
+| post-route clock edits | none | 2 twins, 10 gate buffers moved, 26 buffers | 5 buffers on three lane branches | 5 buffers on three lane branches | 5 buffers on three lane branches |
+| clock slew, port skew, Liberty limits | as release 1.0 | 138.2 ps, 0.948 ns, 28 of 28 | 80.9 ps, 0.735 ns, slew missed at two macro inputs | 79.3 ps, 1.179 ns, 28 of 28, met | 73.0 ps, 1.649 ns (failed), 28 of 28 |
+| DRC with seal ring and fill, LVS, antenna | clean | 0 markers, 25 of 25, pass | met | met | met |
+| IR drop and em-check at the workload | within 3%, no segment over | 0.83%, worst Metal1 93.6% | 0.43%, worst Metal1 36.3%, met | 0.44%, worst Metal1 35.5%, met | 0.45%, worst Metal1 46.3%, met |
+| gate-level simulation, equivalence, crossings | pass | pass | met | met | met |
+| scan shift, four-state simulation | pass | pass | met | met | met |
+| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 22.56 mV, VSS 19.76 mV worst (fast), met (estimates, abstract SRAM views) | VDD 23.11 mV, VSS 20.00 mV worst (fast), worst Metal1 48.2%, met (estimates) | VDD 19.78 mV, VSS 17.24 mV at the typical corner, met; fast corner see runs/r44_candidate.rst |
+| floorplan, flow and top-layer checks; views and view-check | pass | pass | met | met, view-check at every corner | see runs/r44_candidate.rst |
 
 ## What is closed and what is open
 
@@ -247,27 +259,31 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   `tb/pending`.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
   stand on the bond pads' TopMetal2; tried again on r35 (2026-12-25) and
-  on r39 and r41 (2026-12-26) with signoff 1.6d, same result (26 ports at
-  their pad centres). The top-layer check finds no
+  on r39, r41, r42 and r44 (2026-12-26) with signoff 1.6d, same result (26
+  ports at their pad centres). The top-layer check finds no
   signal wire above Metal5 (`make top-layer-check`).
-- Release 1.1 (clock tree): not released. Two routed attempts are recorded,
-  t19a (runs/t38_tree_trials.rst) and the candidate r39
-  (runs/r39_candidate.rst). Both met the power targets, and neither met
-  CLK's insertion delay (at most 2.5 ns; r39 2.938) or skew (at most
-  0.7 ns; r39 0.873). r39 failed hold at band2's write data, its macro
-  leads fell below release 1.0's, and its repair made clock edits. The
-  third attempt (macro chains, the calibrated clock wire estimate), its
-  candidate r41 (`bc3f0f4`, runs/r41_candidate.rst), met hold and left no
-  clock edit on a macro, and failed setup at band0's write data and the
-  slew limit at two macro inputs; its insertion delay (3.065 ns) and skew
-  (1.074 ns) were no better than r39's. The capture delays of the current
-  commit have been run to global route only (runs/t40_tree_trials.rst).
-  A release needs
-  every macro's lead at release 1.0's or more: the macros' chains arrive
-  no earlier than 1.4 to 1.7 ns, so their capture registers must come at
-  2.3 to 2.5 ns, against the 2.5 ns bound on the largest insertion delay.
-  The RTL clock gate that the measurement could have called for was not
-  needed: the sizing alone brought the clock network under its target.
+- Release 1.1 (clock tree): not released. Four attempts are recorded:
+  t19a (runs/t38_tree_trials.rst); r39 (taps; runs/r39_candidate.rst);
+  r41 (macro chains and the calibrated clock wire estimate;
+  runs/r41_candidate.rst); and the fourth, capture delays with setup-only
+  repair at global route and sized repair buffers, built as r42, r43 and
+  r44 (runs/r42_candidate.rst to runs/r44_candidate.rst). r39, r41, r42
+  and r44 met the total power target, and all but r42 (22.009 mW) the
+  clock network's; r43's power was not read. None met CLK's
+  insertion delay (at most 2.5 ns) or skew (at most 0.7 ns); r41's 3.065
+  and 1.074 ns are the best, and r42's skew (1.556 ns) and r44's (2.159 ns)
+  are worse than release 1.0's (1.389 ns), which bars their release. The
+  leads pull against the 2.5 ns bound: the macros' chains arrive 1.1 to
+  1.7 ns after the pad at sign-off, so the capture registers of band0 to
+  band3, gray0 and gray1 must arrive 2.2 to 2.5 ns after it, more with a
+  margin for routing, and the flow bounds them at 2.95 ns on the tree
+  stage. r43 and r44 met
+  every lead at sign-off; r42 met setup, hold and every sign-off group but
+  the record; r44 failed port skew in shift behind its delay buffers' long
+  wires. The current commit's flow (`5ef05f3`) answers r44's failure on the tree
+  stage only (e57); its candidate is the next run. The RTL clock gate that
+  the measurement could have called for was not needed: the sizing alone
+  brought the clock network under its target.
 - Thin margins, each met: hold at the fast corner +0.015 ns (gray2's
   collar capture registers, scan data pins); setup +0.0097 ns (LVALID's
   window at its pin); em-check's worst segments, 0.26 um Metal1 cell-pin
