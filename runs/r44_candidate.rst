@@ -3,7 +3,7 @@ r44: third candidate of the fourth attempt
 
 One ``make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13`` of
 ``c7c1553`` on a fresh clone with an empty build folder, from 16:57 UTC on
-2026-12-26. It takes r43's settings (runs/r43_candidate.rst), moves a
+2026-12-26 to 19:17 (2 h 20 min, exit 2 on sign-off's FAIL). It takes r43's settings (runs/r43_candidate.rst), moves a
 clock gate buffer back beside its gate only beyond 40 um, and puts each
 new capture group's first delay beside the group's old driver instead of
 beside its registers. Its tree stage equals trial e55's (995 capture delay
@@ -19,10 +19,13 @@ Sign-off's verdict: SIGNOFF FAIL with 27 groups passed. Failed: clocks
 capture registers, 4 of 5,385 port registers over) and record (as
 expected). Open: mutants (23 of 30) and routing (the top_layer 'tool:'
 row, signoff 1.6d). Slack, electrical, DRC, LVS, antenna, IR, power,
-gate-level simulation, equivalence and crossings passed; after sign-off,
-scan shift and four-state simulation passed, and the BIST load passed at
-the slow and typical corners (VDD 17.61 and 19.78 mV, VSS 15.40 and
-17.24 mV) with the fast corner still running when this record was written.
+gate-level simulation, equivalence and crossings passed. After sign-off,
+scan shift, four-state simulation, em-check (worst Metal1 46.3%) and the
+top-layer check passed, the BIST load passed at every corner (VDD 17.61 /
+19.78 / 23.19 mV, VSS 15.40 / 17.24 / 20.08 mV at slow / typical / fast,
+worst Metal1 piece 50.5% at the fast corner; estimates on abstract SRAM
+views), and ``make views`` wrote every view and view-check passed at every
+corner.
 
 What failed and why
 -------------------

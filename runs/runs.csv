@@ -59,4 +59,4 @@ r41_candidate,2026-12-26,"bc3f0f4 (fresh clone; empty build; make signoff at 8 t
 t42_capture_trials,2026-12-26,"6531743 and 348bab8 (tree-stage trials e53 and e54 on r35's placement at 4 threads, through global route; r42's tree stage)",4_cts and 5_1_grt (trials; figures of e53: the settings of 348bab8),-0.401,-,-,0,-,-,-
 r42_candidate,2026-12-26,"6531743 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 31 min; leads of band2 and band3 short; clock network 22.009 mW),0.095,0,0.021,0,0,782344,49031
 r43_candidate,2026-12-26,"348bab8 (fresh clone; empty build; make signoff at 8 threads, CPUs 7 to 14)",6_final + signoff stopped after its slack group failed (hold -0.071 ns at lanes[1] write address scan inputs; no verdict),0.121,-,-0.071,0,-,-,-
-r44_candidate,2026-12-26,"c7c1553 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks (port skew 1.649 ns in shift at band3's collar capture registers) and record; open mutants and routing) + own checks + bist-load; every lead met; CLK registers up to 4.171 ns,0.110,0,0.025,0,0,785541,49530
+r44_candidate,2026-12-26,"c7c1553 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks (port skew 1.649 ns in shift at band3's collar capture registers) and record; open mutants and routing) + own checks + bist-load + views (exit 2; 2 h 20 min); every lead met; CLK registers up to 4.171 ns,0.110,0,0.025,0,0,785541,49530

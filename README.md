@@ -224,8 +224,8 @@ the candidate's extraction).
 | IR drop and em-check at the workload | within 3%, no segment over | 0.83%, worst Metal1 93.6% | 0.43%, worst Metal1 36.3%, met | 0.44%, worst Metal1 35.5%, met | 0.45%, worst Metal1 46.3%, met |
 | gate-level simulation, equivalence, crossings | pass | pass | met | met | met |
 | scan shift, four-state simulation | pass | pass | met | met | met |
-| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 22.56 mV, VSS 19.76 mV worst (fast), met (estimates, abstract SRAM views) | VDD 23.11 mV, VSS 20.00 mV worst (fast), worst Metal1 48.2%, met (estimates) | VDD 19.78 mV, VSS 17.24 mV at the typical corner, met; fast corner see runs/r44_candidate.rst |
-| floorplan, flow and top-layer checks; views and view-check | pass | pass | met | met, view-check at every corner | see runs/r44_candidate.rst |
+| BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 22.56 mV, VSS 19.76 mV worst (fast), met (estimates, abstract SRAM views) | VDD 23.11 mV, VSS 20.00 mV worst (fast), worst Metal1 48.2%, met (estimates) | VDD 23.19 mV, VSS 20.08 mV worst (fast), worst Metal1 50.5%, met (estimates) |
+| floorplan, flow and top-layer checks; views and view-check | pass | pass | met | met, view-check at every corner | met, view-check at every corner |
 
 ## What is closed and what is open
 
