@@ -54,7 +54,7 @@ What held
   1.046 (0.645), pat1 1.055 (0.751).
 - Clock network 21.49 mW (target 22; by class: leaf buffers 9.89, branch
   buffers 7.45, capture delays 1.43 for 668, capture splits 1.25 for 327,
-  taps and root 1.28 mW), total 46.83 mW (target 50).
+  taps and root 1.31 mW), total 46.83 mW (target 50).
 - The repair's rounds: round 1 setup -2.095 ns (507 hold delay cells
   added), 0 hold misses, 5 clock buffers for 3 lane branch nets; round 2
   +0.110 ns, clean, no clock edit; no clock gate buffer moved.
