@@ -352,10 +352,17 @@ Sizing starts every buffer at the smallest size of ``CLOCK_BUFFER_SIZES``
 and steps up any buffer with a sink over ``CLOCK_SINK_SLEW`` (0.10 ns at the
 slow corner on the placement estimate) until none is over or it has the
 largest size. A buffer still over at the largest size drives a long wire,
-and its far registers get a buffer among them. The target leaves room below
-the post-route repair's own threshold (0.18 ns at the slow corner), so the
-repair has no clock edit to make; sign-off's limit is 150 ps at the typical
-corner. The flow's clock wire estimate is sign-off's extraction of r39's
+and its far registers get a buffer among them. So does any register more
+than ``CLOCK_SINK_REACH`` (200 um) from its leaf driver, whatever its
+estimated slew: on r42 and r44 the post-route repair buffered the same
+three leaf nets of the lanes' gated clocks, each with one register 208 to
+306 um from its driver, whose routed wires were about twice their
+half-perimeter (0.18 to 0.43 ns at the slow corner); they buffered no
+leaf net with every register within 200 um of its driver. Trial e58 adds
+8 such buffers to e57's tree and leaves its figures unchanged. The target
+leaves room below the post-route repair's own threshold (0.18 ns at the
+slow corner), so the repair has no clock edit to make; sign-off's limit is
+150 ps at the typical corner. The flow's clock wire estimate is sign-off's extraction of r39's
 clock nets, 1.08 ohm/um and 0.174 fF/um before the corner factor
 (``flow/layer_rc.tcl``), where the platform gives 2.49 ohm/um and 0.145 fF/um;
 with it the tree stage reads r39's CLK registers 0.02 ns later than

@@ -77,6 +77,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-dont_use_dummy_load -no_obstruction_aware
 export CLOCK_BUFFER_SIZES = sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_SINK_SLEW = 0.10
+# A register clock pin further than this from its leaf driver (um) gets a
+# buffer among its neighbours whatever its estimated slew (flow/tree_sizes.tcl).
+export CLOCK_SINK_REACH = 200
 # Each macro's lead of its clock pins over its earliest capture register,
 # release 1.0's at sign-off (slow corner, runs/r37_clock_baseline.rst)
 export CLOCK_MACRO_LEADS = u_core.u_band0.u_sram 0.657 u_core.u_band1.u_sram 0.659 \

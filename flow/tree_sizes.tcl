@@ -85,18 +85,66 @@ proc size_buffers {block sizes target} {
 # up, while a new buffer beside it would only add a stage. Clock gates,
 # multiplexers and macros hang on taps (flow/clock_taps.tcl) whose timing
 # is chosen for them, and another stage there would undo it.
+#
+# FAR BY DISTANCE
+# The placement estimate misses some long leaf wires. On r42 and r44 the
+# post-route repair buffered the same three leaf nets of the lanes' gated
+# clocks (lanes[0]'s write and operand gates, lanes[1]'s write gate), each
+# with one register 208 to 306 um from its sg13g2_buf_8 or sg13g2_buf_16:
+# the routed wires were about twice their half-perimeter (687 um for 349 um
+# on r44) and the registers' clock pins read 0.18 to 0.43 ns at the slow
+# corner, while the estimate here had kept them under the target. No leaf
+# net with all of its registers within 200 um of the driver was buffered on
+# either build. So a register's clock pin further than CLOCK_SINK_REACH from
+# its driver's output counts as a far sink whatever its estimated slew.
+proc distant_clock_sinks {inst reach} {
+  set output [$inst findITerm X]
+  lassign [$output getAvgXY] placed driver_x driver_y
+  if {!$placed} {
+    return {}
+  }
+  set limit [ord::microns_to_dbu $reach]
+  set distant {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_slgcp* [$master getName]]} continue
+    lassign [$iterm getAvgXY] placed x y
+    if {!$placed} continue
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+      lappend distant $iterm
+    }
+  }
+  return $distant
+}
+
 proc size_clock_tree {block sizes target} {
+  set reach $::env(CLOCK_SINK_REACH)
   for {set round 1} {$round <= 4} {incr round} {
     set buffers [size_buffers $block $sizes $target]
     set far_sinks [dict create]
+    set distant_count 0
     foreach inst $buffers {
-      if {[[$inst getMaster] getName] ne [lindex $sizes end] || [worst_sink_slew $inst] <= $target} continue
       set net_name [[[$inst findITerm X] getNet] getName]
-      foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-        if {[get_property $pin slew_max] <= $target} continue
-        if {[get_property $pin lib_pin_name] ne "CLK" || [string match sg13g2_slgcp* [get_property [$pin instance] ref_name]]} continue
-        dict lappend far_sinks $net_name [list $pin [sta::sta_to_db_pin $pin]]
+      set far_pins [dict create]
+      foreach iterm [distant_clock_sinks $inst $reach] {
+        dict set far_pins [[$iterm getInst] getName]/CLK [list {} $iterm]
+        incr distant_count
       }
+      if {[[$inst getMaster] getName] eq [lindex $sizes end] && [worst_sink_slew $inst] > $target} {
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+          if {[get_property $pin slew_max] <= $target} continue
+          if {[get_property $pin lib_pin_name] ne "CLK" || [string match sg13g2_slgcp* [get_property [$pin instance] ref_name]]} continue
+          set iterm [sta::sta_to_db_pin $pin]
+          dict set far_pins [[$iterm getInst] getName]/CLK [list $pin $iterm]
+        }
+      }
+      if {[dict size $far_pins]} {
+        dict set far_sinks $net_name [dict values $far_pins]
+      }
+    }
+    if {$distant_count} {
+      puts "tree_sizes: round $round, $distant_count register clock pins over $reach um from their drivers"
     }
     if {![dict size $far_sinks] || $round == 4} break
     set added [buffer_far_clock_sinks $block $far_sinks [lindex $sizes 0] clock_tree_far_buffer_ clock_tree_far_net_]
