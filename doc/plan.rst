@@ -359,7 +359,17 @@ three leaf nets of the lanes' gated clocks, each with one register 208 to
 306 um from its driver, whose routed wires were about twice their
 half-perimeter (0.18 to 0.43 ns at the slow corner); they buffered no
 leaf net with every register within 200 um of its driver. Trial e58 adds
-8 such buffers to e57's tree and leaves its figures unchanged. The target
+8 such buffers to e57's tree and leaves its figures unchanged. A far buffer
+does not help a register across a macro from its driver, since the driver
+still drives the wire round the macro: on r46 the repair still buffered two
+of those nets (lanes[0]'s and lanes[1]'s write gates, driver south of band3,
+register or far buffer north of it, 727 and 800 um of routed wire). Such a
+register, one that no L-shaped wire reaches from its driver clear of the
+macros, first moves to the nearest leaf of the same clock gate,
+multiplexer or pad that reaches it clear of them, within 200 um and under
+the fanout limit (trial e59: 6 registers moved, among them the lanes'
+four; 10 host FIFO and HCLK reset synchronizer registers have no such
+leaf and stay; the tree's figures unchanged, 19.93 mW). The target
 leaves room below the post-route repair's own threshold (0.18 ns at the
 slow corner), so the repair has no clock edit to make; sign-off's limit is
 150 ps at the typical corner. The flow's clock wire estimate is sign-off's extraction of r39's

@@ -118,8 +118,94 @@ proc distant_clock_sinks {inst reach} {
   return $distant
 }
 
+# ACROSS A MACRO
+# A far buffer does not help a register that sits across a macro from its
+# leaf driver: the driver still drives the wire round the macro. On r46 the
+# two leaf nets that the post-route repair still buffered (lanes[0]'s and
+# lanes[1]'s write gates) each ran from a driver just south of band3 to a
+# register, or its far buffer, just north of it, 206 and 218 um apart, in
+# 727 and 800 um of routed wire; the sinks by the driver read 0.30 and
+# 0.19 ns at the slow corner. Each register whose clock pin no L-shaped wire
+# reaches from its driver without crossing a macro moves to the nearest
+# leaf net of the same clock gate, multiplexer or pad (flow/clock_balance.tcl,
+# balance_domain) that reaches it clear of the macros, within
+# CLOCK_SINK_REACH of its driver and under the fanout limit. The leaves of
+# one gate sit on the same level of its tree, so the register's clock moves
+# by the difference between two leaves. A register with no such leaf stays,
+# and the distance rule below buffers it.
+proc rehome_crossing_sinks {block reach fanout} {
+  set boxes [macro_boxes $block]
+  set limit [ord::microns_to_dbu $reach]
+  # Leaf nets by domain: driver pin, load count
+  set leaves [dict create]
+  foreach inst [clock_tree_buffers $block] {
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    set registers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock] &&
+          ![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {!$registers} continue
+    lassign [$output getAvgXY] placed x y
+    if {!$placed} continue
+    dict lappend leaves [balance_domain $net] [list $net $x $y]
+    dict set load_counts [$net getName] $loads
+  }
+  set moved 0
+  foreach domain [dict keys $leaves] {
+    if {$domain eq ""} continue
+    foreach leaf [dict get $leaves $domain] {
+      lassign $leaf net driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match sg13g2_slgcp* [$master getName]]} continue
+        lassign [$iterm getAvgXY] placed x y
+        if {!$placed || [clear_of_macros $boxes $driver_x $driver_y $x $y]} continue
+        set best ""
+        foreach other [dict get $leaves $domain] {
+          lassign $other other_net other_x other_y
+          if {$other_net eq $net || [dict get $load_counts [$other_net getName]] >= $fanout} continue
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$distance > $limit || ![clear_of_macros $boxes $other_x $other_y $x $y]} continue
+          if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $other_net $distance]
+          }
+        }
+        if {$best eq ""} {
+          puts "tree_sizes: [[$iterm getInst] getName] across a macro from its driver, no leaf of $domain nearby"
+          continue
+        }
+        lassign $best other_net distance
+        $iterm disconnect
+        $iterm connect $other_net
+        dict incr load_counts [$net getName] -1
+        dict incr load_counts [$other_net getName]
+        foreach changed [list $net $other_net] {
+          if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+          }
+        }
+        puts "tree_sizes: [[$iterm getInst] getName] from [$net getName] to [$other_net getName], [format %.0f [ord::dbu_to_microns $distance]] um from its driver"
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 proc size_clock_tree {block sizes target} {
   set reach $::env(CLOCK_SINK_REACH)
+  set rehomed [rehome_crossing_sinks $block $reach 8]
+  if {$rehomed} {
+    puts "tree_sizes: $rehomed registers moved to a leaf on their side of a macro"
+  }
   for {set round 1} {$round <= 4} {incr round} {
     set buffers [size_buffers $block $sizes $target]
     set far_sinks [dict create]
