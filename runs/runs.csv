@@ -60,3 +60,6 @@ t42_capture_trials,2026-12-26,"6531743 and 348bab8 (tree-stage trials e53 and e5
 r42_candidate,2026-12-26,"6531743 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 31 min; leads of band2 and band3 short; clock network 22.009 mW),0.095,0,0.021,0,0,782344,49031
 r43_candidate,2026-12-26,"348bab8 (fresh clone; empty build; make signoff at 8 threads, CPUs 7 to 14)",6_final + signoff stopped after its slack group failed (hold -0.071 ns at lanes[1] write address scan inputs; no verdict),0.121,-,-0.071,0,-,-,-
 r44_candidate,2026-12-26,"c7c1553 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7, BIST load activity on CPUs 8 to 13)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks (port skew 1.649 ns in shift at band3's collar capture registers) and record; open mutants and routing) + own checks + bist-load + views (exit 2; 2 h 20 min); every lead met; CLK registers up to 4.171 ns,0.110,0,0.025,0,0,785541,49530
+r45_candidate,2026-12-26,"9c7c082 (the flow of 5ef05f3; fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7)",6_final + signoff stopped during DRC after its clocks group failed (port skew 1.334 ns in shift at band2's collar capture registers behind a 2703 um global-route detour; slack group passed; no verdict or report); repair round 1 added 5 clock buffers on the three lane leaf nets; round 2 +0.102 ns on the repair's own extraction,-,-,-,0,-,-,-
+t46_far_sink_trials,2026-12-26,"bf1f9ae and d33240b (tree-stage trials e58 and e59 on r35's placement at 4 threads; e58 through global route)",4_cts (e58 and e59) and 5_1_grt (e58; no overflow),-,-,-,0,-,-,-
+r46_candidate,2026-12-26,"bf1f9ae (fresh clone; empty build; make signoff at 8 threads, CPUs 8 to 14, BIST load activity on CPUs 0 to 5)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 41 min); every lead met; CLK register skew 1.405 ns (1.0: 1.389); 2 clock buffers in repair round 1,0.126,0,0.019,0,0,781076,49258
