@@ -88,6 +88,28 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: non-default rule dropped on $ndr_nets nets"
 
+# INCREMENTAL ROUTES MAY END CONGESTED
+# The stage's incremental routes after its repairs run without
+# -allow_congestion, and one that ends with overflow stops the flow
+# (GRT-0116). On r47 (d33240b at 8 threads) the main global route ended with
+# no overflow, repair_design then added 97 buffers, the legalizer moved a
+# cell by 214 um, and the incremental route ended with overflow of 1 in a few
+# gcells at the west end of the channel between band2 and band3, where the
+# band column's channel ports enter it. The same flow at 4 threads (trial
+# e59) had passed. Each incremental end here allows congestion, as the main
+# route and flow/post_global_route.tcl's do; the guides that the router marks
+# congested are unmarked before detailed routing (flow/post_global_route.tcl,
+# flow/congested_guides.tcl), and the detailed router settles the overflow.
+if {[info commands ::jbd_grt_global_route] eq ""} {
+  rename ::global_route ::jbd_grt_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::jbd_grt_global_route {*}$args
+  }
+}
+
 # SETUP REPAIR ONLY AT GLOBAL ROUTE
 # The global router's estimate reads the clock tree late and unevenly: on r39
 # it put the CLK registers 0.552 ns later than sign-off's extraction (sd

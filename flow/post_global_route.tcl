@@ -32,3 +32,10 @@ report_worst_slack -max -digits 3
 repair_antennas -ratio_margin 30 -iterations 5
 check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+
+# GUIDES MARKED CONGESTED
+# The stage's incremental routes allow congestion (flow/global_route.tcl);
+# the guides that they marked congested are unmarked here, so that the
+# detailed router takes them (flow/congested_guides.tcl).
+source $::env(JBD_ROOT)/flow/congested_guides.tcl
+unmark_congested_guides [ord::get_db_block] post_global_route
