@@ -481,6 +481,14 @@ that a round adds is sized for its load estimated from the net's half
 perimeter before the round's routing (r41's second round had left three
 ``sg13g2_buf_1`` on nets of up to 226 fF).
 
+Every incremental global route of the stage may end with overflow, as its
+main route may: on r47 the route after repair_design ended with overflow
+of 1 in a few gcells at the west end of the channel between band2 and
+band3, where the band column's channel ports enter it, and stopped the
+flow. The guides that the router marks congested are unmarked before
+detailed routing (``flow/post_global_route.tcl``), which settles the
+overflow.
+
 Pins and pads
 =============
 
