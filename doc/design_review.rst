@@ -204,27 +204,27 @@ database and through the tree-stage trials of runs/t38_tree_trials.rst.
      - A tree that brings the CLK registers earlier and leaves the HCLK and SCLK branches where they are puts the port registers behind the clock multiplexers last in shift mode, where they run on CLK: 1.443 ns of port skew on r23 (limit 1.2 ns), and on the tree stage of e15 the HCLK registers at 2.96 to 3.17 ns against a CLK median of 2.51 ns.
      - serious
      - Each multiplexer's CLK input is moved to a tap on an ancestor net, chosen so that the median register behind it arrives with the CLK median.
-     - ``make tree-report`` on r39's tree stage: in shift mode the HCLK registers at 2.463 to 2.928 ns and the SCLK registers at 2.366 to 3.139 ns, against the CLK registers' 2.272 to 3.139 ns. r39's sign-off extraction: 1.971 to 2.397 and 2.210 to 2.973 ns against 2.065 to 2.938 ns, and sign-off's clocks group passed, port skew included (runs/r39_candidate.rst). The taps are now chosen with TEST held high; r41's sign-off extraction: 2.308 to 2.683 and 2.175 to 2.941 ns against 1.991 to 3.065 ns, clocks group passed (runs/r41_candidate.rst); r42's: 2.290 to 2.698 and 2.177 to 2.938 ns against 2.003 to 3.559 ns, clocks group passed with port skew 1.179 ns (runs/r42_candidate.rst); r44's: 2.297 to 2.646 and 2.185 to 2.950 ns against 2.012 to 4.171 ns, where the late CLK registers (band3's collar capture registers behind capture delays) failed port skew, 1.649 ns (runs/r44_candidate.rst)
+     - ``make tree-report`` on r39's tree stage: in shift mode the HCLK registers at 2.463 to 2.928 ns and the SCLK registers at 2.366 to 3.139 ns, against the CLK registers' 2.272 to 3.139 ns. r39's sign-off extraction: 1.971 to 2.397 and 2.210 to 2.973 ns against 2.065 to 2.938 ns, and sign-off's clocks group passed, port skew included (runs/r39_candidate.rst). The taps are now chosen with TEST held high; r41's sign-off extraction: 2.308 to 2.683 and 2.175 to 2.941 ns against 1.991 to 3.065 ns, clocks group passed (runs/r41_candidate.rst); r42's: 2.290 to 2.698 and 2.177 to 2.938 ns against 2.003 to 3.559 ns, clocks group passed with port skew 1.179 ns (runs/r42_candidate.rst); r44's: 2.297 to 2.646 and 2.185 to 2.950 ns against 2.012 to 4.171 ns, where the late CLK registers (band3's collar capture registers behind capture delays) failed port skew, 1.649 ns (runs/r44_candidate.rst); r46's: 2.256 to 2.688 and 2.212 to 2.974 ns against 2.021 to 3.426 ns, clocks group passed with port skew 0.965 ns, while r45's clocks group failed port skew (1.334 ns) at band2's collar capture registers behind a leaf net the global router took round 2,703 um (runs/r45_candidate.rst, runs/r46_candidate.rst)
    * - C2
      - The band read has 0.37 ns at the slow corner before on-chip variation and counts on the macro clock's lead over its capture registers. With the macros left to the tree builder, t19a's leads at sign-off fell to 0.402 ns at band2 and 0.329 ns at gray2, against 0.897 and 0.570 ns on release 1.0.
      - serious
      - The macros' clock pins are kept off the clock net while the tree is built and hung afterwards on taps fed from their capture registers' branch, at release 1.0's lead.
-     - Not closed. r39's tree stage gave leads of 0.358 to 0.923 ns, but at sign-off they were 0.050 to 0.805 ns, below release 1.0's at every macro: the taps drive long wires to the macros, whose pins the repair then buffered. The band read's own setup held (band0 +0.114 ns against +0.135 ns), and band2's write data missed hold by 0.213 ns (runs/r39_candidate.rst). The macros now hang on chains of their own. On r41 (chains, no capture delays) four macros had release 1.0's lead at sign-off and seven fell short (0.284 to 0.583 ns), hold was met, and band0's input setup failed (-1.052 ns, ``A_DIN[54]``) behind a hold delay cell on a chip-long input path (runs/r41_candidate.rst). Capture delays for the early capture registers gave every macro release 1.0's lead but gray0 and gray1 (0.678 ns) on the tree stage of trial e51 (runs/t40_tree_trials.rst). Routed with a margin of 0.25 ns (r42), band2 and band3 fell 0.105 and 0.017 ns short at sign-off (runs/r42_candidate.rst); with 0.35 ns (r43) every macro had release 1.0's lead at sign-off, 0.064 ns (ctx) to 0.385 ns (pat0) over it (runs/r43_candidate.rst), and so had r44 (runs/r44_candidate.rst), whose delays beside the groups' old drivers drove long wires and failed port skew in shift (1.649 ns); the flow now feeds each group from its old leaf's output, run on the tree stage only (e57, runs/t42_capture_trials.rst)
+     - Not closed. r39's tree stage gave leads of 0.358 to 0.923 ns, but at sign-off they were 0.050 to 0.805 ns, below release 1.0's at every macro: the taps drive long wires to the macros, whose pins the repair then buffered. The band read's own setup held (band0 +0.114 ns against +0.135 ns), and band2's write data missed hold by 0.213 ns (runs/r39_candidate.rst). The macros now hang on chains of their own. On r41 (chains, no capture delays) four macros had release 1.0's lead at sign-off and seven fell short (0.284 to 0.583 ns), hold was met, and band0's input setup failed (-1.052 ns, ``A_DIN[54]``) behind a hold delay cell on a chip-long input path (runs/r41_candidate.rst). Capture delays for the early capture registers gave every macro release 1.0's lead but gray0 and gray1 (0.678 ns) on the tree stage of trial e51 (runs/t40_tree_trials.rst). Routed with a margin of 0.25 ns (r42), band2 and band3 fell 0.105 and 0.017 ns short at sign-off (runs/r42_candidate.rst); with 0.35 ns (r43) every macro had release 1.0's lead at sign-off, 0.064 ns (ctx) to 0.385 ns (pat0) over it (runs/r43_candidate.rst), and so had r44 (runs/r44_candidate.rst), whose delays beside the groups' old drivers drove long wires and failed port skew in shift (1.649 ns); the flow now feeds each group from its old leaf's output, run on the tree stage only (e57, runs/t42_capture_trials.rst); r45 and r46 (``9c7c082``, ``bf1f9ae``) run it routed: every macro had release 1.0's lead at r46's sign-off, 0.051 ns (ctx) to 0.384 ns (gray3 and pat0) over it (runs/r46_candidate.rst)
    * - C3
      - A tree sized for 0.10 ns at the tree stage still left leaves with far registers over the post-route repair's threshold of 0.18 ns at the slow corner: t19a's repair added 16 clock buffers and 3 twins in its rounds, and the registers behind them came 0.3 to 0.5 ns later than on the tree stage.
      - moderate
      - A buffer over the target at the largest size gets buffers among its far registers at the tree stage, and clock buffers over the fanout limit are twinned there. The repair's thresholds are as released.
-     - Not closed. r39's repair made 17 clock edits, 14 of them in round 1, on the macros' clock pins and two lane branches. Its far buffers were placed by a macro's origin, 580 um from the clock pin, and now stand at the pins. With the macros on chains, no macro clock pin was over 0.18 ns at global route on trials e38 and e45, and the repair of the candidate r41 (``bc3f0f4``) added 5 clock buffers on three lane branches in round 1, none on a macro, and none in round 2 (runs/r41_candidate.rst). r42's repair did the same (5 buffers on three lane branches in round 1), and r43's added 2 on two lane branches and moved a lane's clock gate buffer back beside its gate in each of three rounds, which broke hold behind it (runs/r43_candidate.rst); the move now waits for 40 um, and r44's repair moved none and made the same 5 lane branch buffers as r42's in round 1
+     - Not closed. r39's repair made 17 clock edits, 14 of them in round 1, on the macros' clock pins and two lane branches. Its far buffers were placed by a macro's origin, 580 um from the clock pin, and now stand at the pins. With the macros on chains, no macro clock pin was over 0.18 ns at global route on trials e38 and e45, and the repair of the candidate r41 (``bc3f0f4``) added 5 clock buffers on three lane branches in round 1, none on a macro, and none in round 2 (runs/r41_candidate.rst). r42's repair did the same (5 buffers on three lane branches in round 1), and r43's added 2 on two lane branches and moved a lane's clock gate buffer back beside its gate in each of three rounds, which broke hold behind it (runs/r43_candidate.rst); the move now waits for 40 um, and r44's repair moved none and made the same 5 lane branch buffers as r42's in round 1. r45's repair made the same 5. A register over 200 um from its leaf driver now gets a far buffer at the tree stage (``bf1f9ae``): r46's repair still added 2, on two lane leaf nets whose far buffers stood across band3 from their drivers. Registers across a macro from their driver now move to a leaf of the same gate on their side (``d33240b``, trial e59, runs/t46_far_sink_trials.rst); no routed build of it has finished (r47 stopped at global route; r48 builds ``591d1ea``)
    * - C4
      - LVALID's setup window at its pin was release 1.0's worst setup (+0.0097 ns, slow corner). The flow's constraints false-path VDO and LVALID, so no stage before sign-off sees a tree that moves the DOTCLK divider's clock.
      - serious
      - The DOTCLK divider, its buffer and net and the two video registers are left as they are, and ``make tree-report`` reads the window at each corner in a session of its own.
-     - ``make tree-report`` on r39's tree stage: LVALID +0.303 ns at the slow corner and +1.156 ns at the fast corner, each in a session of its own; r39's sign-off extraction +0.377 ns (slow), against release 1.0's +0.0097 ns; r41's +0.290 ns (slow); r42's +0.327 ns and r44's +0.342 ns (slow)
+     - ``make tree-report`` on r39's tree stage: LVALID +0.303 ns at the slow corner and +1.156 ns at the fast corner, each in a session of its own; r39's sign-off extraction +0.377 ns (slow), against release 1.0's +0.0097 ns; r41's +0.290 ns (slow); r42's +0.327 ns and r44's +0.342 ns (slow); r46's +0.338 ns (slow)
    * - C5
      - The record check of a candidate's own ``make signoff`` compares against the figures of the release before it, so a candidate that lowers power, area or wire length fails it (t19a: power_mw 42.874 against 61.848).
      - moderate
      - Release order as for 1.0: a candidate from one ``make signoff`` on a fresh clone, ``signoff run --record`` and ``--release`` on it, a release commit that adds only documents and records, and one ``make signoff`` of the release commit on a fresh clone, whose record check then passes.
-     - t19a's ``make signoff`` failed its record check on power, cell area and wire length as expected (runs/t38_tree_trials.rst). r39, r41, r42 and r44 failed their record checks on power, cell area and wire length, as expected. No candidate has met its targets, so no ``--record``, release commit or rebuild of one has run
+     - t19a's ``make signoff`` failed its record check on power, cell area and wire length as expected (runs/t38_tree_trials.rst). r39, r41, r42, r44 and r46 failed their record checks on power, cell area and wire length, as expected. No candidate has met its targets (r46 came closest: its CLK registers' skew, 1.405 ns, is worse than release 1.0's 1.389 ns), so no ``--record``, release commit or rebuild of one has run
 
 Recomputed and found to close: the context memory loop, decoding bandwidth at a
 pattern width of 1, the HSYNC latency, the BIST cycle count, the host port
