@@ -63,3 +63,41 @@ Then the distance rule found 17 pins and added 15 far buffers on 12 nets.
 Every figure of the tree report equals e58's within 0.008 ns (band0's hold
 at its inputs 0.859 against 0.870 ns); clock network estimate 19.932 mW.
 Built as r47.
+
+r47 and the global route
+------------------------
+
+r47, ``make signoff`` of ``d33240b`` on a fresh clone (CPUs 0 to 7, from
+21:27 UTC), stopped at global route at 21:50: the main route ended with no
+overflow, repair_design added 97 buffers in 89 nets, the legalizer moved a
+cell by 214 um, and the incremental route that followed ended with overflow
+of 1 (capacity 21, usage 22) in five gcells at x = 1656 to 1663 um, y = 1224
+to 1332 um, the west end of the channel between band2 and band3, where the
+band column's channel ports enter it; the flow stopped on GRT-0116. Trial
+e59 (the same flow at 4 threads) had passed. ``591d1ea`` lets the stage's
+incremental routes end congested and unmarks marked guides before detailed
+routing. Its global route run again on r47's tree stage (variant r47g, 8
+threads, CPUs 8 to 14) printed GRT-0115 as a warning at the same route,
+the later incremental routes ended clean, and no guide was marked
+(``post_global_route: 0 congested guides on 0 nets unmarked``).
+
+e60 and e61: two ideas for r46's late branch, not committed
+-----------------------------------------------------------
+
+* e60: every tree buffer within 25 um of a macro's upper or lower edge (or
+  on a macro) moved to 25 um from it (224 buffers). The tree's figures
+  stayed within 0.01 ns of e59's, and its global route still had 11 clock
+  nets with guides over twice their half perimeter plus 200 um (e58: 12),
+  the same long ones among them. Not kept.
+* e61: the capture delays' bound at 2.85 ns instead of 2.95 ns (880 delay
+  and split buffers against 917). The CLK registers' latest on the tree
+  stage rose to 3.021 ns (e59: 2.963), gray0's and gray1's leads fell by
+  0.08 ns, and the other leads stayed. Not kept.
+
+On r46 the CLK registers arrive at sign-off 0.033 ns later than on its tree
+stage on average (sd 0.157 ns, 5,199 clock pins; ``make tree-report`` rows
+against the clock report on sign-off's slow SPEF), and 0.65 to 0.68 ns later
+on one branch alone, the drain's registers and band2's port capture
+registers behind ``clkbuf_4_10_0`` and ``clkbuf_6_41_0``
+(runs/r46_candidate.rst). That branch sets the CLK registers' latest
+arrival and skew.
