@@ -85,8 +85,9 @@ e60 and e61: two ideas for r46's late branch, not committed
 -----------------------------------------------------------
 
 * e60: every tree buffer within 25 um of a macro's upper or lower edge (or
-  on a macro) moved to 25 um from it (224 buffers). The tree's figures
-  stayed within 0.01 ns of e59's, and its global route still had 11 clock
+  on a macro) moved to 25 um from it (224 buffers). The CLK registers'
+  figures on the tree stage stayed within 0.01 ns of e59's and the leads
+  within 0.05 ns, and its global route still had 11 clock
   nets with guides over twice their half perimeter plus 200 um (e58: 12),
   the same long ones among them. Not kept.
 * e61: the capture delays' bound at 2.85 ns instead of 2.95 ns (880 delay
