@@ -204,7 +204,7 @@ database and through the tree-stage trials of runs/t38_tree_trials.rst.
      - A tree that brings the CLK registers earlier and leaves the HCLK and SCLK branches where they are puts the port registers behind the clock multiplexers last in shift mode, where they run on CLK: 1.443 ns of port skew on r23 (limit 1.2 ns), and on the tree stage of e15 the HCLK registers at 2.96 to 3.17 ns against a CLK median of 2.51 ns.
      - serious
      - Each multiplexer's CLK input is moved to a tap on an ancestor net, chosen so that the median register behind it arrives with the CLK median.
-     - ``make tree-report`` on r39's tree stage: in shift mode the HCLK registers at 2.463 to 2.928 ns and the SCLK registers at 2.366 to 3.139 ns, against the CLK registers' 2.272 to 3.139 ns. r39's sign-off extraction: 1.971 to 2.397 and 2.210 to 2.973 ns against 2.065 to 2.938 ns, and sign-off's clocks group passed, port skew included (runs/r39_candidate.rst). The taps are now chosen with TEST held high; r41's sign-off extraction: 2.308 to 2.683 and 2.175 to 2.941 ns against 1.991 to 3.065 ns, clocks group passed (runs/r41_candidate.rst); r42's: 2.290 to 2.698 and 2.177 to 2.938 ns against 2.003 to 3.559 ns, clocks group passed with port skew 1.179 ns (runs/r42_candidate.rst); r44's: 2.297 to 2.646 and 2.185 to 2.950 ns against 2.012 to 4.171 ns, where the late CLK registers (band3's collar capture registers behind capture delays) failed port skew, 1.649 ns (runs/r44_candidate.rst); r46's: 2.256 to 2.688 and 2.212 to 2.974 ns against 2.021 to 3.426 ns, clocks group passed with port skew 0.965 ns, while r45's clocks group failed port skew (1.334 ns) at band2's collar capture registers behind a leaf net the global router took round 2,703 um (runs/r45_candidate.rst, runs/r46_candidate.rst)
+     - ``make tree-report`` on r39's tree stage: in shift mode the HCLK registers at 2.463 to 2.928 ns and the SCLK registers at 2.366 to 3.139 ns, against the CLK registers' 2.272 to 3.139 ns. r39's sign-off extraction: 1.971 to 2.397 and 2.210 to 2.973 ns against 2.065 to 2.938 ns, and sign-off's clocks group passed, port skew included (runs/r39_candidate.rst). The taps are now chosen with TEST held high; r41's sign-off extraction: 2.308 to 2.683 and 2.175 to 2.941 ns against 1.991 to 3.065 ns, clocks group passed (runs/r41_candidate.rst); r42's: 2.290 to 2.698 and 2.177 to 2.938 ns against 2.003 to 3.559 ns, clocks group passed with port skew 1.179 ns (runs/r42_candidate.rst); r44's: 2.297 to 2.646 and 2.185 to 2.950 ns against 2.012 to 4.171 ns, where the late CLK registers (band3's collar capture registers behind capture delays) failed port skew, 1.649 ns (runs/r44_candidate.rst); r46's: 2.256 to 2.688 and 2.212 to 2.974 ns against 2.021 to 3.426 ns, clocks group passed with port skew 0.965 ns, while r45's clocks group failed port skew (1.334 ns) at band2's collar capture registers behind a leaf net the global router took round 2,703 um (runs/r45_candidate.rst, runs/r46_candidate.rst); r48's (``591d1ea``) clocks group failed port skew in shift by 0.013 ns (1.2134 ns) at band2's port capture registers, on the register tree's late branch in the band column (runs/r48_candidate.rst)
    * - C2
      - The band read has 0.37 ns at the slow corner before on-chip variation and counts on the macro clock's lead over its capture registers. With the macros left to the tree builder, t19a's leads at sign-off fell to 0.402 ns at band2 and 0.329 ns at gray2, against 0.897 and 0.570 ns on release 1.0.
      - serious
@@ -214,7 +214,7 @@ database and through the tree-stage trials of runs/t38_tree_trials.rst.
      - A tree sized for 0.10 ns at the tree stage still left leaves with far registers over the post-route repair's threshold of 0.18 ns at the slow corner: t19a's repair added 16 clock buffers and 3 twins in its rounds, and the registers behind them came 0.3 to 0.5 ns later than on the tree stage.
      - moderate
      - A buffer over the target at the largest size gets buffers among its far registers at the tree stage, and clock buffers over the fanout limit are twinned there. The repair's thresholds are as released.
-     - Not closed. r39's repair made 17 clock edits, 14 of them in round 1, on the macros' clock pins and two lane branches. Its far buffers were placed by a macro's origin, 580 um from the clock pin, and now stand at the pins. With the macros on chains, no macro clock pin was over 0.18 ns at global route on trials e38 and e45, and the repair of the candidate r41 (``bc3f0f4``) added 5 clock buffers on three lane branches in round 1, none on a macro, and none in round 2 (runs/r41_candidate.rst). r42's repair did the same (5 buffers on three lane branches in round 1), and r43's added 2 on two lane branches and moved a lane's clock gate buffer back beside its gate in each of three rounds, which broke hold behind it (runs/r43_candidate.rst); the move now waits for 40 um, and r44's repair moved none and made the same 5 lane branch buffers as r42's in round 1. r45's repair made the same 5. A register over 200 um from its leaf driver now gets a far buffer at the tree stage (``bf1f9ae``): r46's repair still added 2, on two lane leaf nets whose far buffers stood across band3 from their drivers. Registers across a macro from their driver now move to a leaf of the same gate on their side (``d33240b``, trial e59, runs/t46_far_sink_trials.rst); no routed build of it has finished (r47 stopped at global route; r48 builds ``591d1ea``)
+     - Not closed. r39's repair made 17 clock edits, 14 of them in round 1, on the macros' clock pins and two lane branches. Its far buffers were placed by a macro's origin, 580 um from the clock pin, and now stand at the pins. With the macros on chains, no macro clock pin was over 0.18 ns at global route on trials e38 and e45, and the repair of the candidate r41 (``bc3f0f4``) added 5 clock buffers on three lane branches in round 1, none on a macro, and none in round 2 (runs/r41_candidate.rst). r42's repair did the same (5 buffers on three lane branches in round 1), and r43's added 2 on two lane branches and moved a lane's clock gate buffer back beside its gate in each of three rounds, which broke hold behind it (runs/r43_candidate.rst); the move now waits for 40 um, and r44's repair moved none and made the same 5 lane branch buffers as r42's in round 1. r45's repair made the same 5. A register over 200 um from its leaf driver now gets a far buffer at the tree stage (``bf1f9ae``): r46's repair still added 2, on two lane leaf nets whose far buffers stood across band3 from their drivers. Registers across a macro from their driver now move to a leaf of the same gate on their side (``d33240b``, trial e59, runs/t46_far_sink_trials.rst); r48 (``591d1ea``) made no clock edit in either of its two repair rounds (runs/r48_candidate.rst); it is not released, on port skew, so the row stays open until a release carries it
    * - C4
      - LVALID's setup window at its pin was release 1.0's worst setup (+0.0097 ns, slow corner). The flow's constraints false-path VDO and LVALID, so no stage before sign-off sees a tree that moves the DOTCLK divider's clock.
      - serious

@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`), r45 (`9c7c082`, stopped after sign-off's clocks group), r46 (`bf1f9ae`), r47 (`d33240b`, stopped at global route) (runs/r39_candidate.rst to runs/r46_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; r45: clocks failed (port skew 1.334 ns in shift); r46: SIGNOFF FAIL on record alone, CLK skew 1.405 ns (1.0: 1.389) and 2 repair clock buffers; r47: GRT-0116 at global route; mutants and routing open on each; not released |
+| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`), r45 (`9c7c082`, stopped after sign-off's clocks group), r46 (`bf1f9ae`), r47 (`d33240b`, stopped at global route), r48 (`591d1ea`, stopped after sign-off's clocks group) (runs/r39_candidate.rst to runs/r48_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; r45: clocks failed (port skew 1.334 ns in shift); r46: SIGNOFF FAIL on record alone, CLK skew 1.405 ns (1.0: 1.389) and 2 repair clock buffers; r47: GRT-0116 at global route; r48: clocks failed (port skew 1.2134 ns in shift), no repair clock edit; mutants and routing open on each; not released |
 
 The release commit of 1.0 adds to `0e27ae1` only documents and records
 (this README, doc/*.rst, the layout picture, runs/), which no stage of the
@@ -15,7 +15,7 @@ flow reads; sign-off reads runs/signoff.csv, which holds r35's figures.
 of `signoff run signoff/jbd_chip.toml --release` is SIGNOFF FAIL, on the
 same two open rows, since the release bars let nothing stay open (section
 What is closed and what is open). Figures in this README are release
-1.0's (r35) unless a row names release 1.1's candidates (r39 to r46) or a
+1.0's (r35) unless a row names release 1.1's candidates (r39 to r48) or a
 trial of runs/t40_tree_trials.rst or runs/t42_capture_trials.rst.
 
 Release 1.0 still builds from its commit:
@@ -140,7 +140,12 @@ leaf of the same clock gate on their side (runs/t46_far_sink_trials.rst);
 its build r47 stopped at global route, whose incremental route after
 repair_design ended with overflow of 1 (GRT-0116). The current commit's
 flow, `591d1ea`, lets those incremental routes end congested, as the main
-route may, and unmarks the guides for the detailed router; r48 builds it.
+route may, and unmarks the guides for the detailed router. Its build r48
+made no clock edit in the post-route repair (the first build since release
+1.0 to make none), met setup, hold and every lead, and failed port skew in
+shift by 0.013 ns (1.2134 ns) at band2's port capture registers, which
+came later than on r46: the CLK registers reached 3.934 ns, skew 1.951 ns
+(runs/r48_candidate.rst).
 
 | release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) |
 |---|---|---|
@@ -272,17 +277,17 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   `tb/pending`.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
   stand on the bond pads' TopMetal2; tried again on r35 (2026-12-25) and
-  on r39, r41, r42, r44, r45 and r46 (2026-12-26) with signoff 1.6d, same result (26
+  on r39, r41, r42, r44, r45, r46 and r48 (2026-12-26) with signoff 1.6d, same result (26
   ports at their pad centres). The top-layer check finds no
   signal wire above Metal5 (`make top-layer-check`).
 - Release 1.1 (clock tree): not released. Four attempts are recorded:
   t19a (runs/t38_tree_trials.rst); r39 (taps; runs/r39_candidate.rst);
   r41 (macro chains and the calibrated clock wire estimate;
   runs/r41_candidate.rst); and the fourth, capture delays with setup-only
-  repair at global route and sized repair buffers, built as r42 to r47
-  (runs/r42_candidate.rst to runs/r46_candidate.rst). Every routed build
-  met the total power target, and all but r42 (22.009 mW) the clock
-  network's. None met CLK's insertion delay (at most 2.5 ns) or skew (at
+  repair at global route and sized repair buffers, built as r42 to r48
+  (runs/r42_candidate.rst to runs/r48_candidate.rst). Every build whose
+  power was read met the total power target, and all but r42 (22.009 mW)
+  the clock network's. None met CLK's insertion delay (at most 2.5 ns) or skew (at
   most 0.7 ns): the leads pull against the 2.5 ns bound, since the macros'
   chains arrive 1.1 to 1.7 ns after the pad at sign-off, so the capture
   registers of band0 to band3, gray0 and gray1 must arrive 2.2 to 2.5 ns
@@ -295,9 +300,12 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   registers hang on a branch of the register tree that zigzags across the
   band column, whose macros no vertical wire may cross, and the router
   takes some clock nets round the column's west side; the tree stage's
-  estimate draws those wires straight. The lanes' far registers are
-  answered by `d33240b` (not yet routed: r47 stopped at global route), and
-  r48 builds the current commit. The RTL clock gate that the measurement
+  estimate draws those wires straight. r48 (`591d1ea`) answered the clock
+  edits, with none in its repair, and its late branch, the same one, came
+  later still (port skew 1.2134 ns in shift, CLK skew 1.951 ns). The next
+  step is that branch: a register tree whose nets in the band column stay
+  within one channel or reach it clear of the column's west side. The RTL
+  clock gate that the measurement
   could have called for was not needed: the sizing alone brought the clock
   network under its target.
 - Thin margins, each met: hold at the fast corner +0.015 ns (gray2's
