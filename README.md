@@ -147,9 +147,9 @@ shift by 0.013 ns (1.2134 ns) at band2's port capture registers, which
 came later than on r46: the CLK registers reached 3.934 ns, skew 1.951 ns
 (runs/r48_candidate.rst).
 
-| release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) |
-|---|---|---|
-| ![Clock tree of r35](doc/clock_tree_r35.png) | ![Clock tree of r39](doc/clock_tree_r39.png) | ![Clock tree of r41](doc/clock_tree_r41.png) |
+| release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) | release 1.1 candidate (r48) |
+|---|---|---|---|
+| ![Clock tree of r35](doc/clock_tree_r35.png) | ![Clock tree of r39](doc/clock_tree_r39.png) | ![Clock tree of r41](doc/clock_tree_r41.png) | ![Clock tree of r48](doc/clock_tree_r48.png) |
 
 The clock nets of the routed chips over the floorplan, each a star from
 its driver to its sinks, coloured from the pad (blue) to the leaves (pale
@@ -160,7 +160,9 @@ long green lines of r39 are its macro taps, and the short ones to the
 macros' lower corners the repair's buffers, placed by the macros' origins
 (runs/r39_candidate.rst). r41's macro chains run from the pad down the
 middle of the core and along the channels to the macros' pins (323 mm of
-stars).
+stars). r48 adds the capture delays' groups, by the macros' capture
+registers, and shows the register tree's stars that cross the band column
+(east) between its channels, the branch that sets its latest registers.
 
 `make signoff` now builds the BIST load's activity beside sign-off, on
 `BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
