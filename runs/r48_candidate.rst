@@ -1,5 +1,5 @@
 r48: candidate of 591d1ea (no repair clock edit; port skew failed)
-=================================================================
+==================================================================
 
 One ``make signoff NUM_CORES=8 CPUS=0-7 BIST_LOAD_CPUS=8-13`` of
 ``591d1ea`` on a fresh clone with an empty build folder, from 22:44 UTC on
@@ -8,8 +8,13 @@ leaf of their own gate on their side (``d33240b``) and the global route's
 incremental routes allowed to end congested (``591d1ea``;
 runs/t46_far_sink_trials.rst).
 
-The run was stopped at the session's end, during sign-off's DRC and LVS,
-after its clocks group had failed. Sign-off wrote no verdict.
+Sign-off's verdict: **SIGNOFF FAIL**, 27 groups passed; failed clocks and
+record (against release 1.0's figures, as a candidate's must); open mutants
+and routing; not applicable frozen, rebuilt and levels. The own checks that
+ran passed (scan chains, four-state simulation, em-check at the workload
+with worst Metal1 35.5%, top-layer check); the run was stopped at the
+session's end during ``make bist-load``, so the BIST load, the floorplan
+and flow checks, the clock report and the views did not run.
 
 Flow
 ----
@@ -25,21 +30,27 @@ Flow
   twinned, no clock gate buffer moved, no clock pin over 0.18 ns. r39 to
   r46 had all made some (release 1.0: 12).
 
-Sign-off, as far as it ran
---------------------------
+Sign-off
+--------
 
 Passed: lock, design, size, structure, equivalence, bench, antenna,
 crossings, placement, parasitics, electrical (28 of 28), corners, slack (63
-of 63: setup and hold met in every mode and corner), grid, exceptions,
-constrained, sdc, power, coverage, IR, macros and gate-level simulation.
+of 63), grid, exceptions, constrained, sdc, power, coverage, IR, macros,
+gate-level simulation, LVS (25 of 25), RTL, DRC (0 markers) and faults.
 Open: routing (the top_layer 'tool:' row, the same 26 ports with signoff
-1.6d). Failed: clocks, 29 of 30 items: port skew in shift at the slow
-corner, 1.2134 ns (limit 1.2), ``banks[2].u_band_port.captured[28]`` at
-3.721 ns against a mean of 2.508 ns, 2 of 5,385 port registers over.
+1.6d) and mutants (23 of 30). Failed: clocks, 29 of 30 items: port skew in
+shift at the slow corner, 1.2134 ns (limit 1.2),
+``banks[2].u_band_port.captured[28]`` at 3.721 ns against a mean of 2.508
+ns, 2 of 5,385 port registers over; and record.
+
+* Setup, func and bist, slow / typical / fast: +0.120 / +0.885 / +1.176 ns;
+  shift +7.198 ns (slow). Hold +0.199 / +0.120 / +0.008 ns.
+* Power 46.00 mW, clock network 20.66 mW; clock slew 70.5 ps; sign-off's
+  clock skew 1.858 ns (release 1.0: 1.508); IR drop 0.43% (5.13 mV).
+* Cells 50,151, area 796,632 um2, wire 4,189,583 um.
 
 Figures read on its extraction (``scripts/clock_report.tcl`` and
-``scripts/tree_power.tcl`` on sign-off's SPEF; sign-off's report was not
-written):
+``scripts/tree_power.tcl`` on sign-off's SPEF):
 
 * CLK registers, func, slow corner: 1.984 / 2.545 / 3.934 / 1.951 ns (min /
   median / max / skew); HCLK 1.494 / 1.517 / 1.898; SCLK 1.201 / 1.209 /
@@ -48,8 +59,7 @@ written):
   (0.659), band2 1.246 (0.897), band3 1.110 (0.841), ctx 0.849 (0.751),
   gray0 1.103 (0.750), gray1 1.179 (0.757), gray2 0.808 (0.570), gray3
   0.876 (0.567), pat0 1.043 (0.645), pat1 1.011 (0.751): every one met.
-* Clock network at the workload 20.67 mW (typical corner, by class); the
-  power group's instances add up to 46.0 mW.
+* Clock network without pads 20.667 mW (typical corner, by class).
 
 The latest registers are those of r46's late branch, later still:
 band2's port capture registers at 3.93 ns, the drain's at 3.81 ns, 331

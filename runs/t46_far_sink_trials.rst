@@ -1,5 +1,5 @@
 t46: far registers of the lanes' gated leaves (trials e58 and e59)
-=================================================================
+==================================================================
 
 Tree-stage trials on r35's placement at 4 threads (CPUs 8 to 11 and 11 to
 14), each through ``make tree-report`` (placement estimate, the workload

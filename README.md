@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`), r45 (`9c7c082`, stopped after sign-off's clocks group), r46 (`bf1f9ae`), r47 (`d33240b`, stopped at global route), r48 (`591d1ea`, stopped after sign-off's clocks group) (runs/r39_candidate.rst to runs/r48_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; r45: clocks failed (port skew 1.334 ns in shift); r46: SIGNOFF FAIL on record alone, CLK skew 1.405 ns (1.0: 1.389) and 2 repair clock buffers; r47: GRT-0116 at global route; r48: clocks failed (port skew 1.2134 ns in shift), no repair clock edit; mutants and routing open on each; not released |
+| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`), r45 (`9c7c082`, stopped after sign-off's clocks group), r46 (`bf1f9ae`), r47 (`d33240b`, stopped at global route), r48 (`591d1ea`, stopped during its BIST load) (runs/r39_candidate.rst to runs/r48_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; r45: clocks failed (port skew 1.334 ns in shift); r46: SIGNOFF FAIL on record alone, CLK skew 1.405 ns (1.0: 1.389) and 2 repair clock buffers; r47: GRT-0116 at global route; r48: SIGNOFF FAIL, clocks (port skew 1.2134 ns in shift) and record, no repair clock edit; mutants and routing open on each; not released |
 
 The release commit of 1.0 adds to `0e27ae1` only documents and records
 (this README, doc/*.rst, the layout picture, runs/), which no stage of the
@@ -144,8 +144,8 @@ route may, and unmarks the guides for the detailed router. Its build r48
 made no clock edit in the post-route repair (the first build since release
 1.0 to make none), met setup, hold and every lead, and failed port skew in
 shift by 0.013 ns (1.2134 ns) at band2's port capture registers, which
-came later than on r46: the CLK registers reached 3.934 ns, skew 1.951 ns
-(runs/r48_candidate.rst).
+came later than on r46: the CLK registers reached 3.934 ns, skew 1.951 ns,
+and sign-off's clock skew was 1.858 ns (runs/r48_candidate.rst).
 
 | release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) | release 1.1 candidate (r48) |
 |---|---|---|---|
