@@ -10,11 +10,14 @@ runs/t46_far_sink_trials.rst).
 
 Sign-off's verdict: **SIGNOFF FAIL**, 27 groups passed; failed clocks and
 record (against release 1.0's figures, as a candidate's must); open mutants
-and routing; not applicable frozen, rebuilt and levels. The own checks that
-ran passed (scan chains, four-state simulation, em-check at the workload
-with worst Metal1 35.5%, top-layer check); the run was stopped at the
-session's end during ``make bist-load``, so the BIST load, the floorplan
-and flow checks, the clock report and the views did not run.
+and routing; not applicable frozen, rebuilt and levels. The own checks passed
+(scan chains, four-state simulation, em-check at the workload with worst
+Metal1 35.5%, top-layer check, floorplan and flow checks), and ``make
+bist-load`` passed at every corner: VDD 17.32 / 19.47 / 22.86 mV, VSS 15.05
+/ 16.88 / 19.71 mV at slow / typical / fast, worst Metal1 53.6% (fast;
+estimates, abstract SRAM views). The run was stopped at 01:22 UTC on
+2026-12-27, at the session's end, during ``make clock-report``; the views
+and view-check did not run.
 
 Flow
 ----

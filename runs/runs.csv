@@ -64,4 +64,4 @@ r45_candidate,2026-12-26,"9c7c082 (the flow of 5ef05f3; fresh clone; empty build
 t46_far_sink_trials,2026-12-26,"bf1f9ae and d33240b (tree-stage trials e58 and e59 on r35's placement at 4 threads; e58 through global route)",4_cts (e58 and e59) and 5_1_grt (e58; no overflow),-,-,-,0,-,-,-
 r46_candidate,2026-12-26,"bf1f9ae (fresh clone; empty build; make signoff at 8 threads, CPUs 8 to 14, BIST load activity on CPUs 0 to 5)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 41 min); every lead met; CLK register skew 1.405 ns (1.0: 1.389); 2 clock buffers in repair round 1,0.126,0,0.019,0,0,781076,49258
 r47_candidate,2026-12-26,"d33240b (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7)",5_1_grt stopped: GRT-0116 at the incremental route after repair_design (overflow of 1 in five gcells at the west end of the channel between band2 and band3); no sign-off,-,-,-,1,-,-,-
-r48_candidate,2026-12-26,"591d1ea (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks (port skew 1.2134 ns in shift at band2's port capture registers) and record; open mutants and routing) + scan-sim + xprop-sim + em-check + top-layer check; stopped at the session's end during bist-load; no clock edit in the repair's two rounds; every lead met; CLK registers 1.984 to 3.934 ns,0.120,0,0.008,0,0,796632,50151
+r48_candidate,2026-12-26,"591d1ea (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks (port skew 1.2134 ns in shift at band2's port capture registers) and record; open mutants and routing) + own checks + bist-load (all passed); stopped at the session's end during the clock report (views not run); no clock edit in the repair's two rounds; every lead met; CLK registers 1.984 to 3.934 ns,0.120,0,0.008,0,0,796632,50151

@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`), r45 (`9c7c082`, stopped after sign-off's clocks group), r46 (`bf1f9ae`), r47 (`d33240b`, stopped at global route), r48 (`591d1ea`, stopped during its BIST load) (runs/r39_candidate.rst to runs/r48_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; r45: clocks failed (port skew 1.334 ns in shift); r46: SIGNOFF FAIL on record alone, CLK skew 1.405 ns (1.0: 1.389) and 2 repair clock buffers; r47: GRT-0116 at global route; r48: SIGNOFF FAIL, clocks (port skew 1.2134 ns in shift) and record, no repair clock edit; mutants and routing open on each; not released |
+| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`), r45 (`9c7c082`, stopped after sign-off's clocks group), r46 (`bf1f9ae`), r47 (`d33240b`, stopped at global route), r48 (`591d1ea`, stopped before its views) (runs/r39_candidate.rst to runs/r48_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; r45: clocks failed (port skew 1.334 ns in shift); r46: SIGNOFF FAIL on record alone, CLK skew 1.405 ns (1.0: 1.389) and 2 repair clock buffers; r47: GRT-0116 at global route; r48: SIGNOFF FAIL, clocks (port skew 1.2134 ns in shift) and record, no repair clock edit; mutants and routing open on each; not released |
 
 The release commit of 1.0 adds to `0e27ae1` only documents and records
 (this README, doc/*.rst, the layout picture, runs/), which no stage of the
