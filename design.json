@@ -78,7 +78,8 @@
       "+test=operators",
       "+test=edges",
       "+test=regions",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=repairs"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,6 +21,7 @@ CONTEXT_COUNT = 1024
 PAGE_WIDTH_LIMIT = 5120
 HALF_BAND_LINES = 12
 UNKNOWN_LENGTH = 0xFFFFFFFF
+REGISTER_MASK = 0xFFFFFFFF
 
 # EVENTS register bits
 EVENT_FATAL = 0
@@ -55,7 +56,8 @@ OP_REPLACE = 4
 # MQ DECODER
 
 class MQDecoder:
-    """T.88 Annex E decoder over one segment's coded bytes.
+    """T.88 Annex E decoder over one segment's coded bytes, with C held as
+    the 32-bit register of the flow charts (the complement of the code).
 
     Reads past the end of the data see 0xFF, which BYTEIN treats as a
     marker, so the decoder then feeds 1-bits without moving on.
@@ -67,9 +69,9 @@ class MQDecoder:
         self.mps = [0] * CONTEXT_COUNT
         self.decisions = 0
         self.position = 0
-        self.c = self._byte(0) << 16
+        self.c = (self._byte(0) ^ 0xFF) << 16
         self._byte_in()
-        self.c <<= 7
+        self.c = (self.c << 7) & REGISTER_MASK
         self.ct -= 7
         self.a = 0x8000
 
@@ -78,18 +80,19 @@ class MQDecoder:
             return self.data[position]
         return 0xFF
 
+    # The additions wrap in 32 bits. After 0xFF at the start of a field, a
+    # next byte of 0x80 to 0x8F borrows past the top of C, as Annex E does.
     def _byte_in(self):
         if self._byte(self.position) == 0xFF:
             if self._byte(self.position + 1) > 0x8F:
-                self.c += 0xFF00
                 self.ct = 8
             else:
                 self.position += 1
-                self.c += self._byte(self.position) << 9
+                self.c = (self.c + 0xFE00 - (self._byte(self.position) << 9)) & REGISTER_MASK
                 self.ct = 7
         else:
             self.position += 1
-            self.c += self._byte(self.position) << 8
+            self.c = (self.c + 0xFF00 - (self._byte(self.position) << 8)) & REGISTER_MASK
             self.ct = 8
 
     def decode(self, cx):
@@ -99,8 +102,21 @@ class MQDecoder:
         qe, next_mps, next_lps, switch = QE_TABLE[state]
         self.a -= qe
 
-        if (self.c >> 16) < qe:
-            # LPS sub-interval, with conditional exchange
+        if (self.c >> 16) < self.a:
+            if self.a & 0x8000:
+                return mps
+            # MPS_EXCHANGE
+            if self.a < qe:
+                decision = 1 - mps
+                if switch:
+                    self.mps[cx] = decision
+                self.index[cx] = next_lps
+            else:
+                decision = mps
+                self.index[cx] = next_mps
+        else:
+            self.c -= self.a << 16
+            # LPS_EXCHANGE
             if self.a < qe:
                 decision = mps
                 self.index[cx] = next_mps
@@ -110,25 +126,13 @@ class MQDecoder:
                     self.mps[cx] = decision
                 self.index[cx] = next_lps
             self.a = qe
-        else:
-            self.c -= qe << 16
-            if self.a & 0x8000:
-                return mps
-            if self.a < qe:
-                decision = 1 - mps
-                if switch:
-                    self.mps[cx] = decision
-                self.index[cx] = next_lps
-            else:
-                decision = mps
-                self.index[cx] = next_mps
 
         # RENORMD
         while True:
             if self.ct == 0:
                 self._byte_in()
             self.a <<= 1
-            self.c = (self.c << 1) & 0xFFFFFFFF
+            self.c = (self.c << 1) & REGISTER_MASK
             self.ct -= 1
             if self.a & 0x8000:
                 break
@@ -379,6 +383,9 @@ class PageInfo:
     height: int               # None when unknown
     default_pixel: int
 
+    def supported(self):
+        return self.width != 0 and self.height != 0
+
 
 @dataclass
 class DictionaryHeader:
@@ -569,6 +576,7 @@ class _ActivePage:
         self.height = info.height
         self.default_pixel = info.default_pixel
         self.stripe_end = None
+        self.last_reached = None     # last half-band with a row of a region
         self.next_half_band = 0
         self.buffers = {}
         self.lines = {}
@@ -644,9 +652,12 @@ class ChipModel:
             if len(data) < PAGE_INFO_BYTES:
                 self._skip(report, "page information too short")
                 return
+            info = parse_page_info(data)
+            if not info.supported():
+                self._skip(report, "page of width or height 0")
+                return
             if self.page is not None:
                 self._end_page(report.index)
-            info = parse_page_info(data)
             page_report = PageReport(index=len(self.result.pages), width=info.width,
                                      height=info.height, default_pixel=info.default_pixel,
                                      info_end=segment.end_offset)
@@ -658,13 +669,16 @@ class ChipModel:
         elif kind in (SEG_IMMEDIATE_HALFTONE, SEG_IMMEDIATE_LOSSLESS_HALFTONE):
             self._region(segment, report)
         elif kind == SEG_END_OF_STRIPE:
-            if self.page is None or len(data) < 4:
-                report.outcome = OUTCOME_NO_EFFECT
+            if len(data) < 4:
+                self._skip(report, "end of stripe too short")
+                return
+            if self.page is None:
+                self._skip(report, "end of stripe without a page")
                 return
             self._end_of_stripe(be(data, 0, 4))
         elif kind == SEG_END_OF_PAGE:
             if self.page is None:
-                report.outcome = OUTCOME_NO_EFFECT
+                self._skip(report, "end of page without a page")
                 return
             self._end_page(report.index)
         elif kind == SEG_END_OF_FILE:
@@ -745,10 +759,14 @@ class ChipModel:
 
         first_hb = top // HALF_BAND_LINES
         self._close_through(first_hb)
-        if first_hb < page.next_half_band:
+        if bottom > top:
+            last_row_hb = (bottom - 1) // HALF_BAND_LINES
+            if page.last_reached is None or last_row_hb > page.last_reached:
+                page.last_reached = last_row_hb
+        if first_hb < page.next_half_band and top < page.row_limit():
             self._event(EVENT_LATE, report.index)
             for hb in range(first_hb, page.next_half_band):
-                if hb * HALF_BAND_LINES < bottom:
+                if max(top, hb * HALF_BAND_LINES) < bottom:
                     page.half_band(hb).late = True
 
         clamped = False
@@ -845,7 +863,7 @@ class ChipModel:
         page = self.page
         report = page.report
         if page.height is None:
-            page.height = page.stripe_end + 1 if page.stripe_end is not None else 0
+            page.height = unknown_height(page.stripe_end, page.last_reached)
             report.height = page.height
         self._close_through(-(-page.height // HALF_BAND_LINES))
         report.half_bands = report.half_bands[:-(-page.height // HALF_BAND_LINES)]
@@ -854,6 +872,17 @@ class ChipModel:
         report.end_offset = self.segment_end
         self._event(EVENT_PAGE_DONE, segment_index)
         self.page = None
+
+
+def unknown_height(stripe_end, last_reached):
+    """Height of a page of unknown height at its end: the last end row of
+    an end of stripe plus 1, else the first line of the half-band after the
+    last one that a region reached, else 0."""
+    if stripe_end is not None:
+        return stripe_end + 1
+    if last_reached is not None:
+        return (last_reached + 1) * HALF_BAND_LINES
+    return 0
 
 
 # T.88 REFERENCE RENDERING
@@ -874,7 +903,7 @@ def render_t88(stream):
             return
         height = page["height"]
         if height is None:
-            height = page["stripe_end"] + 1 if page["stripe_end"] is not None else 0
+            height = unknown_height(page["stripe_end"], page["last_reached"])
         fill = mask_bits(0, page["width"]) if page["default"] else 0
         pages.append([page["lines"].get(line, fill) for line in range(height)])
         page = None
@@ -884,10 +913,12 @@ def render_t88(stream):
             break
         data = segment.data
         if segment.type == SEG_PAGE_INFORMATION and len(data) >= PAGE_INFO_BYTES:
-            finish()
             info = parse_page_info(data)
+            if not info.supported():
+                continue
+            finish()
             page = {"width": info.width, "height": info.height, "default": info.default_pixel,
-                    "lines": {}, "stripe_end": None}
+                    "lines": {}, "stripe_end": None, "last_reached": None}
         elif segment.type == SEG_PATTERN_DICTIONARY:
             dictionary = None
             if len(data) >= DICTIONARY_HEADER_BYTES:
@@ -903,6 +934,10 @@ def render_t88(stream):
             if not region.supported():
                 continue
             gray, _, _ = decode_region_gray(region, dictionary, data[REGION_HEADER_BYTES:])
+            if region.height > 0:
+                last_row_hb = (min(region.y + region.height, 65536) - 1) // HALF_BAND_LINES
+                if page["last_reached"] is None or last_row_hb > page["last_reached"]:
+                    page["last_reached"] = last_row_hb
             bitmap = t88_region_bitmap(region, dictionary, gray)
             t88_combine(page, region, bitmap)
         elif segment.type == SEG_END_OF_STRIPE and page is not None and len(data) >= 4:

@@ -10,7 +10,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from jbd_model import (  # noqa: E402
     ChipModel, HALF_BAND_LINES, cell_position, render_t88, skip_bitmap,
-    SEG_IMMEDIATE_HALFTONE, SEG_IMMEDIATE_LOSSLESS_HALFTONE,
+    SEG_END_OF_STRIPE, SEG_IMMEDIATE_HALFTONE, SEG_IMMEDIATE_LOSSLESS_HALFTONE,
+    SEG_PATTERN_DICTIONARY,
     OP_AND, OP_OR, OP_REPLACE, OP_XNOR, OP_XOR,
 )
 from jbd_encoder import (  # noqa: E402
@@ -324,6 +325,60 @@ def edges_two_wide():
     return stream.bytes()
 
 
+@case("decoder_lookahead", "regions with an empty grid and three coded bytes, each followed on "
+      "the next page by a coded field: a region on the same dictionary, then a new dictionary",
+      left_margin=2, top_margin=1)
+def decoder_lookahead():
+    rnd = random.Random(20)
+    stream = StreamBuilder(first_number=400)
+
+    # Every cell lies left of the region, so the gray image takes no decision.
+    def empty_grid(y):
+        region = make_region(20, 8, 40, y, 4, 2, -40 * 256, 0, 5 * 256, 0,
+                             external_op=OP_OR, combop=OP_OR, default_pixel=1, enable_skip=1)
+        stream.segment(SEG_IMMEDIATE_LOSSLESS_HALFTONE, region_header_data(region) + bytes(3),
+                       referred=[stream.dictionary_number])
+
+    stream.page_information(96, 24)
+    stream.pattern_dictionary(random_patterns(rnd, 5, 6, 24), 5, 6, template=2)
+    stream.halftone_region(make_region(40, 12, 0, 0, 8, 2, 0, 0, 5 * 256, 0),
+                           random_gray(rnd, 8, 2, 0, 23))
+    empty_grid(2)
+    stream.end_of_page()
+
+    stream.page_number = 2
+    stream.page_information(96, 12)
+    stream.halftone_region(make_region(96, 12, 0, 0, 19, 2, 0, 0, 5 * 256, 0, combop=OP_XOR),
+                           random_gray(rnd, 19, 2, 0, 23))
+    empty_grid(3)
+    stream.end_of_page()
+
+    stream.page_number = 3
+    stream.page_information(96, 12)
+    stream.pattern_dictionary(random_patterns(rnd, 5, 6, 24), 5, 6, template=3)
+    stream.halftone_region(make_region(96, 12, 0, 0, 19, 2, 0, 0, 5 * 256, 0),
+                           random_gray(rnd, 19, 2, 0, 23))
+    stream.end_of_page()
+    return stream.bytes()
+
+
+@case("decoder_marker_start", "dictionaries whose coded data is FF 8F FF 90, FF 80 FF AC and "
+      "3C FF 8F FF 90, each drawn one pattern a cell")
+def decoder_marker_start():
+    stream = StreamBuilder(first_number=420)
+    stream.page_information(64, 12)
+    for row, coded in enumerate(("FF8FFF90", "FF80FFAC", "3CFF8FFF90")):
+        stream.dictionary_number = stream.segment(
+            SEG_PATTERN_DICTIONARY,
+            dictionary_header_data(4, 4, 15, template=2) + bytes.fromhex(coded))
+        stream.dictionary_shape = (4, 4, 16)
+        stream.halftone_region(make_region(64, 4, 0, 4 * row, 16, 1, 0, 0, 4 * 256, 0,
+                                           combop=OP_REPLACE, template=2 + row % 2),
+                               [list(range(16))])
+    stream.end_of_page()
+    return stream.bytes()
+
+
 @case("regions_strips", "three side-by-side 12-line strips in one half-band", left_margin=64)
 def regions_strips():
     rnd = random.Random(10)
@@ -413,6 +468,43 @@ def regions_implicit_end():
     return stream.bytes()
 
 
+@case("regions_unknown_height", "pages of unknown height with no end of stripe, whose last "
+      "region reaches half-band 1, 2 and 3", left_margin=3, top_margin=2)
+def regions_unknown_height():
+    rnd = random.Random(21)
+    stream = StreamBuilder(first_number=440)
+    stream.pattern_dictionary(random_patterns(rnd, 4, 4, 3), 4, 4, template=3)
+    for last_band in (1, 2, 3):
+        stream.page_number = last_band
+        stream.page_information(24, 0xFFFFFFFF, default_pixel=int(last_band == 2))
+        stream.halftone_region(make_region(24, 4, 0, 1 + last_band, 6, 1, 0, 0, 4 * 256, 0,
+                                           external_op=OP_XOR),
+                               random_gray(rnd, 6, 1, 0, 2))
+        stream.halftone_region(make_region(20, 3, 2, 12 * last_band + 4, 5, 1, 0, 0, 4 * 256, 0,
+                                           external_op=OP_XOR, combop=OP_REPLACE),
+                               random_gray(rnd, 5, 1, 0, 2))
+        stream.end_of_page()
+    return stream.bytes()
+
+
+@case("regions_below_height", "after an end of stripe below H, regions in rows 20 to 21 and "
+      "21 to 22 of a 20-line page (no event), then one in rows 18 to 21 (LATE)", agree=False)
+def regions_below_height():
+    rnd = random.Random(22)
+    stream = StreamBuilder(first_number=460)
+    stream.page_information(40, 20)
+    stream.pattern_dictionary(random_patterns(rnd, 4, 4, 4), 4, 4, template=2)
+    stream.halftone_region(make_region(40, 30, 0, 0, 10, 8, 0, 0, 4 * 256, 0),
+                           random_gray(rnd, 10, 8, 0, 3))
+    stream.end_of_stripe(23)
+    for y, height in ((20, 2), (21, 2), (18, 4)):
+        stream.halftone_region(make_region(40, height, 0, y, 10, 1, 0, 0, 4 * 256, 0,
+                                           combop=OP_XOR),
+                               random_gray(rnd, 10, 1, 0, 3))
+    stream.end_of_page()
+    return stream.bytes()
+
+
 @case("malformed_segments", "unknown segment types, segments shorter than their fixed fields, "
       "unsupported dictionaries and regions, a region before the page and one whose dictionary "
       "was skipped", left_margin=4)
@@ -490,6 +582,48 @@ def malformed_fatal():
     stream.unknown_length(38, bytes(rnd.getrandbits(8) for _ in range(8)))
     stream.page_information(256, 24)
     stream.raw(bytes(rnd.getrandbits(8) for _ in range(24)))
+    stream.end_of_page()
+    return stream.bytes()
+
+
+@case("malformed_empty_pages", "page information of width 0, then of height 0, each skipped "
+      "and followed by a page", left_margin=1)
+def malformed_empty_pages():
+    rnd = random.Random(23)
+    stream = StreamBuilder(first_number=480)
+    for empty, default_pixel in (((0, 10), 1), ((10, 0), 0)):
+        stream.page_information(*empty)
+        stream.page_information(24, 6, default_pixel=default_pixel)
+        stream.pattern_dictionary(random_patterns(rnd, 4, 4, 5), 4, 4, template=2)
+        stream.halftone_region(make_region(20, 6, 2, 1, 5, 2, 0, 0, 4 * 256, 0,
+                                           external_op=OP_REPLACE),
+                               random_gray(rnd, 5, 2, 0, 4))
+        stream.end_of_page()
+        stream.page_number += 1
+    return stream.bytes()
+
+
+@case("malformed_ends", "end of stripe and end of page with no page, each after the end of "
+      "page, and ends of stripe with 0 to 3 data bytes on an open page")
+def malformed_ends():
+    rnd = random.Random(24)
+    stream = StreamBuilder(first_number=500)
+    stream.end_of_stripe(5)
+    stream.end_of_page()
+    for default_pixel in (0, 1):
+        stream.page_information(20, 4, default_pixel=default_pixel)
+        stream.end_of_page()
+        if default_pixel:
+            stream.end_of_page()
+        else:
+            stream.end_of_stripe(3)
+        stream.page_number += 1
+    stream.page_information(24, 6)
+    stream.pattern_dictionary(random_patterns(rnd, 4, 4, 4), 4, 4, template=3)
+    stream.halftone_region(make_region(24, 6, 0, 0, 6, 2, 0, 0, 4 * 256, 0),
+                           random_gray(rnd, 6, 2, 0, 3))
+    for size in range(4):
+        stream.segment(SEG_END_OF_STRIPE, bytes(size))
     stream.end_of_page()
     return stream.bytes()
 

@@ -45,18 +45,32 @@ class KnownAnswer(unittest.TestCase):
         self.assertEqual(decoder.decisions, 256)
 
     def test_hand_trace(self):
-        # INITDEC on 84 C7 gives C = 0x42638000, CT = 1. Decision 1: LPS
+        # INITDEC on 84 C7 gives C = 0x3D9C0000, CT = 1. Decision 1: LPS
         # side with exchange (MPS), state 0 -> 1. Decision 2: MPS exchange,
         # byte 3B read during RENORMD. Decision 3: MPS without renormalization.
         decoder = MQDecoder(H2_CODED)
-        self.assertEqual((decoder.a, decoder.c, decoder.ct), (0x8000, 0x42638000, 1))
+        self.assertEqual((decoder.a, decoder.c, decoder.ct), (0x8000, 0x3D9C0000, 1))
         trace = []
         for _ in range(3):
             decision = decoder.decode(0)
             trace.append((decision, decoder.a, decoder.c, decoder.ct, decoder.index[0]))
-        self.assertEqual(trace, [(0, 0xAC02, 0x84C70000, 0, 1),
-                                 (0, 0xF002, 0xA18C7600, 7, 2),
-                                 (0, 0xD801, 0x898B7600, 7, 2)])
+        self.assertEqual(trace, [(0, 0xAC02, 0x273A0000, 0, 1),
+                                 (0, 0xF002, 0x4E758800, 7, 2),
+                                 (0, 0xD801, 0x4E758800, 7, 2)])
+
+    def test_marker_pair_at_initdec(self):
+        # FF 8F: BYTEIN adds 0xFE00 - 0x11E00, which wraps C to 0xFFFFE000,
+        # so Chigh is 0xFFF0 after the shift and the first decision takes
+        # the LPS side with exchange (MPS). FF 80 wraps the same way.
+        decoder = MQDecoder(bytes.fromhex("FF8FFF90"))
+        self.assertEqual((decoder.a, decoder.c, decoder.ct, decoder.position),
+                         (0x8000, 0xFFF00000, 0, 1))
+        self.assertEqual(decoder.decode(0), 0)
+        self.assertEqual((decoder.a, decoder.c, decoder.ct, decoder.index[0]),
+                         (0xAC02, 0xABE20000, 7, 1))
+        decoder = MQDecoder(bytes.fromhex("FF80"))
+        self.assertEqual(decoder.c, 0xFFFF0000)
+        self.assertEqual(MQDecoder(bytes.fromhex("FF7F")).c, 0)
 
     def test_reads_past_end_as_ff(self):
         short = MQDecoder(H2_CODED[:10])

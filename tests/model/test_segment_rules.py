@@ -115,6 +115,71 @@ class Rules(unittest.TestCase):
                          [result.segments[1].end_offset, result.segments[2].end_offset,
                           result.segments[3].end_offset])
 
+    def test_unknown_height_from_regions(self):
+        for last_band in (1, 2, 3):
+            stream = StreamBuilder()
+            stream.page_information(24, 0xFFFFFFFF)
+            stream.pattern_dictionary(CHECKER, 4, 4)
+            stream.halftone_region(make_region(8, 4, 0, 3, 2, 1, 0, 0, 4 * 256, 0), [[1, 1]])
+            stream.halftone_region(make_region(8, 3, 8, 12 * last_band + 5, 2, 1, 0, 0,
+                                               4 * 256, 0), [[1, 0]])
+            stream.end_of_page()
+            page = ChipModel().run(stream.bytes()).pages[0]
+            self.assertEqual(page.height, 12 * (last_band + 1), last_band)
+            self.assertEqual(len(page.half_bands), last_band + 1)
+            self.assertTrue(all(entry.closed for entry in page.half_bands))
+
+    def test_unknown_height_without_region_or_stripe(self):
+        stream = StreamBuilder()
+        stream.page_information(24, 0xFFFFFFFF)
+        stream.end_of_page()
+        self.assertEqual(ChipModel().run(stream.bytes()).pages[0].height, 0)
+
+    def test_page_of_width_or_height_zero_skipped(self):
+        for width, height in ((0, 10), (10, 0)):
+            stream = StreamBuilder()
+            stream.page_information(width, height)
+            stream.page_information(24, 6, default_pixel=1)
+            stream.end_of_page()
+            result = ChipModel().run(stream.bytes())
+            self.assertEqual(result.segments[0].outcome, OUTCOME_SKIPPED)
+            self.assertEqual(events(result), [(EVENT_SKIPPED, 0), (EVENT_PAGE_DONE, 2)])
+            self.assertEqual([(page.width, page.height) for page in result.pages], [(24, 6)])
+
+    def test_ends_outside_a_page_skipped(self):
+        stream = StreamBuilder()
+        stream.end_of_stripe(5)
+        stream.end_of_page()
+        stream.page_information(20, 4)
+        stream.end_of_page()
+        stream.end_of_stripe(3)
+        stream.end_of_page()
+        stream.page_information(24, 6)
+        for size in range(4):
+            stream.segment(50, bytes(size))
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertEqual(events(result), [(EVENT_SKIPPED, 0), (EVENT_SKIPPED, 1),
+                                          (EVENT_PAGE_DONE, 3), (EVENT_SKIPPED, 4),
+                                          (EVENT_SKIPPED, 5), (EVENT_SKIPPED, 7),
+                                          (EVENT_SKIPPED, 8), (EVENT_SKIPPED, 9),
+                                          (EVENT_SKIPPED, 10), (EVENT_PAGE_DONE, 11)])
+        self.assertEqual(result.pages[1].height, 6)
+
+    def test_no_late_for_rows_below_height(self):
+        stream = StreamBuilder()
+        stream.page_information(40, 20)
+        stream.pattern_dictionary(CHECKER, 4, 4)
+        stream.halftone_region(make_region(40, 30, 0, 0, 10, 8, 0, 0, 4 * 256, 0),
+                               [[1] * 10] * 8)
+        stream.end_of_stripe(23)
+        stream.halftone_region(make_region(40, 2, 0, 20, 10, 1, 0, 0, 4 * 256, 0), [[1] * 10])
+        stream.halftone_region(make_region(40, 4, 0, 18, 10, 1, 0, 0, 4 * 256, 0), [[1] * 10])
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertEqual(events(result), [(EVENT_LATE, 5), (EVENT_PAGE_DONE, 6)])
+        self.assertTrue(result.pages[0].half_bands[1].late)
+
 
 if __name__ == "__main__":
     unittest.main()
