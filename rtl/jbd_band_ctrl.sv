@@ -108,6 +108,8 @@ module jbd_band_ctrl (
   logic        stripe_seen;
   logic [15:0] stripe_last;           // highest end row of the page
   logic [15:0] stripe_row;            // end row of the command in progress
+  logic [15:0] reach_height;          // end of the last half-band a region reached, at most 65535
+  logic [15:0] end_height;            // height given to an unknown height at end of page
 
   // HALF-BAND POSITION
   logic [12:0] next_band;             // first half-band not closed
@@ -207,6 +209,10 @@ module jbd_band_ctrl (
     end
   end
 
+  // HEIGHT AT END OF PAGE
+  assign end_height = ~stripe_seen ? reach_height
+                    : (stripe_last == 16'hFFFF) ? 16'hFFFF : stripe_last + 16'd1;
+
   // LOOP CONDITIONS
   assign below_limit      = ~height_known | (next_line < {1'b0, height});
   assign stripe_band_last = (height_known & ({1'b0, height} < next_line_end))
@@ -247,6 +253,7 @@ module jbd_band_ctrl (
       stripe_seen   <= 1'b0;
       stripe_last   <= '0;
       stripe_row    <= '0;
+      reach_height  <= '0;
       next_band     <= '0;
       next_line     <= '0;
       next_line_end <= 17'd12;
@@ -294,9 +301,7 @@ module jbd_band_ctrl (
                     // A page without its end of page is ended first.
                     kind <= KIND_PAGE_END;
                     if (!height_known) begin
-                      height       <= stripe_seen ? ((stripe_last == 16'hFFFF) ? 16'hFFFF
-                                                                             : stripe_last + 16'd1)
-                                                  : 16'd0;
+                      height       <= end_height;
                       height_known <= 1'b1;
                     end
                     state <= STATE_LOOP;
@@ -308,6 +313,7 @@ module jbd_band_ctrl (
                     height_known  <= page_height_known;
                     stripe_seen   <= 1'b0;
                     stripe_last   <= '0;
+                    reach_height  <= '0;
                     next_band     <= '0;
                     next_line     <= '0;
                     next_line_end <= 17'd12;
@@ -343,9 +349,7 @@ module jbd_band_ctrl (
                 default: begin
                   if (page_on) begin
                     if (!height_known) begin
-                      height       <= stripe_seen ? ((stripe_last == 16'hFFFF) ? 16'hFFFF
-                                                                             : stripe_last + 16'd1)
-                                                  : 16'd0;
+                      height       <= end_height;
                       height_known <= 1'b1;
                     end
                     state <= STATE_LOOP;
@@ -370,13 +374,14 @@ module jbd_band_ctrl (
                     open_for_fill <= 1'b0;
                     state         <= STATE_OPEN;
                   end else begin
-                    event_late  <= {1'b0, top} < next_line;
+                    event_late  <= ({1'b0, top} < next_line) & (bottom > {2'd0, top});
                     bands_phase <= 1'b1;
                   end
                 end else if (({1'b0, next_line} < bottom) && (bottom > {2'd0, top})) begin
                   band_first    <= ({1'b0, top} > next_line) ? 4'({1'b0, top} - next_line) : 4'd0;
                   band_stop     <= (bottom < {1'b0, next_line_end}) ? 4'(bottom[16:0] - next_line)
                                                                    : 4'd12;
+                  reach_height  <= next_line_end[15:0] | {16{next_line_end[16]}};
                   open_for_fill <= 1'b1;
                   state         <= STATE_OPEN;
                 end else begin

@@ -77,6 +77,7 @@ module jbd_grid (
   logic [6:0]  multiplier;
 
   logic signed [13:0] right_relative;    // right - X
+  logic               has_columns;       // right > X, a region column inside [0, W)
   logic signed [13:0] right_last;        // right - 1
   logic signed [13:0] end_base;          // X + HDPW - 1
 
@@ -179,7 +180,7 @@ module jbd_grid (
   assign cell_above = cy <= 26'(lower_y);
   assign cell_right = cx >= 26'(right_relative);
   assign cell_touch = ~cell_above & (cy < 26'(upper_y)) & (cx > -26'(signed'({1'b0, width})))
-                    & ~cell_right;
+                    & ~cell_right & has_columns;
 
   // y only falls and x only grows along a row, so once a cell is above the
   // half-band or right of the region the rest of the row is too.
@@ -198,6 +199,7 @@ module jbd_grid (
       multiplicand   <= '0;
       multiplier     <= '0;
       right_relative <= '0;
+      has_columns    <= 1'b0;
       right_last     <= '0;
       end_base       <= '0;
       lower_y        <= '0;
@@ -232,6 +234,7 @@ module jbd_grid (
 
         STATE_BOUNDS: begin
           right_relative <= signed'({1'b0, region_right}) - signed'({1'b0, left});
+          has_columns    <= region_right > left;
           right_last     <= signed'({1'b0, region_right}) - 14'sd1;
           end_base       <= signed'({1'b0, left}) + signed'({9'd0, width}) - 14'sd1;
           state          <= STATE_READY;

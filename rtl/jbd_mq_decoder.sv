@@ -42,6 +42,7 @@ module jbd_mq_decoder (
   // ARITHMETIC STATE
   logic [15:0] a_reg;
   logic [15:0] chigh;
+  logic [15:0] chigh_compare; // Chigh for the interval compares
   logic [23:0] look;          // next coded bits, first bit at the top
   logic [23:0] look_event;    // carry into Chigh due before the bit at the same place
   logic [4:0]  look_count;
@@ -174,7 +175,7 @@ module jbd_mq_decoder (
       qe_entry[k]           = estimate(6'(k))[28:13];
       a_minus_entry[k]      = a_reg - qe_entry[k];
       below_double_entry[k] = {1'b0, a_reg} < {qe_entry[k], 1'b0};
-      lower_by_state[k]     = chigh < qe_entry[k];
+      lower_by_state[k]     = chigh_compare < qe_entry[k];
       no_renorm_by_state[k] = ~lower_by_state[k] & a_minus_entry[k][15];
       // The exchange in the upper interval inverts the meaning of A < Qe.
       lps_by_state[k]       = lower_by_state[k] ? ~below_double_entry[k] : (~a_minus_entry[k][15] & below_double_entry[k]);
@@ -378,6 +379,8 @@ module jbd_mq_decoder (
   // give the 15 first code bits and A = 0x8000.
   logic [15:0] renorm_a;
   logic [15:0] renorm_chigh;
+  logic [15:0] a_next;
+  logic [15:0] chigh_next;
   logic [39:0] shifted_code;
   logic [38:0] shifted_event;
   logic [15:0] carry;
@@ -405,15 +408,26 @@ module jbd_mq_decoder (
   assign event_shifted = renorm ? shifted_event[23:0] : look_event;
   assign count_shifted = renorm ? look_count - {1'b0, renorm_shift} : look_count;
 
+  assign a_next = renorm_a << renorm_shift;
+  assign chigh_next = shifted_code[39:24] + carry;
+
+  // T.88 holds C as its distance below A in a 32-bit register. When a
+  // stuffed byte's carry lifts Chigh to A or above, that register wraps and
+  // the decision takes the lower interval. The interval compares therefore
+  // read a copy of Chigh that is 0 in that case, formed here so that the
+  // decision loop gains no logic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_reg <= 16'h8000;
-      chigh <= 16'd0;
+      a_reg         <= 16'h8000;
+      chigh         <= 16'd0;
+      chigh_compare <= 16'd0;
     end else if (start) begin
-      chigh <= 16'd0;
+      chigh         <= 16'd0;
+      chigh_compare <= 16'd0;
     end else if (renorm) begin
-      a_reg <= renorm_a << renorm_shift;
-      chigh <= shifted_code[39:24] + carry;
+      a_reg         <= a_next;
+      chigh         <= chigh_next;
+      chigh_compare <= (chigh_next >= a_next) ? 16'd0 : chigh_next;
     end
   end
 
@@ -429,7 +443,9 @@ module jbd_mq_decoder (
   logic        append_event;
   logic [3:0]  append_count;
 
-  assign room = (state != IDLE) & (count_shifted <= 5'd16);
+  // The start clears the look-ahead at the same edge, so a byte taken then
+  // would be lost.
+  assign room = (state != IDLE) & ~start & (count_shifted <= 5'd16);
   assign marker_seen = prev_ff & (byte_data > 8'h8F);
   assign append = room & (marker | byte_valid);
   assign byte_take = room & ~marker & byte_valid & ~marker_seen;

@@ -419,12 +419,16 @@ module jbd_parser (
                   page_open  <= 1'b0;
                   page_after <= 1'b0;
                   state      <= COMMAND;
+                end else begin
+                  event_skipped <= 1'b1;
                 end
               end
               6'd50: begin
                 kind <= KIND_STRIPE;
                 if (page_open & (remaining >= 32'd4)) begin
                   state <= FIELDS;
+                end else begin
+                  event_skipped <= 1'b1;
                 end
               end
               6'd51: begin
@@ -569,16 +573,20 @@ module jbd_parser (
           state <= SKIP;
           case (kind)
             KIND_PAGE: begin
-              cmd_valid  <= 1'b1;
-              state      <= COMMAND;
-              page_after <= page_open;
-              cmd_kind   <= page_open ? CMD_PAGE_END : CMD_PAGE;
-              page_open  <= 1'b1;
-              if (~page_open) begin
-                page_width        <= info_width;
-                page_height       <= info_height;
-                page_height_known <= info_height_known;
-                page_default      <= info_default;
+              if ((info_width == 13'd0) | (info_height == 16'd0)) begin
+                event_skipped <= 1'b1;
+              end else begin
+                cmd_valid  <= 1'b1;
+                state      <= COMMAND;
+                page_after <= page_open;
+                cmd_kind   <= page_open ? CMD_PAGE_END : CMD_PAGE;
+                page_open  <= 1'b1;
+                if (~page_open) begin
+                  page_width        <= info_width;
+                  page_height       <= info_height;
+                  page_height_known <= info_height_known;
+                  page_default      <= info_default;
+                end
               end
             end
             KIND_DICTIONARY: begin
