@@ -567,7 +567,7 @@ Resets and power-up
      - every register and handshake in the CLK, HCLK and DOTCLK domains, and holds the SPI frame logic
    * - SOFT_RESET at 1 (CONTROL bit 0)
      - 64 CLK cycles between the write that sets it and the write that clears it
-     - parser, decoder, render unit, drain and host FIFO. Registers, SPI and DOTCLK are left alone
+     - parser, decoder, render unit, drain and host FIFO. Registers other than LINE and LAST_SEGMENT (which read 0), SPI and DOTCLK are left alone
    * - CSn high
      - 100 ns, between frames and after RSTn rises before the first frame
      - SPI frame logic
@@ -582,8 +582,8 @@ At power-up:
    running. If HCLK is still stopped when RSTn rises, the HCLK domain stays in
    reset until 2 HCLK edges have passed, and HREADY stays 0.
 #. Release RSTn. DOTCLK starts, and the chip clears its band memories with
-   BUSY at 1 and HREADY at 0. HREADY rises within 5 us with HCLK running, and
-   BUSY falls when the clear is done.
+   BUSY at 1 and HREADY at 0. HREADY rises within 4.5 us plus 6 HCLK cycles
+   with HCLK running, and BUSY falls when the clear is done.
 #. Keep CSn high for 100 ns after RSTn rises, then read ID (0x00, reads
    0x4A) and CONFIG (0x01, reads 0x12) to confirm the part.
 #. Set the margins and IRQ_ENABLE, then send the first page.
@@ -657,9 +657,9 @@ Memory BIST
 A BIST run is started over SPI by writing BIST_START (bit 1) of CONTROL at
 0x02, which is a write frame of 0x02 then 0x02. The chip first raises the
 host hold and then accepts the run only when it is idle (host FIFO empty,
-parser between segments, render unit idle, no page active), with SOFT_RESET
-at 0 and no run in progress. Otherwise it sets EVENTS.BIST_REFUSED (bit 7)
-and drops the hold.
+parser between segments, render unit idle, no page active, band clear done),
+with SOFT_RESET at 0 before the write and no run in progress. Otherwise it
+sets EVENTS.BIST_REFUSED (bit 7) and drops the hold.
 
 The run is a March C- over all eleven macros in parallel, through their own
 BIST ports at 115.2 MHz, which the bist mode times. While it runs,

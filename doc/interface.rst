@@ -165,9 +165,8 @@ Clocks
      - CLK / 4
      - 50% duty, two CLK cycles high and two low
 
-DOTCLK runs from the first CLK edges after the CLK-domain reset is released
-and is held low only while RSTn holds the CLK domain in reset. Soft reset and
-BIST do not stop it.
+DOTCLK runs within 8 CLK cycles after RSTn rises and is held low only while
+RSTn holds the CLK domain in reset. Soft reset and BIST do not stop it.
 
 Host port
 =========
@@ -293,7 +292,8 @@ Registers
 Every register is 8 bits wide. Addresses not listed read 0x00, and writes to
 them are ignored. Bits not listed read 0 and ignore writes. RSTn sets every
 register to its reset value. Soft reset and BIST leave the registers alone,
-except the live STATUS bits, which follow the units.
+except STATUS, LINE and LAST_SEGMENT, which follow the units (LINE and
+LAST_SEGMENT read 0 after the reset).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -401,7 +401,8 @@ STATUS shows the units as they are at the time of the read.
 * RENDERING is 1 while the render unit composes a region or moves half-bands.
 * BIST_RUNNING is 1 from the accepted start of a BIST run until BIST_DONE.
 * HOST_HOLD is 1 while a hold for soft reset or a BIST start keeps HREADY low.
-* DICT_VALID is 1 while a decoded pattern dictionary is held.
+* DICT_VALID is 1 while a decoded pattern dictionary is held. It falls at the
+  header of a pattern dictionary segment and rises when its decode is done.
 * FATAL is 1 after a fatal stream error until soft reset or RSTn.
 
 STATUS reads 0x01 while RSTn is low and during the band clear that follows
@@ -515,7 +516,7 @@ Segment types
      - handling
    * - 48
      - page information
-     - width (4), height (4), x and y resolution (4 each, ignored), flags (1, bit 2 is the default pixel D, other bits ignored), striping (2, ignored). Bytes after the 19th are skipped. Width is clipped to 5120. Height 0xFFFFFFFF means unknown, larger heights are clipped to 65535
+     - width (4), height (4), x and y resolution (4 each, ignored), flags (1, bit 2 is the default pixel D, other bits ignored), striping (2, ignored). Width is clipped to 5120. Height 0xFFFFFFFF means unknown, larger heights are clipped to 65535
    * - 16
      - pattern dictionary
      - flags (1: bit 0 HDMMR, bits 2:1 HDTEMPLATE), HDPW (1), HDPH (1), GRAYMAX (4), then arithmetic-coded data
@@ -534,6 +535,9 @@ Segment types
    * - other
      - any
      - skipped by its data length, SKIPPED
+
+In a segment without coded data, bytes after the fixed fields are skipped and
+the segment still acts.
 
 Operators (E and HCOMBOP) are coded 0 OR, 1 AND, 2 XOR, 3 XNOR, 4 REPLACE, as
 in ITU-T T.88, JBIG2 (section 7.4.1).
@@ -554,7 +558,7 @@ leaves no valid dictionary (DICT_VALID = 0).
    * - any
      - data length at least the fixed fields: 19 bytes for page information, 7 for a pattern dictionary, 38 for a halftone region, 4 for end of stripe
    * - page information
-     - width and height not 0, and no page active (see below)
+     - width and height not 0 (see below for a page that is still active)
    * - pattern dictionary
      - HDMMR = 0, HDTEMPLATE 2 or 3, HDPW 1 to 16, HDPH 1 to 16, GRAYMAX at most 255
    * - halftone region
@@ -562,10 +566,10 @@ leaves no valid dictionary (DICT_VALID = 0).
    * - end of stripe, end of page
      - a page whose end of page has not arrived
 
-A page information segment that arrives while a page is active is held in the
-parser until that page's PAGE_DONE, with the FIFO and then HREADY stopping the
-host. If the active page has an unknown height and no end of page arrives, the
-stream stalls until soft reset.
+Page information that arrives while a page is active is held in the parser
+until that page's PAGE_DONE, with the FIFO and then HREADY stopping the host.
+If it arrives before the active page's end of page, it first ends that page as
+an end of page does.
 
 Two conditions are not skipped:
 
@@ -632,14 +636,17 @@ A half-band goes through these steps:
 
 A half-band is closed when a region starts in a later half-band, when the
 region being composed continues below it, when an end of stripe gives an end
-row at or below its last line, or at end of page. Half-bands that no region
+row at or below its last line (for the last half-band of a page of known
+height, its last line is H - 1), or at end of page. Half-bands that no region
 reaches are opened and closed in order as these events pass them, so they
-print as D. At most one half-band is open at a time.
+print as D. Every region closes the half-bands above its first row, even one
+that draws nothing. At most one half-band is open at a time.
 
 A region may start in the open half-band above the rows already composed,
 beside an earlier region, or overlapping it. Rows of a region that fall in a
 closed half-band are dropped and set LATE. Rows at or below line H (once H is
-known) and columns at or beyond W are not drawn and set no event.
+known) and columns at or beyond W are not drawn and set no event. Whether LATE
+is set for a region of height 0 or with no column inside [0, W) is free.
 
 The parser does not start decoding the next dictionary or region until the
 render unit has finished the current region and its half-band moves, so
@@ -647,7 +654,9 @@ segments are applied strictly in stream order.
 
 An unknown height becomes known at end of page: H is then the last end row
 given by an end of stripe plus 1. If no end of stripe arrived, H is the first
-line of the half-band after the last one that a region reached.
+line of the half-band after the last one that a region reached. Until H is
+known, the drain prints every half-band that closes, so a region that reaches
+or starts below the final H can put lines past H on the page.
 
 Regions
 -------
@@ -660,7 +669,8 @@ HGH - 1 (outer) and ng = 0 to HGW - 1 (inner), as in ITU-T T.88, JBIG2
 * y = Y + ((HGY + mg x HRX - ng x HRY) >> 8)
 
 with arithmetic shifts. Its pattern is number min(gray, HNUMPATS - 1), and a
-clamp sets CLAMPED. A pattern pixel is drawn only inside the region rectangle
+clamp sets CLAMPED. A clamped cell that draws no pixel may leave CLAMPED
+unset. A pattern pixel is drawn only inside the region rectangle
 [X, X + HBW) x [Y, Y + HBH), inside [0, W), and within the pattern's own HDPW
 columns and HDPH rows. The render unit composes a region one half-band at a
 time, in cell order within each.
@@ -720,15 +730,18 @@ edge. Each must stay high for at least 2 CLK cycles and low for at least
   from 0. TOP must rise at least 2 CLK cycles before the first HSYNC of its
   frame. A TOP and an HSYNC detected in the same cycle are taken as TOP first.
 * Frame lines 0 to TOP_MARGIN - 1 are blank. Frame line TOP_MARGIN + L prints
-  page line L for L from 0 to H - 1. Later lines, and every line while no page
-  is being printed, are blank.
+  page line L for L from 0 to H - 1. Later lines printed once H is known, and
+  every line while no page is being printed, are blank.
 * In a printed line, LVALID is high for exactly W dots and VDO carries pixels
   0 to W - 1 in order, one a DOTCLK period. Pixel 0 comes LEFT_MARGIN dots
   after the dot that would carry it at margin 0. VDO is 0 whenever LVALID
   is 0.
 * PAGE_DONE is set within 16 CLK cycles after LVALID falls at the end of page
   line H - 1, and PAGE_ACTIVE falls with it. If H becomes known after the
-  drain has passed line H - 1, PAGE_DONE is set at the next HSYNC event.
+  drain has passed line H - 1, PAGE_DONE is set within 24 CLK cycles after
+  the latest of the transfer of the last byte of the segment that ends the
+  page, the end of the decoding and rendering of the segments before it, and
+  the fall of LVALID at the end of the line then being printed.
 
 .. list-table:: Video timing
    :header-rows: 1
@@ -762,10 +775,16 @@ BIST
 Writing BIST_START = 1 requests a March C- run (w0; up r0,w1; up r1,w0;
 down r0,w1; down r1,w0; r0) over all eleven memories at one operation per
 CLK cycle. The request starts a hold: STATUS.HOST_HOLD rises and HREADY falls
-at an HCLK edge. Then the core is checked for idle: FIFO empty, parser between
-segments, render unit idle and no page active. If it is not idle, BIST_REFUSED
-is set and the hold is dropped. A request is also refused while SOFT_RESET is
-1 or a run is in progress.
+at an HCLK edge, as for a soft reset (section Resets). Then the core is
+checked for idle: FIFO empty, parser between segments, render unit idle and no
+page active. The band clear after a reset counts as not idle. If the core is
+not idle, BIST_REFUSED is set and the hold is dropped. A request is also
+refused while SOFT_RESET is 1 or a run is in progress, and in the write that
+clears SOFT_RESET. BIST_REFUSED is set within 70 CLK plus 8 HCLK cycles after
+the 16th SCLK rising edge of the refused write.
+
+SOFT_RESET = 1 written while a request waits for its hold or runs takes effect
+when the request is refused or done.
 
 During an accepted run:
 
@@ -800,7 +819,7 @@ Resets
      - HREADY 0, IRQ 0, BUSY 1, VDO 0, LVALID 0, DOTCLK 0, MISO as CSn gives
    * - SOFT_RESET = 1
      - parser, decoder, render unit, drain, both sides of the FIFO, STATUS.FATAL, the dictionary, the page
-     - registers, SPI, BIST, DOTCLK, EVENTS
+     - registers but LINE and LAST_SEGMENT, SPI, BIST, DOTCLK, EVENTS
      - HREADY 0, BUSY 1, VDO 0, LVALID 0
    * - BIST run
      - as soft reset, while the run lasts
@@ -813,10 +832,13 @@ Resets
 
 Soft reset in order:
 
-#. The write of SOFT_RESET = 1 raises the hold. HREADY falls at an HCLK edge.
-   Bytes transferred before that edge are in the FIFO.
+#. The write of SOFT_RESET = 1 raises the hold, as a BIST_START write does.
+   HREADY falls at an HCLK edge within 8 CLK plus 4 HCLK cycles after the
+   write's 16th SCLK rising edge. Bytes transferred before that edge are in
+   the FIFO.
 #. When the hold is acknowledged, the datapath and both FIFO pointers are
-   reset. The bytes in the FIFO are discarded.
+   reset. The bytes in the FIFO are discarded. VDO and LVALID are 0 within
+   16 CLK plus 6 HCLK cycles after the write's 16th SCLK rising edge.
 #. When SOFT_RESET is written 0, the datapath is released and the band clear
    runs. HREADY rises when the clear has finished. The host must restart its
    stream at a segment header.
@@ -826,8 +848,9 @@ request waits until HCLK runs.
 
 After RSTn rises and after SOFT_RESET is written 0, every band word is cleared
 (480 words a bank, banks in parallel). HREADY is 0 and BUSY is 1 until the
-clear has finished. HREADY rises no later than 5 us after RSTn rises or after
-the write of SOFT_RESET = 0 takes effect, with HCLK running. A host byte can be
+clear has finished. HREADY rises no later than 4.5 us plus 6 HCLK cycles
+(4.62 us with HCLK at 20 ns) after RSTn rises or after the write of
+SOFT_RESET = 0 takes effect, with HCLK running. A host byte can be
 transferred at the first HCLK edge at which HREADY is 1.
 
 .. list-table:: Minimum reset lengths
@@ -875,9 +898,9 @@ Requests that meet
    * - host bytes at a soft reset
      - bytes taken before HREADY falls are discarded with the FIFO. None are taken after it until the band clear ends
    * - SPI access during BIST
-     - served normally. SOFT_RESET = 1 written during a run takes effect when the run is done, and BIST_START is refused
+     - served normally. SOFT_RESET = 1 and BIST_START written during a run are handled as section BIST gives
    * - soft reset in the middle of a page
-     - the page is abandoned. VDO and LVALID are 0 from the next DOTCLK rising edge, the rest of the frame is blank and PAGE_DONE is not set
+     - the page is abandoned. VDO and LVALID fall within the bound of section Resets, the rest of the frame is blank and PAGE_DONE is not set
    * - lane writes to one band word
      - two lanes never share a bank, so they never write one word. Within a lane, writes to one word are applied in cell order
    * - drain and lane on one bank in one cycle
