@@ -169,6 +169,7 @@ signoff: final sealed-gds
 	$(MAKE) --no-print-directory bist-load || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-flow || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-pins-bad || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

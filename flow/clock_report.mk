@@ -16,7 +16,7 @@ clock_libs_fast = $(FAST_LIBS)
 clock_session = ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF_DIR)/$(clock_corner_$(2)).spef \
 	LIB_FILES="$(clock_libs_$(2))" MODE=$(1) MODE_SDC=$(CLOCK_SDC_DIR)/jbd_$(1).sdc \
 	CORNER=$(clock_corner_$(2)) ROWS=$(CLOCK_REPORT_DIR)/$(1)_$(2).rows \
-	MACRO_ROWS=$(CLOCK_REPORT_DIR)/macro_$(2).rows \
+	MACRO_ROWS=$(CLOCK_REPORT_DIR)/macro_$(2).rows PAIR_ROWS=$(CLOCK_REPORT_DIR)/pairs_$(1)_$(2).rows \
 	$(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
 	>$(CLOCK_REPORT_DIR)/$(1)_$(2).log 2>&1 \
 	|| { tail -n 5 $(CLOCK_REPORT_DIR)/$(1)_$(2).log; status=1; };
@@ -38,4 +38,27 @@ clock-report:
 	cat $(CLOCK_REPORT_DIR)/clock_report.txt; \
 	echo "Macro ports, func mode: clock pin, capture registers, earliest capture, lead, setup from outputs, hold and setup at inputs"; \
 	cat $(CLOCK_REPORT_DIR)/macro_slow.rows $(CLOCK_REPORT_DIR)/macro_fast.rows || status=1; \
+	echo "Macro clock pin pairs: clock pin's net, CLK arrival at the clock pin and at the BIST clock pin, difference"; \
+	for corner in $(CLOCK_CORNERS); do for mode in func bist; do \
+	  cat $(CLOCK_REPORT_DIR)/pairs_$${mode}_$${corner}.rows || status=1; \
+	done; done; \
 	exit $$status
+
+# The pin pair check must fail on a copy of the database in which a buffer
+# splits band0's BIST clock pin from its functional clock pin. The copy is
+# timed on the placement estimate, since the SPEF has no wire for the split.
+CLOCK_PINS_BAD_DIR ?= $(CLOCK_REPORT_DIR)/pins_bad
+
+.PHONY: clock-pins-bad
+clock-pins-bad:
+	mkdir -p $(CLOCK_PINS_BAD_DIR)
+	ODB=$(CLOCK_ODB) BAD_ODB=$(CLOCK_PINS_BAD_DIR)/bad.odb MACRO=u_core.u_band0.u_sram \
+	  $(PIN) openroad -no_init -no_splash -exit scripts/clock_pins_bad.tcl >$(CLOCK_PINS_BAD_DIR)/make.log 2>&1
+	if ODB=$(CLOCK_PINS_BAD_DIR)/bad.odb SPEF=placement PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LIB_FILES="$(SLOW_LIBS)" MODE=func \
+	  MODE_SDC=$(CLOCK_SDC_DIR)/jbd_func.sdc CORNER=$(clock_corner_slow) ROWS=$(CLOCK_PINS_BAD_DIR)/func_slow.rows \
+	  PAIR_ROWS=$(CLOCK_PINS_BAD_DIR)/pairs.rows \
+	  $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+	  >$(CLOCK_PINS_BAD_DIR)/report.log 2>&1; then \
+	  echo "the pin pair check passed a BIST clock pin split by a buffer"; exit 1; \
+	fi
+	grep -A2 "macro clock pins apart" $(CLOCK_PINS_BAD_DIR)/report.log

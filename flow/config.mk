@@ -80,6 +80,9 @@ export CLOCK_SINK_SLEW = 0.10
 # A register clock pin further than this from its leaf driver (um) gets a
 # buffer among its neighbours whatever its estimated slew (flow/tree_sizes.tcl).
 export CLOCK_SINK_REACH = 200
+# Whether a register across a macro from its leaf driver moves to a leaf on
+# its own side (flow/tree_sizes.tcl)
+export CLOCK_REHOME ?= 1
 # Each macro's lead of its clock pins over its earliest capture register,
 # release 1.0's at sign-off (slow corner, runs/r37_clock_baseline.rst)
 export CLOCK_MACRO_LEADS = u_core.u_band0.u_sram 0.657 u_core.u_band1.u_sram 0.659 \

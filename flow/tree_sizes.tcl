@@ -202,8 +202,8 @@ proc rehome_crossing_sinks {block reach fanout} {
 
 proc size_clock_tree {block sizes target} {
   set reach $::env(CLOCK_SINK_REACH)
-  set rehomed [rehome_crossing_sinks $block $reach 8]
-  if {$rehomed} {
+  if {$::env(CLOCK_REHOME)} {
+    set rehomed [rehome_crossing_sinks $block $reach 8]
     puts "tree_sizes: $rehomed registers moved to a leaf on their side of a macro"
   }
   for {set round 1} {$round <= 4} {incr round} {

@@ -265,6 +265,51 @@ if {[info exists ::env(MACRO_ROWS)] && $::env(MACRO_ROWS) ne "" && $::env(MODE) 
   close $macro_rows
 }
 
+# MACRO CLOCK PIN PAIRS (func and bist modes, when PAIR_ROWS is set)
+# The kit's Liberty times a macro's read data from A_CLK (and B_CLK) alone,
+# though with BIST_EN high the array runs on A_BIST_CLK. BIST reads are
+# therefore timed right only while each BIST clock pin shares its functional
+# clock pin's net and arrival, which the clock taps give and this checks.
+set pair_tolerance 0.005
+if {[info exists ::env(PAIR_ROWS)] && $::env(PAIR_ROWS) ne "" && $::env(MODE) in {func bist}} {
+  set pair_rows [open $::env(PAIR_ROWS) w]
+  set pair_faults {}
+  foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
+    foreach port {A B} {
+      set clock_pin [get_pins -quiet [get_full_name $macro]/${port}_CLK]
+      set bist_pin [get_pins -quiet [get_full_name $macro]/${port}_BIST_CLK]
+      if {![llength $clock_pin] && ![llength $bist_pin]} continue
+      set name [get_full_name $macro]/$port
+      if {![llength $clock_pin] || ![llength $bist_pin]} {
+        lappend pair_faults "$name has only one of ${port}_CLK and ${port}_BIST_CLK"
+        continue
+      }
+      set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+      set bist_net [get_full_name [get_nets -of_objects $bist_pin]]
+      set clock_arrival [lindex [insertion_delays $clock_pin CLK] 0]
+      set bist_arrival [lindex [insertion_delays $bist_pin CLK] 0]
+      if {$clock_arrival eq "" || $bist_arrival eq ""} {
+        lappend pair_faults "$name: CLK reaches only one of its clock pins"
+        continue
+      }
+      set difference [expr {round(($bist_arrival - $clock_arrival) * 1e4) / 1e4}]
+      if {$clock_net ne $bist_net} {
+        lappend pair_faults "$name: ${port}_CLK on $clock_net, ${port}_BIST_CLK on $bist_net"
+      }
+      if {abs($difference) > $pair_tolerance} {
+        lappend pair_faults "$name: ${port}_BIST_CLK [format %+.3f $difference] ns from ${port}_CLK"
+      }
+      puts $pair_rows [join [list $name $::env(CORNER) $::env(MODE) $clock_net [format %.3f $clock_arrival] \
+        [format %.3f $bist_arrival] [format %+.4f $difference]] "\t"]
+    }
+  }
+  close $pair_rows
+  if {[llength $pair_faults]} {
+    puts "Error: macro clock pins apart (tolerance $pair_tolerance ns):\n  [join $pair_faults "\n  "]"
+    exit 1
+  }
+}
+
 if {[llength $empty_groups]} {
   puts "Error: no clock pins in [join $empty_groups {, }]"
   exit 1
