@@ -809,13 +809,20 @@ class ChipModel:
                 if hb < last_hb:
                     self._close(hb)
 
+        # A clamped cell that draws nothing leaves CLAMPED free, unless every
+        # column it has inside the region lies at or beyond W. Such a cell
+        # must not set it.
+        region_columns = mask_bits(left, region.x + region.width)
+        page_columns = mask_bits(0, page.width)
         full = 0
         for number, (x, y, pattern, over) in enumerate(cells):
             columns = shift_bits(pattern_mask, x) & region_mask
             if (drawn_rows[number] == dictionary.height and x >= 0
                     and columns == pattern_mask << x):
                 full += 1
-            if over and drawn_rows[number] == 0:
+            inside = shift_bits(pattern_mask, x) & region_columns
+            beyond_width = inside != 0 and (inside & page_columns) == 0
+            if over and drawn_rows[number] == 0 and not beyond_width:
                 self.result.unclear_clamp = True
         self.result.full_cells += full
         self.result.cell_rows = self.cell_rows

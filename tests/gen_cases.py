@@ -379,6 +379,23 @@ def decoder_marker_start():
     return stream.bytes()
 
 
+@case("decoder_marker_later", "dictionaries with templates 2 and 3 coded FF 7F FF 81 FF, "
+      "whose stuffed byte wraps C later in the field, each drawn one pattern a cell")
+def decoder_marker_later():
+    stream = StreamBuilder(first_number=520)
+    stream.page_information(64, 8)
+    for row, template in enumerate((2, 3)):
+        stream.dictionary_number = stream.segment(
+            SEG_PATTERN_DICTIONARY,
+            dictionary_header_data(4, 4, 15, template=template) + bytes.fromhex("FF7FFF81FF"))
+        stream.dictionary_shape = (4, 4, 16)
+        stream.halftone_region(make_region(64, 4, 0, 4 * row, 16, 1, 0, 0, 4 * 256, 0,
+                                           combop=OP_REPLACE, template=3 - row),
+                               [list(range(16))])
+    stream.end_of_page()
+    return stream.bytes()
+
+
 @case("regions_strips", "three side-by-side 12-line strips in one half-band", left_margin=64)
 def regions_strips():
     rnd = random.Random(10)
@@ -501,6 +518,21 @@ def regions_below_height():
         stream.halftone_region(make_region(40, height, 0, y, 10, 1, 0, 0, 4 * 256, 0,
                                            combop=OP_XOR),
                                random_gray(rnd, 10, 1, 0, 3))
+    stream.end_of_page()
+    return stream.bytes()
+
+
+@case("regions_beyond_width", "clamped cells on a 40-dot page: a region at X 42 and cells "
+      "at or beyond W in a region across it (no event), then a region inside the page (CLAMPED)")
+def regions_beyond_width():
+    rnd = random.Random(25)
+    stream = StreamBuilder(first_number=540)
+    stream.page_information(40, 12)
+    stream.pattern_dictionary(random_patterns(rnd, 4, 4, 3), 4, 4, template=3)
+    stream.halftone_region(make_region(8, 4, 42, 0, 2, 1, -3 * 256, 0, 4 * 256, 0), [[3, 3]])
+    stream.halftone_region(make_region(16, 4, 32, 4, 4, 1, 0, 0, 4 * 256, 0, combop=OP_XOR),
+                           [[1, 2, 3, 3]])
+    stream.halftone_region(make_region(8, 4, 22, 8, 2, 1, -3 * 256, 0, 4 * 256, 0), [[3, 3]])
     stream.end_of_page()
     return stream.bytes()
 

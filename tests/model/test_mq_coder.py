@@ -72,6 +72,19 @@ class KnownAnswer(unittest.TestCase):
         self.assertEqual(decoder.c, 0xFFFF0000)
         self.assertEqual(MQDecoder(bytes.fromhex("FF7F")).c, 0)
 
+    def test_marker_pair_later_in_field(self):
+        # In context 0, C is 0 when the 17th decision's RENORMD reads FF 82.
+        # BYTEIN adds 0xFE00 - 0x10400, which wraps C to 0xFFFFFA00, so the
+        # 18th decision takes the upper interval and gives 1. A register
+        # that kept the borrow would give 0 there.
+        decoder = MQDecoder(bytes.fromhex("04FF87FF823B"))
+        self.assertEqual([decoder.decode(0) for _ in range(17)],
+                         [0, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1, 0, 0, 0, 1, 1, 0])
+        self.assertEqual((decoder.a, decoder.c, decoder.ct, decoder.position, decoder.index[0]),
+                         (0xB8B4, 0xFFFFE800, 5, 4, 14))
+        self.assertEqual(decoder.decode(0), 1)
+        self.assertEqual((decoder.a, decoder.c), (0xAC02, 0x3A99D000))
+
     def test_reads_past_end_as_ff(self):
         short = MQDecoder(H2_CODED[:10])
         padded = MQDecoder(H2_CODED[:10] + b"\xff" * 40)

@@ -90,6 +90,20 @@ class Rules(unittest.TestCase):
         self.assertIn((EVENT_CLAMPED, 2), events(result))
         self.assertEqual(result.pages[0].lines[0], 0x33F5)
 
+    def test_no_clamp_beyond_width(self):
+        stream = StreamBuilder()
+        stream.page_information(40, 12)
+        stream.pattern_dictionary(CHECKER + [[0b0011] * 4], 4, 4)
+        stream.halftone_region(make_region(8, 4, 42, 0, 2, 1, -3 * 256, 0, 4 * 256, 0),
+                               [[3, 3]])
+        stream.halftone_region(make_region(8, 4, 22, 4, 2, 1, -3 * 256, 0, 4 * 256, 0),
+                               [[3, 3]])
+        stream.end_of_page()
+        result = ChipModel().run(stream.bytes())
+        self.assertEqual(events(result), [(EVENT_CLAMPED, 3), (EVENT_PAGE_DONE, 4)])
+        self.assertFalse(result.unclear_clamp)
+        self.assertEqual(result.pages[0].lines[0:8], [0] * 4 + [0b11 << 23] * 4)
+
     def test_late_rows_dropped(self):
         stream = self.page()
         stream.pattern_dictionary(CHECKER, 4, 4)
