@@ -26,7 +26,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: synth floorplan place global-place cts grt route route-rounds eco-route eco final gds picture-routed \
+.PHONY: synth floorplan place global-place cts grt route route-rounds eco-route eco-port-skew eco-hold eco final gds picture-routed \
 	check-floorplan check-floorplan-bad check-flow early picture model-check ci signoff clean-flow
 
 # SRAM VIEWS FOR THE FLOW
@@ -92,10 +92,30 @@ eco: $(SRAM_LEFS)
 	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory final sealed-gds
 
-final: route-rounds
+# ECO STAGES AFTER THE REPAIR ROUNDS
+# Port skew in shift mode (flow/eco_port_skew.tcl), then hold in each mode
+# (flow/eco_hold.tcl), once each on the database that the repair rounds
+# leave. Each rewrites it only when it changes something, and its marker
+# (with those of the stages before it) is then newer than the database.
+ECO_PORT_SKEW_DONE := $(RESULTS)/5_2_route_port_skew.done
+ECO_HOLD_DONE := $(RESULTS)/5_2_route_hold.done
+
+eco-port-skew: route-rounds
+	if [ ! -e $(ECO_PORT_SKEW_DONE) ] || [ $(RESULTS)/5_2_route.odb -nt $(ECO_PORT_SKEW_DONE) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_skew.tcl RUN_LOG_NAME_STEM=5_2_eco_port_skew || exit 1; \
+	  touch $(ROUNDS_DONE) $(ECO_PORT_SKEW_DONE); \
+	fi
+
+eco-hold: eco-port-skew
+	if [ ! -e $(ECO_HOLD_DONE) ] || [ $(RESULTS)/5_2_route.odb -nt $(ECO_HOLD_DONE) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold || exit 1; \
+	  touch $(ROUNDS_DONE) $(ECO_PORT_SKEW_DONE) $(ECO_HOLD_DONE); \
+	fi
+
+final: eco-hold
 	$(ORFS) finish
 
-$(RESULTS)/6_final.gds: route-rounds
+$(RESULTS)/6_final.gds: eco-hold
 	$(ORFS) finish
 
 gds: final

@@ -81,8 +81,9 @@ export CLOCK_SINK_SLEW = 0.10
 # buffer among its neighbours whatever its estimated slew (flow/tree_sizes.tcl).
 export CLOCK_SINK_REACH = 200
 # Whether a register across a macro from its leaf driver moves to a leaf on
-# its own side (flow/tree_sizes.tcl)
-export CLOCK_REHOME ?= 1
+# its own side (flow/tree_sizes.tcl). Off: r50, the build that the ECO
+# stages below finished, was made without it.
+export CLOCK_REHOME ?= 0
 # Each macro's lead of its clock pins over its earliest capture register,
 # release 1.0's at sign-off (slow corner, runs/r37_clock_baseline.rst)
 export CLOCK_MACRO_LEADS = u_core.u_band0.u_sram 0.657 u_core.u_band1.u_sram 0.659 \
@@ -134,6 +135,13 @@ export CLOCK_CAPTURE_DELAY = sg13g2_buf_2
 export CLOCK_CAPTURE_ROUNDS = 5
 export CLOCK_CAPTURE_SPLIT = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.05
+# Hold margin of the stage after the repair rounds, which times each sign-off
+# mode at the fast corner in a session of its own (flow/eco_hold.tcl, ns).
+# The metal fill took 22 ps from r50's worst endpoint after that stage.
+export HOLD_ECO_MARGIN ?= 0.05
+# Bound of the port skew stage over the mean clock arrival of the registers in
+# shift mode, slow corner (flow/eco_port_skew.tcl, ns; sign-off's is 1.2)
+export PORT_SKEW_TARGET ?= 1.10
 # Margins for the detours of detailed routing. On r14a the flow had met setup
 # and repaired every slew and capacitance limit at global route, and sign-off
 # then read 218 slew and 68 capacitance violations on the routed chip.
