@@ -25,7 +25,10 @@ signoff`` of ``0e27ae1`` on a fresh clone (runs/r35_release.rst), has that
 pad: its sign-off ended SIGNOFF OPEN with every bench run passing on the RTL
 and on the final netlist (gate-level simulation 18 of 18), timing, port
 budgets and electrical checks met in every mode and corner, and the scan
-shift and four-state simulations passing on its final netlist.
+shift and four-state simulations passing on its final netlist. Release
+1.0.1's build r51 (runs/r51_eco_stages.rst) passed the same on the
+repaired RTL, with the bench's repairs run on the RTL and on its final
+netlist (gate-level simulation 20 of 20).
 
 Ordinary operation
 ==================
@@ -91,7 +94,7 @@ Limits, errors and mode changes
      - BIST could start under traffic. Write-backs were dropped, VDO carried March data, and a BIST_EN edge between an early A_CLK and A_BIST_CLK gave the array a second edge.
      - serious
      - A start is accepted only with the core idle, else refused with BIST_REFUSED. The datapath is held in reset with VDO and LVALID low. Both macro clock pins share one net and BIST_EN changes only while MEN and BIST_MEN are low.
-     - ``bench run bist`` (refused while busy, accepted when idle, page decoded after the run). The shared clock net is not held on r24: the clock tree puts A_CLK and A_BIST_CLK of band0, band3, gray0, gray1 and gray3, and B_CLK and B_BIST_CLK of the context memory, on different leaf nets (final netlist). ``make clock-report`` gives each pin group's insertion delay but not the delay between the two pins of one macro, and no run record holds its figures, so that half of the fix is not shown
+     - ``bench run bist`` (refused while busy, accepted when idle, page decoded after the run). The shared clock net: the flow hangs every clock pin of a macro on one tap, and ``make clock-report`` (in ``make signoff``) fails when a BIST clock pin is on another net than its clock pin or more than 5 ps from it, in func and bist mode at the slow and fast corners; ``make clock-pins-bad`` shows it failing on a copy with band0's BIST clock pin split by a buffer. Figures: runs/r51_eco_stages.rst. Release 1.0 (r35) predates the check and has no figure
    * - LM4
      - A half-band that was not ready was printed anyway (regions side by side, stacked regions without decode time, a grid too dense for the drain).
      - serious

@@ -489,6 +489,23 @@ flow. The guides that the router marks congested are unmarked before
 detailed routing (``flow/post_global_route.tcl``), which settles the
 overflow.
 
+Two stages follow the repair rounds, each timed in sessions of its own with
+one corner and one mode loaded, as sign-off times the chip. The repair
+rounds' session holds both corners and the flow's merged constraints, and on
+r50 it read neither of the two misses that sign-off then found.
+
+* Port skew (``flow/eco_port_skew.tcl``). In shift mode every scan
+  flip-flop is a port register, held within 1.2 ns of the mean clock
+  arrival. The capture delays put some of them late, so a register later
+  than the mean by 1.10 ns (slow corner) loses the capture delay nearest to
+  it, when the registers behind that delay keep 0.5 ns of setup slack. On
+  r50 these were four of band2's collar capture registers, with 2.8 ns of
+  setup slack.
+* Hold in each mode (``flow/eco_hold.tcl``). Each mode is timed at the fast
+  corner, and each endpoint under 0.05 ns gets a delay cell. Sign-off's
+  extraction of the filled chip read r50's worst endpoint 22 ps lower than
+  this stage's extraction of the routed database.
+
 Pins and pads
 =============
 
@@ -801,7 +818,12 @@ for each macro group, and each collar compares its read data one or two
 cycles later and holds a sticky fail flag. BIST_EN rises one cycle before the
 first operation and falls one cycle after the last, only while MEN and
 BIST_MEN are low. A_CLK and A_BIST_CLK (and B_CLK and B_BIST_CLK) are on one
-clock net.
+clock net. The kit's Liberty times the read data from A_CLK (B_CLK) alone,
+so the bist mode's sign-off is right only while the two pins arrive
+together. The flow hangs all of a macro's clock pins on one tap, and
+``make clock-report`` fails when a macro's BIST clock pin is on another net
+than its clock pin or more than 5 ps apart from it, in func and bist mode at
+the slow and fast corners.
 
 .. list-table:: BIST run length
    :header-rows: 1

@@ -137,7 +137,8 @@ export CLOCK_CAPTURE_SPLIT = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.05
 # Hold margin of the stage after the repair rounds, which times each sign-off
 # mode at the fast corner in a session of its own (flow/eco_hold.tcl, ns).
-# The metal fill took 22 ps from r50's worst endpoint after that stage.
+# Sign-off's extraction of the filled chip read r50's worst endpoint 22 ps
+# lower than this stage's extraction of the routed database.
 export HOLD_ECO_MARGIN ?= 0.05
 # Bound of the port skew stage over the mean clock arrival of the registers in
 # shift mode, slow corner (flow/eco_port_skew.tcl, ns; sign-off's is 1.2)

@@ -5,7 +5,7 @@
 # corner (u_core.u_collar_gray0.read_done, a scan input). Timed alone, with
 # one corner and one mode a session (flow/mode_hold.tcl), the same routed
 # database gave that endpoint 0.022 ns, and sign-off's extraction of the
-# filled chip gave it 0 (22 ps of it the fill's). This stage extracts the
+# filled chip gave it 0. This stage extracts the
 # routed chip, times hold at the fast corner in every mode that way, puts a
 # delay cell in front of each endpoint under HOLD_ECO_MARGIN, and routes the
 # changed nets again. With no such endpoint it leaves the database alone.

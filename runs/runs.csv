@@ -65,3 +65,6 @@ t46_far_sink_trials,2026-12-26,"bf1f9ae and d33240b (tree-stage trials e58 and e
 r46_candidate,2026-12-26,"bf1f9ae (fresh clone; empty build; make signoff at 8 threads, CPUs 8 to 14, BIST load activity on CPUs 0 to 5)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed record; open mutants and routing) + own checks + bist-load + clock report + views (exit 2; 2 h 41 min); every lead met; CLK register skew 1.405 ns (1.0: 1.389); 2 clock buffers in repair round 1,0.126,0,0.019,0,0,781076,49258
 r47_candidate,2026-12-26,"d33240b (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7)",5_1_grt stopped: GRT-0116 at the incremental route after repair_design (overflow of 1 in five gcells at the west end of the channel between band2 and band3); no sign-off,-,-,-,1,-,-,-
 r48_candidate,2026-12-26,"591d1ea (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 7)",6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks (port skew 1.2134 ns in shift at band2's port capture registers) and record; open mutants and routing) + own checks + bist-load (all passed); stopped at the session's end during the clock report (views not run); no clock edit in the repair's two rounds; every lead met; CLK registers 1.984 to 3.934 ns,0.120,0,0.008,0,0,796632,50151
+r49_candidate,2026-12-27,"28eb1de (fresh clone; empty build; make signoff at 7 threads, CPUs 0 to 6)",5_2_route stopped in its first repair round (1 h 22 min of detailed routing with 3 to 6 markers left) to free its CPUs for r51; no sign-off,-,-,-,0,-,-,-
+r50_candidate,2026-12-27,"28eb1de with CLOCK_REHOME=0 (fresh clone; empty build; make signoff at 7 threads, CPUs 7 to 13)",6_final + sealed GDS + signoff ended at 10:53 during DRC (failed slack: hold in shift at the fast corner by 6 fs; failed clocks: port skew 1.2283 ns in shift; DRC LVS and gate-level simulation not reported),0.050,0,-0.000006,0,-,787108,49661
+r51_eco_stages,2026-12-27,"2fcf86d on r50's build (make eco-port-skew then make signoff at 7 threads, CPUs 0 to 6)","6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks on the stale port skew pending row alone; open mutants, routing and record) + own checks, bist-load, clock report and views (all passed); --record (failed on the stale record row alone) and --release (SIGNOFF FAIL: 29 passed; failed mutants and routing); 1 capture delay taken out and 22 hold delay cells; release 1.0.1",0.052,0,0.014,0,0,787459,49682

@@ -5,18 +5,18 @@ jbd_chip,bench_decision_cycles,2
 jbd_chip,bench_decode_setup_cycles,265
 jbd_chip,bench_hsync_cycles,8
 jbd_chip,bench_lanes,2
-jbd_chip,cell_area_um2,832394
+jbd_chip,cell_area_um2,787459
 jbd_chip,cell_cycles_at_four_lanes,9.54
 jbd_chip,core_area_um2,4.35373e+06
 jbd_chip,die_area_um2,7.90914e+06
-jbd_chip,excepted_endpoints,852
+jbd_chip,excepted_endpoints,986
 jbd_chip,exceptions,25
-jbd_chip,hold_slack_ns,0.015046
+jbd_chip,hold_slack_ns,0.014082
 jbd_chip,max_delays_ns,8.68
 jbd_chip,multicycles,0
 jbd_chip,period_ns,8.68
-jbd_chip,power_mw,61.8484
-jbd_chip,setup_slack_ns,0.009663
-jbd_chip,synth_cells,46937
-jbd_chip,timed_endpoints,58386
-jbd_chip,wire_length_um,4.42325e+06
+jbd_chip,power_mw,46.1658
+jbd_chip,setup_slack_ns,0.052316
+jbd_chip,synth_cells,47031
+jbd_chip,timed_endpoints,58709
+jbd_chip,wire_length_um,4.15585e+06

@@ -1,34 +1,40 @@
 # JBD halftone decoder chip
 
-**Current release: 1.0.** Each release is named by its commit; no tag
+**Current release: 1.0.1.** Each release is named by its commit; no tag
 is kept on main.
 
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.1 | not released | candidates of `make signoff` on a fresh clone: r39 (`2eeb587`), r41 (`bc3f0f4`), r42 (`6531743`), r43 (`348bab8`, stopped after sign-off's slack group), r44 (`c7c1553`), r45 (`9c7c082`, stopped after sign-off's clocks group), r46 (`bf1f9ae`), r47 (`d33240b`, stopped at global route), r48 (`591d1ea`, stopped before its views) (runs/r39_candidate.rst to runs/r48_candidate.rst) | r39: SIGNOFF FAIL, hold (-0.213 ns) and record; r41: SIGNOFF FAIL, setup (-1.052 ns), slew at two macro inputs and record; r42: SIGNOFF FAIL on record alone, band2's and band3's leads short, clock network 22.009 mW, CLK skew 1.556 ns; r43: hold failed (-0.071 ns, fast); r44: SIGNOFF FAIL, clocks (port skew 1.649 ns in shift) and record; r45: clocks failed (port skew 1.334 ns in shift); r46: SIGNOFF FAIL on record alone, CLK skew 1.405 ns (1.0: 1.389) and 2 repair clock buffers; r47: GRT-0116 at global route; r48: SIGNOFF FAIL, clocks (port skew 1.2134 ns in shift) and record, no repair clock edit; mutants and routing open on each; not released |
+| 1.0.1 | RELEASE_COMMIT | r51: r50's build (`make signoff` of `28eb1de`, runs/r50_candidate.rst) through the ECO stages of `2fcf86d` and `make signoff` again (runs/r51_eco_stages.rst) | `make signoff` SIGNOFF FAIL and `--record` SIGNOFF FAIL, each on a pending row under which nothing failed any more (port skew in shift, then the record), both rows since removed; `--release` SIGNOFF FAIL, 29 groups passed, on mutants and the routing 'tool:' row, as release 1.0 |
+| 1.1 | deferred | candidates r39 to r48 (section Release 1.1, deferred) | not released |
 
-The release commit of 1.0 adds to `0e27ae1` only documents and records
-(this README, doc/*.rst, the layout picture, runs/), which no stage of the
-flow reads; sign-off reads runs/signoff.csv, which holds r35's figures.
-**Not signed off**: the verdict of `make signoff` is SIGNOFF OPEN and that
-of `signoff run signoff/jbd_chip.toml --release` is SIGNOFF FAIL, on the
-same two open rows, since the release bars let nothing stay open (section
-What is closed and what is open). Figures in this README are release
-1.0's (r35) unless a row names release 1.1's candidates (r39 to r48) or a
-trial of runs/t40_tree_trials.rst or runs/t42_capture_trials.rst.
+Release 1.0.1 carries the stream repairs below in the RTL, the bench and
+the reference model, the ports and registers note as the chip behaves, and
+a clock report that holds each macro's BIST clock pin to its clock pin. Its
+layout comes from the current flow, whose clock tree is the release 1.1
+work (buffers sized for their loads, capture delays), with two ECO stages
+after the post-route repair: port skew in shift mode and hold in each mode
+(doc/plan.rst, Repair after the tree). On r51 sign-off passed every check that judges the chip, in every mode and corner, and every own check passed.
 
-Release 1.0 still builds from its commit:
+**Not signed off**: the verdict of `signoff run signoff/jbd_chip.toml
+--release` is SIGNOFF FAIL on mutants and the routing 'tool:' row, which
+the release bars let nothing keep open, as on release 1.0 (section What is
+closed and what is open). Figures in this README are r51's unless a row
+names another run.
+
+Release 1.0.1's commit adds to `2fcf86d` only documents, records,
+runs/signoff.csv, comments in two flow files and the removal of two pending
+rows, none of which changes a stage of the flow. It rebuilds with `make signoff NUM_CORES=7 CPUS=0-6` on a fresh
+clone (not run in full, see runs/r51_eco_stages.rst). Release 1.0 still builds from its
+commit:
 
     git clone <this repository> jbd-1.0 && cd jbd-1.0
     git checkout aa1cb31
     make signoff NUM_CORES=8 CPUS=0-7
 
-At `aa1cb31` the BIST load's activity is built after sign-off on two
-threads, most of it Verilator's build of the final netlist, so that run
-takes well over r35's 2 h 10 min, which had the activity built beside
-sign-off by hand (`make build/own/bist_load/bist.vcd BIST_LOAD_JOBS=6
-CPUS=8-13` once `6_final.v` exists).
+Release 1.0 had no ECO script or metal patch outside `make signoff`, so
+none is kept apart.
 
 The JBD chip renders JBIG2 halftone regions for a 50 ppm, 600 dpi mono laser
 printer. A formatter writes pattern-dictionary and halftone-region segments into
@@ -42,37 +48,44 @@ chip integration.
 
 ![Routed chip](doc/layout_routed.png)
 
-The routed, filled and sealed chip of r35: pattern memories along the north
+The routed, filled and sealed chip of r51: pattern memories along the north
 edge, the context memory and the gray-image column in the west, the band
 memories in the east by the video pads, and the empty 400 x 400 um keep-out
 in the northeast corner.
 
-On r35 sign-off met every check that judges the chip, in every mode and
-corner: setup (+0.0097 ns at the slow corner, LVALID's output budget;
-+0.086 ns between registers), hold (+0.015 ns), clock slew (138 ps against
-150), port skew (0.95 ns against 1.2), every Liberty limit, DRC (no
-marker), LVS, antenna, IR drop (0.83%), the grid, gate-level simulation,
-equivalence and crossings. Open are the mutant score (23 of 30 against 85%)
-and the top_layer 'tool:' row. The own checks (scan shift, four-state
-simulation, em-check, top-layer check, floorplan and flow checks), the grid
-at the BIST load and the hand-off views pass in the same `make signoff`.
+## Stream repairs
 
-**RTL freeze: commit `9351003`.** One change since, with its reason from the
-clean-checkout sign-off of `043fd7a`: MISO moved from the tri-state pad,
-whose delay tables end at 10 pF, to the push-pull `sg13g2_IOPadOut16mA`
-(MISO's pad stood at 10.25 pF), and is driven at all times.
+Release 1.0's RTL (frozen at `9351003`, with the MISO pad since) had the
+faults below. Each is mended at its cause (`9fc508a`) and has a case in the
+bench's `repairs` run that fails on release 1.0's RTL and passes now
+(`db7b36a`, `efd5124`). The reference model had the faults of the second
+to sixth rows, and follows the note now.
 
-**After the release.** The flow repeats itself at a fixed thread count:
-r35's stages up to the tree gave r32's database byte for byte, its repair
-rounds those of the trial t34, and r36 r35's final database. Since the
-release, `b6b4cfb` adds `make view-check` to `make views` (the Liberty
-models against the flat chip), which changes no stage of the flow.
+| fault | mend | case |
+|---|---|---|
+| a field's first coded byte was lost after a field that ended with a short look-ahead | the MQ decoder takes no byte in the cycle of its start | `decoder_lookahead` |
+| coded data starting FF 80 to FF 8F, or a stuffed byte that wraps T.88's C register later in a field, decoded unlike ITU-T T.88 Annex E | the interval compares read a Chigh that is 0 where the 32-bit register wraps | `decoder_marker_start`, `decoder_marker_later` |
+| an unknown height without an end of stripe ended the page at height 0 | H is the end of the last half-band that a region reached | `regions_unknown_height` |
+| page information of width or height 0 started a page | skipped, with SKIPPED | `malformed_empty_pages` |
+| an end of stripe or end of page outside a page, or an end of stripe under 4 bytes, set no SKIPPED | SKIPPED | `malformed_ends` |
+| LATE was set for rows at or below H | LATE needs a row above H | `regions_below_height` |
+| CLAMPED was set for a region with no column inside [0, W) | the grid issues no cell for it | `regions_beyond_width` |
 
-The clock tree has since been rebuilt for its loads (doc/plan.rst, Clock
-tree), which moves most figures, so `make signoff` of the current commit no
-longer reproduces release 1.0's: its record check fails against
-runs/signoff.csv, which still holds r35's figures, on power, cell area and
-wire length. Release 1.0 spent 36.51 of its 61.85 mW in the clock network
+The kit's Liberty times a macro's BIST reads from A_CLK (B_CLK) alone,
+so `make clock-report` now fails when a macro's BIST clock pin is on
+another net than its clock pin or more than 5 ps from it, in func and bist
+mode at the slow and fast corners, and `make clock-pins-bad` shows it
+failing on a copy with band0's BIST clock pin split by a buffer. On r51
+each pair is on one net and at most 0.2 ps apart.
+
+## Release 1.1 (clock tree), deferred
+
+The release 1.1 work, a clock tree sized for its loads, waits until the
+stream repairs are closed. Its tree is in the current flow and in release
+1.0.1's layout, which meets the 1.1 power targets (clock network 20.65 mW,
+total 46.17 mW) and, like every 1.1 candidate, misses CLK's insertion delay
+and skew targets (section Release 1.1 targets). The tree was rebuilt for its
+loads (doc/plan.rst, Clock tree). Release 1.0 spent 36.51 of its 61.85 mW in the clock network
 (runs/r37_clock_baseline.rst): 1,473 `sg13g2_buf_16` in the tree, 680 dummy
 loads, and a tree stage that moved 600 buffers after the tree was built.
 The new tree has buffers beside the clock pads, no dummy loads, repeaters
@@ -147,9 +160,9 @@ shift by 0.013 ns (1.2134 ns) at band2's port capture registers, which
 came later than on r46: the CLK registers reached 3.934 ns, skew 1.951 ns,
 and sign-off's clock skew was 1.858 ns (runs/r48_candidate.rst).
 
-| release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) | release 1.1 candidate (r48) |
-|---|---|---|---|
-| ![Clock tree of r35](doc/clock_tree_r35.png) | ![Clock tree of r39](doc/clock_tree_r39.png) | ![Clock tree of r41](doc/clock_tree_r41.png) | ![Clock tree of r48](doc/clock_tree_r48.png) |
+| release 1.0 (r35) | release 1.1 candidate (r39) | release 1.1 candidate (r41) | release 1.1 candidate (r48) | release 1.0.1 (r51) |
+|---|---|---|---|---|
+| ![Clock tree of r35](doc/clock_tree_r35.png) | ![Clock tree of r39](doc/clock_tree_r39.png) | ![Clock tree of r41](doc/clock_tree_r41.png) | ![Clock tree of r48](doc/clock_tree_r48.png) | ![Clock tree of r51](doc/clock_tree_r51.png) |
 
 The clock nets of the routed chips over the floorplan, each a star from
 its driver to its sinks, coloured from the pad (blue) to the leaves (pale
@@ -162,7 +175,8 @@ macros' lower corners the repair's buffers, placed by the macros' origins
 middle of the core and along the channels to the macros' pins (323 mm of
 stars). r48 adds the capture delays' groups, by the macros' capture
 registers, and shows the register tree's stars that cross the band column
-(east) between its channels, the branch that sets its latest registers.
+(east) between its channels, the branch that sets its latest registers. r51's
+tree is r48's flow without the registers moved across a macro.
 
 `make signoff` now builds the BIST load's activity beside sign-off, on
 `BIST_LOAD_CPUS` with `BIST_LOAD_JOBS` threads (6 by default), with
@@ -175,46 +189,48 @@ non-zero, since sign-off failed.
 
 ## Targets and measured results
 
-Figures name their run; runs/runs.csv has every run. Rows of r35 come from
-its full sign-off, with sign-off's own extraction and the kit's SRAM Liberty
-at each corner (the SRAMs' fast view is at -55 C, standing in at -40 C).
-Rows before the routed chip rest on estimated wires and are estimates.
+Figures name their run; runs/runs.csv has every run. Rows of r51 and r35
+come from their full sign-off, with sign-off's own extraction and the kit's
+SRAM Liberty at each corner (the SRAMs' fast view is at -55 C, standing in
+at -40 C). Rows before the routed chip rest on estimated wires and are
+estimates.
 
-| target | specification | measured | run (commit) |
+| target | specification | release 1.0.1 (r51) | release 1.0 (r35) |
 |---|---|---|---|
-| CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met | r07 (9351003) |
-| global route | no overflow | 0 overflow, 5,358,088 um of wire; setup at the stage's end -0.484 ns, global-route parasitics | r35 (0e27ae1) |
-| setup after routing, extracted | no violation, every mode and corner | func and bist, slow / typical / fast: +0.0097 / +0.620 / +0.969 ns (LVALID's output budget; +0.086 ns between registers at the slow corner); shift +7.192 / +7.754 / +8.089 ns; met | r35 sign-off (0e27ae1) |
-| hold after routing, extracted | no violation, every mode and corner | slow / typical / fast +0.170 / +0.067 / +0.015 ns; met; the repair added no delay cell | r35 sign-off (0e27ae1) |
-| post-route repair | closes in `make signoff` | 3 rounds (limit 4): -0.649, -0.507, +0.086 ns, clean (8 clock gate buffers back beside their gates); the repair's own extraction, no overflow, no detoured net | r35 (0e27ae1) |
-| detailed route | no violation | 0 router markers; sign-off's routing check: no open, short or rule marker, 4,423,253 um of wire (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | r35 sign-off (0e27ae1) |
-| clock slew | 150 ps at typical | 138.2 ps; met | r35 sign-off (0e27ae1) |
-| port skew, clock skew | port registers within 1.2 ns of their mean | port skew 0.948 ns; clock skew 1.508 ns; met | r35 sign-off (0e27ae1) |
-| Liberty limits | slew, capacitance and fanout | 28 of 28 items; only the 7 output pads' PAD pins at the 10 pF board load, timed from their delay tables | r35 sign-off (0e27ae1) |
-| MISO pad load | 10 pF board load, timed pad | passes on the push-pull pad | r35 sign-off (0e27ae1) |
-| decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment | bench workload |
-| cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four | bench workload |
-| lanes | 2 to 4, nearest 31,000 cells | 2 | synth-lanes |
-| HSYNC to first dot | at most 10 CLK cycles with zero margin | 8 | bench workload |
-| BIST run | at most 8,000 cycles | 5,149 | bench bist |
-| cells | about 31,000 (an estimate in the requirements) | 35,944 logic cells; sign-off's synth_cells is 46,937, which counts the synthesized netlist as written, 10,960 of its cells ABC's buffers that the flow removes at the floorplan (REMOVE_ABC_BUFFERS); 50,172 placed cells after the tree and repairs | r35 sign-off (0e27ae1) |
-| core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.83% by the specification's definition; die 2,812.32 um (7.909 mm2), the locked goal | floorplan check, r35 sign-off |
-| keep-out | 400 x 400 um northeast, no cells, rows or Metal1-5 | clean | floorplan check on r35 |
-| pads | 48: 26 signal, 6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS | 48 in pad-list order on every side | floorplan check on r35 |
-| scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,343, 1,344, 1,344 and 1,344 flops on the final netlist, each flushed through (`make scan-sim`) | own checks on r35 |
-| four-state simulation | no control output unknown after reset | pass on the final netlist (`make xprop-sim`), MISO a driven 0 while CSn is high | own checks on r35 |
-| bench | every run passes | 9 of 9 runs, also from 20 random starts and all ones; the bist run and scan on the final netlist in sign-off's gate-level simulation | CI, r35 sign-off |
-| coverage | 90% of lines and branches | 98.04% lines, 96.19% branches, no exclusion | CI, r35 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (77%, open); control 19 of 20 | CI, r35 sign-off |
-| LVS | clean | pass, 25 of 25 items | r35 sign-off (0e27ae1) |
-| antenna | kit rules | pass | r35 sign-off (0e27ae1) |
-| DRC | kit rules | 0 markers, with seal ring and fill | r35 sign-off (0e27ae1) |
-| IR drop, workload | within 3% | 0.83% (10.0 mV) on VDD, 0.78% (9.4 mV) on VSS, the supply pads as sources | r35 sign-off (0e27ae1) |
-| EM, workload | no segment over its limit | em-check passes; worst Metal1 at 93.6% on a 0.26 um cell-pin piece | own checks on r35 |
-| IR drop and EM at the BIST load | within 3%, no segment over its limit | VDD drop 19.52 / 21.99 / 25.36 mV and VSS 17.51 / 19.77 / 22.78 mV at slow / typical / fast (3% is 36 mV); em-check passes, worst Metal1 at 95.7% (fast); 133 to 216 mW (estimates, abstract SRAM views) | r35 (`make bist-load`) |
-| seal ring and fill | kit rules, density | on the routed GDS (scripts/finish_gds.py), judged by the DRC row | r35 |
-| power | (figure only) | 61.85 mW at the workload, 36.51 mW of it in the clock network | r35 sign-off (0e27ae1) |
-| hand-off views | every view from `make views` | GDS, LEF, netlists, Liberty and SPEF at three corners, SDC of three modes; sizes in runs/r35_release.rst | r35 (`make views`) |
+| CLK 115.2 MHz (8.68 ns) at placement | WNS no worse than about -0.43 ns, slow corner, 5% OCV, 0.26 ns uncertainty, scan flops | not read | r07 (`9351003`): func and bist WNS -0.05 ns, TNS -0.06 ns, 3 endpoints; shift +4.64 ns; hold +0.02 ns; met |
+| global route | no overflow | 0 overflow, 5,090,572 um of wire; setup at the stage's end -0.278 ns, global-route parasitics | 0 overflow, 5,358,088 um; -0.484 ns |
+| setup after routing, extracted | no violation, every mode and corner | func and bist, slow / typical / fast: +0.052 / +0.891 / +1.179 ns; shift +6.480 / +7.089 / +7.384 ns; met | +0.0097 / +0.620 / +0.969 ns (LVALID's output budget); shift +7.192 / +7.754 / +8.089 ns; met |
+| hold after routing, extracted | no violation, every mode and corner | slow / typical / fast +0.196 / +0.121 / +0.014 ns; met | +0.170 / +0.067 / +0.015 ns; met |
+| post-route repair | closes in `make signoff` | 1 round, clean (+0.050 ns on the repair's own extraction), no clock edit; then the port skew stage (1 capture delay taken out) and the hold stage (22 delay cells) | 3 rounds (limit 4): -0.649, -0.507, +0.086 ns, clean; 12 clock edits |
+| detailed route | no violation | 0 router markers; sign-off's routing check: no open, short or rule marker, 4,155,847 um of wire (the 26 bond-pad ports on TopMetal2 are a 'tool:' row) | 0 markers; 4,423,253 um |
+| clock slew | 150 ps at typical | 90.1 ps; met | 138.2 ps; met |
+| port skew, clock skew | port registers within 1.2 ns of their mean | port skew 1.122 ns; clock skew 1.466 ns; met | 0.948 ns; 1.508 ns; met |
+| Liberty limits | slew, capacitance and fanout | 28 of 28 items; only the 7 output pads' PAD pins at the 10 pF board load, timed from their delay tables | 28 of 28 |
+| MISO pad load | 10 pF board load, timed pad | passes on the push-pull pad | passes |
+| BIST clock pins | each macro's BIST clock pin on its clock pin's net, within 5 ps | every pair on one net, at most 0.2 ps apart, func and bist, slow and fast (48 pairs); `make clock-pins-bad` fails as it must (+0.122 ns on a split pin) | no figure (the check came later) |
+| decision rate | at most 2.0 cycles per decision | 2.000 (difference of a 65,536 and a 32,768 decision dictionary); 265 cycles of setup per segment (bench workload) | the same |
+| cell rate | at most 32 cycles per 16 x 16 cell at four lanes | 19.08 cycles with two lanes, 9.54 scaled to four (bench workload) | the same |
+| lanes | 2 to 4, nearest 31,000 cells | 2 (synth-lanes) | 2 |
+| HSYNC to first dot | at most 10 CLK cycles with zero margin | 8 (bench workload) | 8 |
+| BIST run | at most 8,000 cycles | 5,149 (bench bist) | 5,149 |
+| cells | about 31,000 (an estimate in the requirements) | 36,133 logic cells; sign-off's synth_cells is 47,031, which counts ABC's buffers that the flow removes at the floorplan; 49,682 placed cells after the tree, repairs and ECO stages | 35,944; 46,937; 50,172 |
+| core, frozen | square, 53% starting utilization | 2,086.56 um side (4.354 mm2), 52.88% by the specification's definition (floorplan check); die 2,812.32 um (7.909 mm2), the locked goal | 2,086.56 um side (4.354 mm2), 52.83%; die 2,812.32 um (7.909 mm2) |
+| keep-out | 400 x 400 um northeast, no cells, rows or Metal1-5 | clean (floorplan check) | clean |
+| pads | 48: 26 signal, 6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS | 48 in pad-list order on every side (floorplan check) | the same |
+| scan | four chains within ten flops, in on HDATA[3:0], out on HREADY, MISO, IRQ, BUSY | 1,351, 1,352, 1,352 and 1,352 flops on the final netlist, each flushed through (`make scan-sim`) | 1,343, 1,344, 1,344 and 1,344 |
+| four-state simulation | no control output unknown after reset | pass on the final netlist (`make xprop-sim`) | pass |
+| bench | every run passes | 10 of 10 runs, the repairs run included, on the RTL; gate-level simulation 20 of 20 on the synthesized and final netlists | 9 of 9; 18 of 18 |
+| coverage | 90% of lines and branches | 98.18% lines, 96.99% branches, no exclusion | 98.04%, 96.19% |
+| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (77%, open); control 19 of 20 | the same |
+| LVS | clean | pass, 25 of 25 items | pass |
+| antenna | kit rules | pass | pass |
+| DRC | kit rules | 0 markers, with seal ring and fill | 0 markers |
+| IR drop, workload | within 3% | 0.41% (4.88 mV), the supply pads as sources | 0.83% (10.0 mV) |
+| EM, workload | no segment over its limit | em-check passes; worst Metal1 at 30.5% on a 0.26 um cell-pin piece | em-check passes; worst Metal1 93.6% |
+| IR drop and EM at the BIST load | within 3%, no segment over its limit | VDD drop 17.09 / 19.16 / 22.66 mV and VSS 14.63 / 16.44 / 19.38 mV at slow / typical / fast (3% is 36 mV); em-check passes, worst Metal1 at 56.6% (fast) (estimates, abstract SRAM views) | VDD 19.52 / 21.99 / 25.36 mV, VSS 17.51 / 19.77 / 22.78 mV; worst Metal1 95.7% (estimates) |
+| seal ring and fill | kit rules, density | on the routed GDS (scripts/finish_gds.py), judged by the DRC row | the same |
+| power | (figure only) | 46.17 mW at the workload, 20.65 mW of it in the clock network | 61.85 mW, 36.51 mW |
+| hand-off views | every view from `make views` | GDS, LEF, netlists, Liberty and SPEF at three corners, SDC of three modes; view-check passes at every corner | GDS, LEF, netlists, Liberty and SPEF at three corners, SDC of three modes |
 
 ### Release 1.1 targets
 
@@ -247,6 +263,13 @@ the candidate's extraction).
 | BIST load, IR drop and em-check | within 36 mV, no segment over | 25.36 mV worst (fast) | VDD 23.11 mV, VSS 20.00 mV worst (fast), worst Metal1 48.2%, met (estimates) | VDD 23.19 mV, VSS 20.08 mV worst (fast), worst Metal1 50.5%, met (estimates) | VDD 22.85 mV, VSS 19.79 mV worst (fast), worst Metal1 46.2%, met (estimates) |
 | floorplan, flow and top-layer checks; views and view-check | pass | pass | met, view-check at every corner | met, view-check at every corner | met, view-check at every corner |
 
+r51 (release 1.0.1) against the same targets: clock network 20.65 mW and
+total 46.17 mW, met; CLK registers 1.936 to 3.476 ns, skew 1.540 ns, both
+missed and the skew over release 1.0's; sign-off's clock skew 1.466 ns,
+met; macro leads 0.710 to 1.204 ns, met at every macro; no clock edit in
+the post-route repair, though the port skew stage took one capture delay
+out (runs/r51_eco_stages.rst).
+
 ## What is closed and what is open
 
 Closed:
@@ -254,72 +277,66 @@ Closed:
 - Specification (doc/plan.rst, doc/interface.rst), design review table
   (doc/design_review.rst, each cover naming its run or test), integration
   notes with the pin table generated from doc/pads.csv
-  (doc/integration.rst, scripts/pad_table.py) and the pad list.
-- Reference model, generated test cases and 30 model tests; the RTL of every
+  (doc/integration.rst, scripts/pad_table.py) and the pad list. The ports
+  and registers note says what the chip does at a late height, at page
+  information before an end of page, for lines printed before an unknown
+  height is known, for LINE and LAST_SEGMENT after a reset, for HREADY after
+  a reset with a slow HCLK, and at the points where it was silent.
+- Reference model, generated test cases and 38 model tests; the RTL of every
   unit, all eleven macros and all 48 pads; the self-checking testbench with
-  nine runs, 98% line coverage and a planted BIST fault that the bist run
+  ten runs, 98% line coverage and a planted BIST fault that the bist run
   catches.
+- The stream repairs (section Stream repairs), each with its bench case,
+  on the RTL and on r51's final netlist.
 - One `make signoff` on a fresh clone rebuilds the chip, repeats the
   post-route repair in rounds until it is clean or gains nothing
-  (`make route-rounds`, limit 4), signs it off, runs the own checks, the
-  grid at the BIST load, the clock report and the hand-off views
-  (`make views`, into build/views). r35 did this for `0e27ae1` in 2 h 10 min
-  at 8 threads, exit status 0.
-- On r35: timing in every mode and corner, clock slew and port skew, every
+  (`make route-rounds`, limit 4), runs the port skew and hold stages, signs
+  it off, runs the own checks, the grid at the BIST load, the clock report
+  with the BIST clock pin check and its bad input, and the hand-off views
+  (`make views`, into build/views).
+- On r51: timing in every mode and corner, clock slew and port skew, every
   Liberty limit, DRC, LVS, antenna, IR drop at the workload and at the BIST
-  load, the grid, gate-level simulation (the bist run and scan included),
-  equivalence and crossings; the own checks; the record.
+  load, the grid, gate-level simulation (the repairs, bist and scan runs
+  included), equivalence and crossings; the own checks; the record
+  (`signoff run --record` on r51 wrote runs/signoff.csv).
 
 Open, each with its reason (`tb/pending` has the rows that sign-off reads):
 
-- Not signed off: `make signoff` ends SIGNOFF OPEN and `--release`
-  SIGNOFF FAIL (29 groups passed, failed mutants and routing), on the two
-  rows below.
+- Not signed off: `signoff run --release` ends SIGNOFF FAIL on the two rows
+  below, which the release bars let nothing keep open (on r51, 29 groups passed, record included).
 - Mutants: 23 of 30 caught (limit 85%), each survivor's cause in
   `tb/pending`.
 - routing top_layer (tool): sign-off counts the 26 signal ports, which
-  stand on the bond pads' TopMetal2; tried again on r35 (2026-12-25) and
-  on r39, r41, r42, r44, r45, r46 and r48 (2026-12-26) with signoff 1.6d, same result (26
-  ports at their pad centres). The top-layer check finds no
+  stand on the bond pads' TopMetal2; tried again on r35 (2026-12-25), on
+  r39 to r48 (2026-12-26) and on r51 (2026-12-27) with signoff 1.6d, same
+  result (26 ports at their pad centres). The top-layer check finds no
   signal wire above Metal5 (`make top-layer-check`).
-- Release 1.1 (clock tree): not released. Four attempts are recorded:
+- A fresh-clone `make signoff` of release 1.0.1's commit, which would show
+  that it rebuilds r51, has not run. r51 is r50's build carried on by the
+  ECO stages, and r50's flow up to them is the release commit's.
+- Release 1.1 (clock tree): deferred. Four attempts are recorded:
   t19a (runs/t38_tree_trials.rst); r39 (taps; runs/r39_candidate.rst);
   r41 (macro chains and the calibrated clock wire estimate;
   runs/r41_candidate.rst); and the fourth, capture delays with setup-only
   repair at global route and sized repair buffers, built as r42 to r48
-  (runs/r42_candidate.rst to runs/r48_candidate.rst). Every build whose
-  power was read met the total power target, and all but r42 (22.009 mW)
-  the clock network's. None met CLK's insertion delay (at most 2.5 ns) or skew (at
-  most 0.7 ns): the leads pull against the 2.5 ns bound, since the macros'
-  chains arrive 1.1 to 1.7 ns after the pad at sign-off, so the capture
-  registers of band0 to band3, gray0 and gray1 must arrive 2.2 to 2.5 ns
-  after it, more with a margin for routing, and the flow bounds them at
-  2.95 ns on the tree stage. r46 came closest to a release: sign-off failed
-  its record check alone, every lead and the power targets were met, and
-  two figures bar it, the CLK registers' skew (1.405 ns, 0.016 ns worse
-  than release 1.0's) and two clock buffers added by the repair (release
-  1.0's repair made 12 clock edits; the target is none). Its latest
-  registers hang on a branch of the register tree that zigzags across the
-  band column, whose macros no vertical wire may cross, and the router
-  takes some clock nets round the column's west side; the tree stage's
-  estimate draws those wires straight. r48 (`591d1ea`) answered the clock
-  edits, with none in its repair, and its late branch, the same one, came
-  later still (port skew 1.2134 ns in shift, CLK skew 1.951 ns). The next
-  step is that branch: a register tree whose nets in the band column stay
-  within one channel or reach it clear of the column's west side. The RTL
-  clock gate that the measurement
-  could have called for was not needed: the sizing alone brought the clock
-  network under its target.
-- Thin margins, each met: hold at the fast corner +0.015 ns (gray2's
-  collar capture registers, scan data pins); setup +0.0097 ns (LVALID's
-  window at its pin); em-check's worst segments, 0.26 um Metal1 cell-pin
-  pieces at 93.6% (workload) and 95.7% (BIST load, fast corner) of their
-  limit.
+  (runs/r42_candidate.rst to runs/r48_candidate.rst) and in r50 and r51.
+  Every build whose power was read met the total power target, and all but
+  r42 (22.009 mW) the clock network's. None met CLK's insertion delay (at
+  most 2.5 ns) or skew (at most 0.7 ns): the leads pull against the 2.5 ns
+  bound, since the macros' chains arrive 1.1 to 1.7 ns after the pad at
+  sign-off, so the capture registers of band0 to band3, gray0 and gray1
+  must arrive 2.2 to 2.5 ns after it, more with a margin for routing, and
+  the flow bounds them at 2.95 ns on the tree stage. The latest registers
+  hang on a branch of the register tree that zigzags across the band
+  column, whose macros no vertical wire may cross, and the router takes
+  some clock nets round the column's west side. The next step is that
+  branch: a register tree whose nets in the band column stay within one
+  channel or reach it clear of the column's west side.
+- Thin margins, each met on r51: hold at the fast corner +0.014 ns; setup
+  +0.052 ns at the slow corner.
 - The Liberty models of the chip carry no on-chip variation
-  (write_timing_model leaves the derates out): at the pins their slack is
-  up to 0.348 ns above sign-off's at the slow corner. `make view-check`
-  (after the release, and by hand on r35's views) shows that they repeat
-  the flat chip's nominal slack within 21 ps; CSn's setup, bounded by a
+  (write_timing_model leaves the derates out). `make view-check` compares
+  them with the flat chip's nominal slack; CSn's setup, bounded by a
   crossing's set_max_delay, is not compared (doc/integration.rst, Hand-off
   views).
 
@@ -349,10 +366,12 @@ bad case without the row blockages (`check-floorplan-bad`), the constraint
 checks and `signoff run --early` on the placed database (`make ci`).
 
 `make signoff` rebuilds the chip (`make final sealed-gds`, with
-`make route-rounds` for the repair rounds), runs `signoff run
-signoff/jbd_chip.toml` on it, then the own checks (`scan-sim`,
-`xprop-sim`, `em-check`, `top-layer-check`, `bist-load`, `check-floorplan`,
-`check-flow`), the clock report (`clock-report`) and the hand-off views
+`make route-rounds` for the repair rounds and then `make eco-port-skew`
+and `make eco-hold`), runs `signoff run signoff/jbd_chip.toml` on it, then
+the own checks (`scan-sim`, `xprop-sim`, `em-check`, `top-layer-check`,
+`bist-load`, `check-floorplan`, `check-flow`), the clock report
+(`clock-report`, with the BIST clock pin check, and `clock-pins-bad`, which
+must see that check fail on a split pin) and the hand-off views
 (`views`, into build/views, ending with `view-check`, the comparison of
 the Liberty models with the flat chip), failing if any of them fails. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
@@ -362,6 +381,6 @@ power run's activity), `make eco-route` (one repair round on the routed database
 `make eco` (that, further rounds while a round's verdict is continue, then
 fill, GDS and seal again), `make final`, `make sealed-gds`,
 `make picture`, `make picture-routed`. Flow runs use 8 threads
-(`NUM_CORES`) by default, and the BIST load's activity 6 (`BIST_LOAD_JOBS`,
+(`NUM_CORES`) by default (release 1.0.1 was built at 7), and the BIST load's activity 6 (`BIST_LOAD_JOBS`,
 on `BIST_LOAD_CPUS` when given); runs/runs.csv and the run records name the
 counts of their stages.
