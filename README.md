@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `make signoff` SIGNOFF OPEN; `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.0.1 | RELEASE_COMMIT | r51: r50's build (`make signoff` of `28eb1de`, runs/r50_candidate.rst) through the ECO stages of `2fcf86d` and `make signoff` again (runs/r51_eco_stages.rst) | `make signoff` SIGNOFF FAIL and `--record` SIGNOFF FAIL, each on a pending row under which nothing failed any more (port skew in shift, then the record), both rows since removed; `--release` SIGNOFF FAIL, 29 groups passed, on mutants and the routing 'tool:' row, as release 1.0 |
+| 1.0.1 | `b24131e` | r51: r50's build (`make signoff` of `28eb1de`, runs/r50_candidate.rst) through the ECO stages of `2fcf86d` and `make signoff` again (runs/r51_eco_stages.rst) | `make signoff` SIGNOFF FAIL and `--record` SIGNOFF FAIL, each on a pending row under which nothing failed any more (port skew in shift, then the record), both rows since removed; `--release` SIGNOFF FAIL, 29 groups passed, on mutants and the routing 'tool:' row, as release 1.0 |
 | 1.1 | deferred | candidates r39 to r48 (section Release 1.1, deferred) | not released |
 
 Release 1.0.1 carries the stream repairs below in the RTL, the bench and
