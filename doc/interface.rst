@@ -652,11 +652,12 @@ The parser does not start decoding the next dictionary or region until the
 render unit has finished the current region and its half-band moves, so
 segments are applied strictly in stream order.
 
-An unknown height becomes known at end of page: H is then the last end row
-given by an end of stripe plus 1. If no end of stripe arrived, H is the first
-line of the half-band after the last one that a region reached. Until H is
-known, the drain prints every half-band that closes, so a region that reaches
-or starts below the final H can put lines past H on the page.
+An unknown height becomes known at end of page: H is then the highest end
+row given by an end of stripe plus 1. If no end of stripe arrived, H is the
+first line of the half-band after the last one that a region reached. Until H
+is known, the drain prints every half-band that closes, so a region that
+reaches or starts below the final H can put lines past H on the page, whose
+content is free.
 
 Regions
 -------

@@ -323,13 +323,13 @@ subtree from each of these buffers. The DOTCLK_DIV tree has two registers
 behind the divider, and its buffer is left as it is.
 
 The tree builder makes an H-tree of leaf clusters of at most 8 sinks within
-50 um (the kit's fanout limit), with repeaters every 400 um. At 200 um the
-register tree had two more levels and a median register 0.43 ns later on
-the tree stage (e11 against e12). It is run without dummy loads and without
-its obstruction handling, which moved branch buffers of the register tree
-off the edge corridors' placement blockages by up to 1.2 mm, away from their
-sinks; detailed placement moves a buffer that lands on a macro by less than
-half the macro's height. After the tree is built:
+50 um (the kit's fanout limit), with repeaters every 400 um; at 200 um the
+register tree has two more levels and its median register comes 0.43 ns
+later on the tree stage (runs/t38_tree_trials.rst). It runs without dummy
+loads and without its obstruction handling, which moves branch buffers of
+the register tree off the edge corridors' placement blockages by up to
+1.2 mm, away from their sinks; detailed placement moves a buffer that lands
+on a macro by less than half the macro's height. After the tree is built:
 
 * every clock buffer over the fanout of 8 gets a twin that takes half of its
   loads,
@@ -345,7 +345,7 @@ half the macro's height. After the tree is built:
 The clock gates' and multiplexers' taps are chosen with TEST held high, as
 in shift mode, so that the HCLK and SCLK registers' arrival is CLK's
 through input A1; with TEST free, as the flow's constraints leave it, their
-late arrival was HCLK's or SCLK's through A0. Each tap takes the ancestor
+late arrival is HCLK's or SCLK's through A0. Each tap takes the ancestor
 net whose arrival, with the tap, comes nearest to the branch's target.
 
 Sizing starts every buffer at the smallest size of ``CLOCK_BUFFER_SIZES``
@@ -354,45 +354,39 @@ slow corner on the placement estimate) until none is over or it has the
 largest size. A buffer still over at the largest size drives a long wire,
 and its far registers get a buffer among them. So does any register more
 than ``CLOCK_SINK_REACH`` (200 um) from its leaf driver, whatever its
-estimated slew: on r42 and r44 the post-route repair buffered the same
-three leaf nets of the lanes' gated clocks, each with one register 208 to
-306 um from its driver, whose routed wires were about twice their
-half-perimeter (0.18 to 0.43 ns at the slow corner); they buffered no
-leaf net with every register within 200 um of its driver. Trial e58 adds
-8 such buffers to e57's tree and leaves its figures unchanged. A far buffer
-does not help a register across a macro from its driver, since the driver
-still drives the wire round the macro: on r46 the repair still buffered two
-of those nets (lanes[0]'s and lanes[1]'s write gates, driver south of band3,
-register or far buffer north of it, 727 and 800 um of routed wire). Such a
+estimated slew, since the placement estimate misses such wires: routed,
+they run about twice their half perimeter, with 0.18 to 0.48 ns of slew at
+the slow corner (runs/t46_far_sink_trials.rst). A far buffer does not help
+a register across a macro from its driver, since the driver still drives
+the wire round the macro (runs/r46_candidate.rst). With ``CLOCK_REHOME`` such a
 register, one that no L-shaped wire reaches from its driver clear of the
-macros, first moves to the nearest leaf of the same clock gate,
-multiplexer or pad that reaches it clear of them, within 200 um and under
-the fanout limit (trial e59: 6 registers moved, among them the lanes'
-four; 10 host FIFO and HCLK reset synchronizer registers have no such
-leaf and stay; the tree's figures unchanged, 19.93 mW). The target
-leaves room below the post-route repair's own threshold (0.18 ns at the
-slow corner), so the repair has no clock edit to make; sign-off's limit is
-150 ps at the typical corner. The flow's clock wire estimate is sign-off's extraction of r39's
-clock nets, 1.08 ohm/um and 0.174 fF/um before the corner factor
+macros, moves to the nearest leaf of the same clock gate, multiplexer or
+pad that reaches it clear of them, within 200 um and under the fanout
+limit (runs/t46_far_sink_trials.rst); the released flow leaves it off. The
+target leaves room below the post-route repair's own threshold (0.18 ns at
+the slow corner), so the repair has no clock edit to make; sign-off's
+limit is 150 ps at the typical corner.
+
+The flow's clock wire estimate is sign-off's extraction of r39's clock
+nets, 1.08 ohm/um and 0.174 fF/um before the corner factor
 (``flow/layer_rc.tcl``), where the platform gives 2.49 ohm/um and 0.145 fF/um;
 with it the tree stage reads r39's CLK registers 0.02 ns later than
 sign-off on average (sd 0.09 ns), against 0.20 ns with the platform's. A
 400 um segment adds about 78 fF at the slow corner and stays within one
-buffer's drive. Wires that the router takes round a macro are the exception:
-r39's drain registers came 0.45 ns later at sign-off than on the tree stage,
-behind a level-4 net of the band column that crosses band1 and band2.
+buffer's drive. Wires that the router takes round a macro are the
+exception: registers behind a net of the band column that crosses its
+macros arrive up to 0.45 ns later at sign-off than on the tree stage
+(r39, runs/t40_tree_trials.rst).
 
 Macro clock chains
 ------------------
 
 The macros' clock pins sit on the macros' edges, up to 2.3 mm of wire from
-the clock pad. On r39 a single tap beside its net's driver drove up to
-1.5 mm of wire to each macro, the pins' slew reached 0.96 ns on the tree
-stage, the post-route repair buffered ten of the eleven macros, and band2's
-clock came so late that hold failed at its write data (runs/r39_candidate.rst).
-Now a root buffer beside the CLK pad's buffer, fed from the pad like it,
-starts a chain for each macro, or for each pair of macros whose clock pins
-face each other across one channel (band0 and band1, band2 and band3, gray0
+the clock pad, too far for one buffer to drive (r39's single taps drove
+up to 1.5 mm of wire with up to 0.96 ns of slew,
+runs/t40_tree_trials.rst). A root buffer beside the CLK pad's buffer, fed
+from the pad like it, starts a chain for each macro, or for each pair of
+macros whose clock pins face each other across one channel (band0 and band1, band2 and band3, gray0
 and gray1, gray2 and gray3). The chain's buffers (``sg13g2_buf_16`` before
 sizing) stand at most ``CLOCK_TAP_SPACING`` (800 um) apart on the path that
 crosses the fewest macros (the two L shapes and the Z shapes through the
@@ -404,8 +398,8 @@ whichever gives the arrival nearest below that register's less the macro's
 lead (``CLOCK_MACRO_LEADS``, release 1.0's leads at sign-off), each chain
 buffer taken as ``CLOCK_TAP_STAGE`` (0.20 ns). A chain's arrival is bound by
 its length: at about 0.2 ns a stage, the band0 and gray0 pins come 1.65 ns
-after the pad on the tree stage, and band2's 1.44 ns (e51,
-runs/t40_tree_trials.rst).
+after the pad on the tree stage, and band2's 1.44 ns
+(runs/t40_tree_trials.rst).
 
 Where a macro's lead still falls short, its early capture registers on each
 leaf net move to a leaf buffer of their own beside them
@@ -416,44 +410,37 @@ most), until they arrive at the macro's pins plus its lead and
 ``CLOCK_LEAD_MARGIN`` (0.35 ns), or one of them would pass the upper bound
 of ``CLOCK_WINDOW`` (2.95 ns on the tree stage). Fed from the old leaf's
 output, whose wire already reaches them, the group adds no wire to the
-branch nets: fed from its input net (r42) a group across band2 lengthened a
-branch, and with the first delay beside the old leaf (r44) a
-``sg13g2_buf_2`` drove the wire to its group (runs/r44_candidate.rst). A capture register that also launches one of the macro's inputs is
-left where it is, since its delay would come off that input's setup. The
-other registers of the leaf keep their arrival.
+branch nets, and no ``sg13g2_buf_2`` drives a long wire
+(runs/r42_candidate.rst, runs/r44_candidate.rst). A capture register that
+also launches one of the macro's inputs is left where it is, since its
+delay would come off that input's setup. The other registers of the leaf
+keep their arrival.
 
-The margin is the leads' fall from the tree stage to sign-off on r41:
-0.29 ns at band2 and band3, whose chain's last wire the router took
-1,796 um round for 531 um between its ends, 0.22 ns at gray2 and gray3
-(1,545 um for 565 um), 0.19 ns at pat0 and pat1 and 0.09 ns at ctx, while
-band0's and band1's leads rose by 0.10 and 0.14 ns. With a margin of
-0.05 ns and a bound of 2.48 ns (e51) gray0's and gray1's earliest capture
-registers (2.33 ns) took no delay, since one step would have put them over
-the bound. With 0.35 ns and 2.80 ns (e53, runs/t42_capture_trials.rst) the
-tree stage gave every macro 0.21 ns (ctx) to 0.58 ns (pat0) over release
-1.0's lead, and r43 kept every lead at sign-off; with the groups fed from
-their old leaf and 2.95 ns (e57) the CLK registers arrive at 2.088 to
-2.962 ns on the tree stage, and the clock network estimate at the workload
-is 19.92 mW. The 2.5 ns bound on the registers'
-arrival is given up to these leads: release 1.1 needs every lead at
-release 1.0's, and the chains bring the macros no earlier than 1.03 to
-1.65 ns on the tree stage.
+The margin covers the leads' fall from the tree stage to sign-off, up to
+0.29 ns at band2 and band3, whose chain's last wire the router takes round
+the channel's end (r41, runs/t42_capture_trials.rst). With it and the
+bound of 2.95 ns the CLK registers arrive at 2.088 to 2.962 ns on the tree stage,
+and every macro keeps release 1.0's lead at sign-off
+(runs/t42_capture_trials.rst, runs/r51_eco_stages.rst). The 2.5 ns bound on
+the registers' arrival is given up to these leads, since the chains bring
+the macros no earlier than 1.03 to 1.65 ns on the tree stage.
 
-A twin of a clock pad's buffer stands beside it: one placed among its
-loads stood 160 um away, and the pad's weak output drove the wire to it
-with 0.57 ns of slew (e33).
+A twin of a clock pad's buffer stands beside it, so that the pad's weak
+output drives no wire (placed among its loads, one stood 160 um away and
+saw 0.57 ns of slew on trial e33).
 
 Two further steps are written and left off (``CLOCK_BALANCE_REACH`` and
 ``CLOCK_UNCROSS_REACH`` at 0), since on the trials they put registers later
-at global route, not earlier: moving leaf buffers whose registers arrive
-outside a window to a nearby net (``flow/clock_balance.tcl``), and moving
-clock buffers, or adding repeaters, so that no clock wire crosses a macro.
+at global route, not earlier (runs/t40_tree_trials.rst): moving leaf
+buffers whose registers arrive outside a window to a nearby net
+(``flow/clock_balance.tcl``), and moving clock buffers, or adding
+repeaters, so that no clock wire crosses a macro.
 
 The tree is built to these figures at the slow corner with sign-off's
 extraction:
 
 * CLK at the registers within 2.5 ns of the pad, and within 0.7 ns of each
-  other (given up to the leads since the fourth attempt, see above),
+  other (given up to the leads, see above),
 * clock pin slew at most 150 ps at the typical corner (sign-off's limit),
 * port registers of each mode within 1.2 ns of their mean arrival (port
   skew),
@@ -470,41 +457,38 @@ Repair after the tree
 Setup and hold are repaired after the tree stage on the placement estimate
 (``flow/post_cts.tcl``), whose clock arrivals are within 0.02 ns of
 sign-off's on average. At global route the stage repairs setup only
-(``flow/global_route.tcl``): the global router's estimate put r39's CLK
-registers 0.55 ns later than sign-off, unevenly, and on r41 its hold repair
-left 713 delay cells more than the tree stage had, one of them 0.76 ns on
-the way to band0's write data, where sign-off failed setup. Hold is
-repaired again after routing, on the extracted routes at the slow and fast
-corners, in every round of the post-route repair (``flow/eco_route.tcl``).
-That repair's timer has no parasitics for the nets it adds, so each buffer
-that a round adds is sized for its load estimated from the net's half
-perimeter before the round's routing (r41's second round had left three
-``sg13g2_buf_1`` on nets of up to 226 fF).
+(``flow/global_route.tcl``): the global router's estimate reads the clock
+tree late and unevenly (0.55 ns late on average against sign-off on r39,
+runs/t40_tree_trials.rst), so hold repair there adds delay cells that the
+routed chip does not need, and they take setup from the paths they sit on.
+Hold is repaired again after routing, on the extracted routes at the slow
+and fast corners, in every round of the post-route repair
+(``flow/eco_route.tcl``). That repair's timer has no parasitics for the
+nets it adds, so each buffer that a round adds is sized for its load,
+estimated from the net's half perimeter before the round's routing.
 
 Every incremental global route of the stage may end with overflow, as its
-main route may: on r47 the route after repair_design ended with overflow
-of 1 in a few gcells at the west end of the channel between band2 and
-band3, where the band column's channel ports enter it, and stopped the
-flow. The guides that the router marks congested are unmarked before
-detailed routing (``flow/post_global_route.tcl``), which settles the
+main route may. The guides that the router marks congested are unmarked
+before detailed routing (``flow/post_global_route.tcl``), which settles the
 overflow.
 
-Two stages follow the repair rounds, each timed in sessions of its own with
-one corner and one mode loaded, as sign-off times the chip. The repair
-rounds' session holds both corners and the flow's merged constraints, and on
-r50 it read neither of the two misses that sign-off then found.
+Two ECO stages follow the repair rounds. The rounds time one session with
+both corners loaded and the flow's merged constraints. Such a session
+reads some hold slacks at the fast corner higher than a session with the
+fast corner alone, which is how sign-off times the chip, and the rounds do
+not judge port skew. Each stage times one mode and one corner in a session
+of its own:
 
 * Port skew (``flow/eco_port_skew.tcl``). In shift mode every scan
   flip-flop is a port register, held within 1.2 ns of the mean clock
   arrival. The capture delays put some of them late, so a register later
   than the mean by 1.10 ns (slow corner) loses the capture delay nearest to
-  it, when the registers behind that delay keep 0.5 ns of setup slack. On
-  r50 these were four of band2's collar capture registers, with 2.8 ns of
-  setup slack.
+  it, when the registers behind that delay keep 0.5 ns of setup slack.
 * Hold in each mode (``flow/eco_hold.tcl``). Each mode is timed at the fast
-  corner, and each endpoint under 0.05 ns gets a delay cell. Sign-off's
-  extraction of the filled chip read r50's worst endpoint 22 ps lower than
-  this stage's extraction of the routed database.
+  corner, and each endpoint under 0.05 ns gets a delay cell
+  (``sg13g2_dlygate4sd3_1``). The margin covers the difference between the
+  stage's extraction of the routed database and sign-off's of the filled
+  chip (22 ps at the worst endpoint, runs/r51_eco_stages.rst).
 
 Pins and pads
 =============

@@ -81,8 +81,8 @@ export CLOCK_SINK_SLEW = 0.10
 # buffer among its neighbours whatever its estimated slew (flow/tree_sizes.tcl).
 export CLOCK_SINK_REACH = 200
 # Whether a register across a macro from its leaf driver moves to a leaf on
-# its own side (flow/tree_sizes.tcl). Off: r50, the build that the ECO
-# stages below finished, was made without it.
+# its own side (flow/tree_sizes.tcl). Off, as release 1.0.1's layout is
+# built.
 export CLOCK_REHOME ?= 0
 # Each macro's lead of its clock pins over its earliest capture register,
 # release 1.0's at sign-off (slow corner, runs/r37_clock_baseline.rst)
@@ -137,8 +137,9 @@ export CLOCK_CAPTURE_SPLIT = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.05
 # Hold margin of the stage after the repair rounds, which times each sign-off
 # mode at the fast corner in a session of its own (flow/eco_hold.tcl, ns).
-# Sign-off's extraction of the filled chip read r50's worst endpoint 22 ps
-# lower than this stage's extraction of the routed database.
+# Sign-off's extraction of the filled chip reads the worst endpoint about
+# 22 ps lower than this stage's extraction of the routed database
+# (runs/r51_eco_stages.rst).
 export HOLD_ECO_MARGIN ?= 0.05
 # Bound of the port skew stage over the mean clock arrival of the registers in
 # shift mode, slow corner (flow/eco_port_skew.tcl, ns; sign-off's is 1.2)

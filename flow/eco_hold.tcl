@@ -1,12 +1,9 @@
 # HOLD IN EACH SIGN-OFF MODE
 # The post-route repair times hold in one session with both corners loaded
-# and the flow's merged constraints. On r50 it read no endpoint under its
-# 0.05 ns margin, and sign-off's shift mode then failed by 6 fs at the fast
-# corner (u_core.u_collar_gray0.read_done, a scan input). Timed alone, with
-# one corner and one mode a session (flow/mode_hold.tcl), the same routed
-# database gave that endpoint 0.022 ns, and sign-off's extraction of the
-# filled chip gave it 0. This stage extracts the
-# routed chip, times hold at the fast corner in every mode that way, puts a
+# and the flow's merged constraints, which reads some fast-corner hold
+# slacks higher than a session with the fast corner alone, as sign-off times
+# the chip. This stage extracts the routed chip, times hold at the fast
+# corner in every mode in a session of its own (flow/mode_hold.tcl), puts a
 # delay cell in front of each endpoint under HOLD_ECO_MARGIN, and routes the
 # changed nets again. With no such endpoint it leaves the database alone.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -1,13 +1,12 @@
 # PORT SKEW IN SHIFT MODE
 # In shift mode every scan flip-flop is a port register, and sign-off holds
 # each within 1.2 ns of their mean clock arrival. The capture delays put a
-# macro's early capture registers late for the macro's lead, and on r50 four
-# of band2's collar capture registers came 1.228 ns after the mean at the
-# slow corner, with 2.59 ns of setup slack on their read path. This stage
-# times the registers' clock in shift mode at the slow corner, in a session
-# of its own (scripts/clock_report.tcl), and takes out the capture delay
-# nearest to each register later than the mean by PORT_SKEW_TARGET, when
-# every register behind that delay has setup slack to spare.
+# macro's early capture registers late for the macro's lead, and the repair
+# rounds do not judge port skew. This stage times the registers' clock in
+# shift mode at the slow corner, in a session of its own
+# (scripts/clock_report.tcl), and takes out the capture delay nearest to
+# each register later than the mean by PORT_SKEW_TARGET, when every
+# register behind that delay has setup slack to spare.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(JBD_ROOT)/flow/eco_stages.tcl
 set block [eco_load]

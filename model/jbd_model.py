@@ -882,9 +882,9 @@ class ChipModel:
 
 
 def unknown_height(stripe_end, last_reached):
-    """Height of a page of unknown height at its end: the last end row of
-    an end of stripe plus 1, else the first line of the half-band after the
-    last one that a region reached, else 0."""
+    """Height of a page of unknown height at its end: the highest end row
+    given by an end of stripe plus 1, else the first line of the half-band
+    after the last one that a region reached, else 0."""
     if stripe_end is not None:
         return stripe_end + 1
     if last_reached is not None:

@@ -303,3 +303,11 @@ every view, with view-check passing at every corner. Sign-off's verdict
 came 2 h 21 min after the start, and the whole ``make signoff`` took
 2 h 36 min (155 min 37 s), ending with exit status 2 because sign-off
 failed.
+
+Picture
+-------
+
+``doc/clock_tree_r39.png`` (``scripts/clock_tree_picture.py``): the clock
+nets of the routed chip as stars from driver to sinks, 359 mm in all. The
+long green lines are the macro taps, and the short ones to the macros'
+lower corners the repair's buffers, placed by the macros' origins.

@@ -384,3 +384,10 @@ What the third attempt leaves
   now the band2 and band3 collars' capture registers.
 - The capture delays of the commit after ``bc3f0f4`` give the leads on the
   tree stage (e51); they delay only registers that launch no macro input.
+
+Picture
+-------
+
+``doc/clock_tree_r41.png`` (``scripts/clock_tree_picture.py``): the macro
+chains run from the pad down the middle of the core and along the channels
+to the macros' pins (323 mm of stars in all).

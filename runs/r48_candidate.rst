@@ -74,3 +74,11 @@ path's other clock stages take 0.11 to 0.29 ns: the net of
 ``clkbuf_4_10_0``'s has 2,374 um of wire for 935 um of half perimeter. The
 branch's nets cross the band column or run down its west side, where the
 channel ports enter the channels, and the router takes them round.
+
+Picture
+-------
+
+``doc/clock_tree_r48.png`` (``scripts/clock_tree_picture.py``): the capture
+delays' groups by the macros' capture registers, and the register tree's
+stars that cross the band column (east) between its channels, the branch
+that sets the latest registers.
