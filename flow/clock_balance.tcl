@@ -577,7 +577,12 @@ proc delay_capture_leaves {block leads margin high master rounds split_master {s
         if {[$term isOutputSignal]} { set driver [$term getInst] }
       }
       set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
-      set iterms [lsort -unique $iterms]
+      # In name order: the handles' own strings hold memory addresses, which
+      # differ from run to run, and the order in which the registers join
+      # the new net steers the routers.
+      set iterms [lsort -unique -command {apply {{a b} {
+        string compare "[[$a getInst] getName]/[[$a getMTerm] getName]" "[[$b getInst] getName]/[[$b getMTerm] getName]"
+      }}} $iterms]
       if {[string match clock_capture_split_* [$driver getName]] && [llength $loads] == [llength $iterms]} {
         # Already a group of its own: one more delay in front of it
         set leaf $driver

@@ -440,7 +440,8 @@ proc hang_macro_clocks {block leads tap_delay {spacing_um 0} {stage_delay 0} {gr
       if {[string match ?_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }
     }
     set first ""
-    foreach pin [lsort -unique [capture_clock_pins $outputs]] {
+    # In name order, so that a tie goes the same way in every run.
+    foreach pin [lsort -unique -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [capture_clock_pins $outputs]] {
       set arrival [pin_arrival $pin]
       if {$first eq "" || $arrival < [lindex $first 1]} {
         set first [list $pin $arrival]
