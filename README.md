@@ -6,7 +6,7 @@ is kept on main.
 | release | commit | build of record | verdict |
 |---|---|---|---|
 | 1.0 | `aa1cb31` | r35, `make signoff` of `0e27ae1` on a fresh clone (runs/r35_release.rst); r36, the same of `aa1cb31`, byte for byte equal (runs/r36_release_rebuild.rst) | `--release` SIGNOFF FAIL, on mutants and the routing 'tool:' row |
-| 1.0.1 | `b24131e` | r51: r50's build (`make signoff` of `28eb1de`, runs/r50_candidate.rst) through the ECO stages of `2fcf86d` and `make signoff` (runs/r51_eco_stages.rst) | `--release` SIGNOFF FAIL, 29 groups passed, on mutants and the routing 'tool:' row |
+| 1.0.1 | `b24131e` | r51: r50's build (`make signoff` of `28eb1de`, runs/r50_candidate.rst) through the ECO stages of `2fcf86d` and `make signoff` (runs/r51_eco_stages.rst); r52, `make signoff` of `b24131e` on a fresh clone, another layout with the same verdict (runs/r52_release_rebuild.rst) | `--release` SIGNOFF FAIL, 29 groups passed, on mutants and the routing 'tool:' row |
 | 1.1 | not released | candidates r39 to r48 | CLK insertion delay and skew targets missed (section Clock tree) |
 
 Release 1.0.1 is release 1.0's design with the stream rules of the ports
@@ -26,11 +26,26 @@ open). Figures in this README are r51's unless a row names another run.
 
 Release 1.0.1's commit adds to `2fcf86d` only documents, records,
 runs/signoff.csv, comments in two flow files and the removal of two pending
-rows, none of which changes a stage of the flow. It rebuilds with
-`make signoff NUM_CORES=7 CPUS=0-6` on a fresh clone (not run in full, see
-runs/r51_eco_stages.rst). The commits on main after it change documents,
-records, comments and a pending row's text, not the design or a stage of
-the flow, so the figures here are release 1.0.1's. Release 1.0 still
+rows. Its tree stage puts the capture groups' registers on their nets in an
+order that changes from run to run, so a build of it repeats r51 only up to
+placement. r52, one unassisted `make signoff NUM_CORES=7 CPUS=0-6
+BIST_LOAD_CPUS=8-13` of `b24131e` on a fresh clone (1 h 48 min), ended
+sign-off as r51 did (SIGNOFF OPEN, 29 groups passed, the record against r51's
+figures included), with another layout: setup +0.097 ns, hold +0.028 ns,
+port skew 0.815 ns, clock skew 1.149 ns (runs/r52_release_rebuild.rst).
+
+Main puts those registers in name order (`fbabc22`), and its builds
+repeat: two fresh clones gave the same databases through the tree stage
+and the same global route, and builds at 7 and 8 threads took the same
+routes as far as they were compared. Main's build r53, `make signoff
+NUM_CORES=7` of `fbabc22` on a fresh clone, met setup and hold in every mode and corner (+0.164 and +0.022 ns),
+port skew (1.001 ns) and the record, and failed DRC on one Metal2 notch
+(M2.b) inside one net, which the router's own check did not report; so
+main's `make signoff` fails DRC until a scripted stage on the routed
+database clears it (runs/r53_repeat.rst). Main's other commits after the release change documents, records,
+comments and a pending row's text.
+
+Release 1.0 still
 builds from its commit:
 
     git clone <this repository> jbd-1.0 && cd jbd-1.0
@@ -217,9 +232,14 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   r39 to r48 (2026-12-26) and twice on r51 (2026-12-27) with signoff 1.6d,
   same result (26 ports at their pad centres). The top-layer check finds no
   signal wire above Metal5 (`make top-layer-check`).
-- A fresh-clone `make signoff` of release 1.0.1's commit, which would show
-  that it rebuilds r51, has not run. r51 is r50's build carried on by the
-  ECO stages, and r50's flow up to them is the release commit's.
+- Release 1.0.1's layout, r51, does not rebuild byte for byte from its
+  commit: its flow put the capture groups' pins in a changing order. r52,
+  its rebuild, is another layout with the same verdict. Main's flow
+  repeats from `fbabc22` on.
+- Main's build fails DRC: r53 has one M2.b marker (a 0.2099 um corner
+  spacing inside `net6863` at 1,177.44, 1,323.67 um) that the router did
+  not report. The next step is a scripted stage on the routed database
+  that routes the marked nets again.
 - Release 1.1 (clock tree): CLK's insertion delay and skew targets are
   missed; the tree meets the power targets (section Clock tree).
 - Thin margins, each met on r51: hold at the fast corner +0.014 ns; setup
@@ -279,4 +299,7 @@ counts of their stages.
 `BIST_LOAD_CPUS`. Unassisted, `make signoff NUM_CORES=8 CPUS=0-7
 BIST_LOAD_CPUS=8-13` took 2 h 25 min to 2 h 36 min from a fresh clone
 (r39, r41 and r42, each with two repair rounds); it exits non-zero while
-sign-off fails.
+sign-off fails. At 7 threads, `make signoff NUM_CORES=7 CPUS=0-6
+BIST_LOAD_CPUS=8-13` took 1 h 48 min on r52 (one repair round); r53
+(two rounds, 7 threads) reached sign-off's verdict 3 h 21 min after its
+start.
