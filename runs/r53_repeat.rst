@@ -43,9 +43,10 @@ Runs
        16:38 UTC
      - At 8 threads, the flow's default: global route, the repair's first
        reading (setup -0.574 ns, 228 hold misses) and the router's
-       iterations equal r53's, 58 lines as far as compared at 18:10 UTC, in its first repair round.
-       It had not finished when the session's work landed, and ended with
-       the session.
+       iterations equal r53's (58 lines), and so do the repair's 46 lines of
+       edits, through the main detailed route and into the first repair
+       round. Stopped at 18:10 (by its process group) to give its CPUs to
+       CI.
 
 Main's build, r53
 -----------------
