@@ -110,9 +110,14 @@ own check reported no marker. Every other group passed:
      - 4,155,847
      - 4,160,231
 
-The own checks, the clock report and the views ran after sign-off and had
-not all reported when the session's work landed; they are not counted
-here.
+``make signoff`` ended at 18:19 UTC with exit status 2, since sign-off
+failed; every other step passed: scan chains of 1,351, 1,352, 1,352 and
+1,352 flops, each flushed through; four-state simulation; em-check (worst
+Metal1 32.5%); ``make bist-load`` at every corner; the clock report with
+the BIST clock pin check, and ``make clock-pins-bad``; the views and
+``make view-check`` at every corner. CLK at the registers, func mode, slow
+corner: 1.954 to 3.348 ns, skew 1.394 ns; every macro's lead at least
+release 1.0's (0.820 ns at ctx A to 1.202 ns at ctx B).
 
 Outcome
 -------

@@ -70,6 +70,6 @@ r50_candidate,2026-12-27,"28eb1de with CLOCK_REHOME=0 (fresh clone; empty build;
 r51_eco_stages,2026-12-27,"2fcf86d on r50's build (make eco-port-skew then make signoff at 7 threads, CPUs 0 to 6)","6_final + sealed GDS + signoff (SIGNOFF FAIL: 27 passed; failed clocks on the stale port skew pending row alone; open mutants, routing and record) + own checks, bist-load, clock report and views (all passed); --record (failed on the stale record row alone) and --release (SIGNOFF FAIL: 29 passed; failed mutants and routing); 1 capture delay taken out and 22 hold delay cells; release 1.0.1",0.052,0,0.014,0,0,787459,49682
 r52_release_rebuild,2026-12-27,"b24131e (fresh clone; empty build; make signoff at 7 threads, CPUs 0 to 6, BIST load on 8 to 13; unassisted, 1 h 48 min)","6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed, record included; open mutants and routing) + own checks, bist-load, clock report and views (all passed); placement equals r50, tree stage's capture nets list their pins in another order, so global route and the rest differ from r50 and r51; 1 clock buffer in the repair round, no capture delay taken out, 7 hold delay cells; port skew 0.815 ns, clock skew 1.149 ns; CLK registers 1.938 to 3.144 ns, skew 1.206 ns",0.097,0,0.028,0,0,786263,49586
 d1_repeat,2026-12-27,"fbabc22 (two fresh clones; make grt at 3 threads, CPUs 8 to 10 and 11 to 13)",5_1_grt: databases byte-equal through 4_1_cts; global route DEF guides SDC and log equal (5093114 um); 16 bytes of an internal index differ in the global-route database,-,-,-,0,-,-,-
-r53_repeat,2026-12-27,"fbabc22 (fresh clone; empty build; make signoff at 7 threads, CPUs 7 to 13)","6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed, record included; failed drc, one M2.b marker inside net6863 at 1177.44 1323.67 that the router did not report; open mutants and routing); two repair rounds (round 1 setup -0.143 ns and 34 router markers, round 2 clean), 1 clock buffer, no capture delay taken out, no hold delay cell; port skew 1.001 ns, clock skew 1.328 ns; own checks and views not counted (not all reported at landing)",0.164,0,0.022,0,1,788945,49706
+r53_repeat,2026-12-27,"fbabc22 (fresh clone; empty build; make signoff at 7 threads, CPUs 7 to 13)","6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed, record included; failed drc, one M2.b marker inside net6863 at 1177.44 1323.67 that the router did not report; open mutants and routing); two repair rounds (round 1 setup -0.143 ns and 34 router markers, round 2 clean), 1 clock buffer, no capture delay taken out, no hold delay cell; port skew 1.001 ns, clock skew 1.328 ns; own checks, bist-load, clock report and views passed; make signoff exit 2",0.164,0,0.022,0,1,788945,49706
 r54_repeat,2026-12-27,"fbabc22 (fresh clone; empty build; make final at 7 threads, CPUs 0 to 6)","5_2_route stopped at 16:38 in its first repair round to free its CPUs for r55; equal to r53 through 4_1_cts (SHA-1), in the global route log and in 44 lines of router iterations",-,-,-,0,-,-,-
 r55_repeat,2026-12-27,"fbabc22 (fresh clone; empty build; make signoff at 8 threads, CPUs 0 to 6 and 14)","5_2_route stopped at 18:10 in its first repair round to free its CPUs for CI; equal to r53 in global route, the repair's first reading, 58 lines of router iterations and 46 lines of repair edits",-,-,-,0,-,-,-
