@@ -26,7 +26,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 MODES := func bist shift
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: synth floorplan place global-place cts grt route route-rounds eco-route eco-port-skew eco-hold eco final gds picture-routed \
+.PHONY: synth floorplan place global-place cts grt route route-rounds eco-route eco-port-skew eco-hold eco-drc eco final gds picture-routed \
 	check-floorplan check-floorplan-bad check-flow early picture model-check ci signoff clean-flow
 
 # SRAM VIEWS FOR THE FLOW
@@ -112,10 +112,21 @@ eco-hold: eco-port-skew
 	  touch $(ROUNDS_DONE) $(ECO_PORT_SKEW_DONE) $(ECO_HOLD_DONE); \
 	fi
 
-final: eco-hold
+# Sign-off's DRC markers that the router does not see (flow/eco_drc.tcl),
+# last: their nets are routed again once, on the database that the hold
+# stage leaves, and again whenever the list of markers changes.
+ECO_DRC_DONE := $(RESULTS)/5_2_route_drc.done
+
+eco-drc: eco-hold
+	if [ ! -e $(ECO_DRC_DONE) ] || [ $(RESULTS)/5_2_route.odb -nt $(ECO_DRC_DONE) ] || [ flow/drc_markers.csv -nt $(ECO_DRC_DONE) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=5_2_eco_drc || exit 1; \
+	  touch $(ROUNDS_DONE) $(ECO_PORT_SKEW_DONE) $(ECO_HOLD_DONE) $(ECO_DRC_DONE); \
+	fi
+
+final: eco-drc
 	$(ORFS) finish
 
-$(RESULTS)/6_final.gds: eco-hold
+$(RESULTS)/6_final.gds: eco-drc
 	$(ORFS) finish
 
 gds: final
