@@ -489,6 +489,14 @@ of its own:
   (``sg13g2_dlygate4sd3_1``). The margin covers the difference between the
   stage's extraction of the routed database and sign-off's of the filled
   chip (22 ps at the worst endpoint, runs/r51_eco_stages.rst).
+* Sign-off DRC markers (``flow/eco_drc.tcl``). The kit's technology LEF
+  states no space or notch rule inside one net, so the detailed router can
+  leave a Metal2 notch under 0.21 um (M2.b) that only sign-off's deck
+  marks. ``flow/drc_markers.csv`` lists each such marker of a build of this
+  flow, by layer and position; the stage routes again every net whose wire
+  on that layer lies within 0.3 um of a marker, and stops when a marker
+  reaches no wire. It runs after the hold stage, and again when the list
+  changes.
 
 Pins and pads
 =============

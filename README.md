@@ -42,7 +42,9 @@ NUM_CORES=7` of `fbabc22` on a fresh clone, met setup and hold in every mode and
 port skew (1.001 ns) and the record, and failed DRC on one Metal2 notch
 (M2.b) inside one net, which the router's own check did not report; so
 main's `make signoff` fails DRC until a scripted stage on the routed
-database clears it (runs/r53_repeat.rst). Main's other commits after the release change documents, records,
+database clears it (runs/r53_repeat.rst). r56 repeated r53 and its
+marker; the stage that routes the marked nets again is in the flow, and a
+build of it has not yet been signed off (runs/r56_drc_marker.rst). Main's other commits after the release change documents, records,
 comments and a pending row's text.
 
 Release 1.0 still
@@ -236,10 +238,16 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   commit: its flow put the capture groups' pins in a changing order. r52,
   its rebuild, is another layout with the same verdict. Main's flow
   repeats from `fbabc22` on.
-- Main's build fails DRC: r53 has one M2.b marker (a 0.2099 um corner
-  spacing inside `net6863` at 1,177.44, 1,323.67 um) that the router did
-  not report. The next step is a scripted stage on the routed database
-  that routes the marked nets again.
+- Main's build fails DRC: r53 and r56 (a fresh build of `d2b2dca`) have
+  one M2.b marker (a 0.2099 um corner spacing inside `net6863` at
+  1,177.44, 1,323.67 um) that the router did not report. `make signoff`
+  now runs a stage after the hold stage (`make eco-drc`,
+  flow/eco_drc.tcl) that routes again the nets at the markers listed in
+  flow/drc_markers.csv. On a copy of r56's routed database it routed
+  `net6863` again with 0 router markers, and the notch's short Metal2
+  pieces are gone from the database (runs/r56_drc_marker.rst). That
+  layout has not been filled, streamed or signed off, so the marker is not
+  yet shown cleared by sign-off.
 - Release 1.1 (clock tree): CLK's insertion delay and skew targets are
   missed; the tree meets the power targets (section Clock tree).
 - Thin margins, each met on r51: hold at the fast corner +0.014 ns; setup
@@ -277,7 +285,7 @@ checks and `signoff run --early` on the placed database (`make ci`).
 
 `make signoff` rebuilds the chip (`make final sealed-gds`, with
 `make route-rounds` for the repair rounds and then `make eco-port-skew`
-and `make eco-hold`), runs `signoff run signoff/jbd_chip.toml` on it, then
+`make eco-hold` and `make eco-drc`), runs `signoff run signoff/jbd_chip.toml` on it, then
 the own checks (`scan-sim`, `xprop-sim`, `em-check`, `top-layer-check`,
 `bist-load`, `check-floorplan`, `check-flow`), the clock report
 (`clock-report`, with the BIST clock pin check, and `clock-pins-bad`, which
