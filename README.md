@@ -40,12 +40,16 @@ and the same global route, and builds at 7 and 8 threads took the same
 routes as far as they were compared. Main's build r53, `make signoff
 NUM_CORES=7` of `fbabc22` on a fresh clone, met setup and hold in every mode and corner (+0.164 and +0.022 ns),
 port skew (1.001 ns) and the record, and failed DRC on one Metal2 notch
-(M2.b) inside one net, which the router's own check did not report; so
-main's `make signoff` fails DRC until a scripted stage on the routed
-database clears it (runs/r53_repeat.rst). r56 repeated r53 and its
-marker; the stage that routes the marked nets again is in the flow, and a
-build of it has not yet been signed off (runs/r56_drc_marker.rst). Main's other commits after the release change documents, records,
-comments and a pending row's text.
+(M2.b) inside one net, which the router's own check did not report
+(runs/r53_repeat.rst); r56 repeated r53 and its marker
+(runs/r56_drc_marker.rst). Main's `make signoff` now runs a stage after the
+hold stage, `make eco-drc` (flow/eco_drc.tcl), that routes again the nets
+at the markers listed in flow/drc_markers.csv. e2, r56's build carried
+through that stage, fill, the seal and `make signoff` of `4ad34f8`, ended
+SIGNOFF OPEN with 29 groups passed, DRC 0 markers, open only on the two
+pending rows (mutants, routing), and every own check passed
+(runs/r57_drc_marker_signoff.rst). Main's other commits after the release
+change documents, records, comments and a pending row's text.
 
 Release 1.0 still
 builds from its commit:
@@ -238,16 +242,14 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
   commit: its flow put the capture groups' pins in a changing order. r52,
   its rebuild, is another layout with the same verdict. Main's flow
   repeats from `fbabc22` on.
-- Main's build fails DRC: r53 and r56 (a fresh build of `d2b2dca`) have
-  one M2.b marker (a 0.2099 um corner spacing inside `net6863` at
-  1,177.44, 1,323.67 um) that the router did not report. `make signoff`
-  now runs a stage after the hold stage (`make eco-drc`,
-  flow/eco_drc.tcl) that routes again the nets at the markers listed in
-  flow/drc_markers.csv. On a copy of r56's routed database it routed
-  `net6863` again with 0 router markers, and the notch's short Metal2
-  pieces are gone from the database (runs/r56_drc_marker.rst). That
-  layout has not been filled, streamed or signed off, so the marker is not
-  yet shown cleared by sign-off.
+- Main's DRC marker stage: r53 and r56 (fresh builds of `fbabc22` and
+  `d2b2dca`) failed DRC on one M2.b marker (a 0.2099 um corner spacing
+  inside `net6863` at 1,177.44, 1,323.67 um) that the router did not
+  report. The stage `make eco-drc` routes that net again; e2 (r56's build
+  through the stage) passed sign-off's DRC with 0 markers
+  (runs/r57_drc_marker_signoff.rst). The list of markers is written by
+  hand from sign-off's report: a new marker on another build needs a new
+  row in flow/drc_markers.csv and another build.
 - Release 1.1 (clock tree): CLK's insertion delay and skew targets are
   missed; the tree meets the power targets (section Clock tree).
 - Thin margins, each met on r51: hold at the fast corner +0.014 ns; setup
