@@ -56,4 +56,5 @@ must) and the views: each printed its PASS line.
 r57
 ---
 
-PENDING
+The fresh build had reached the post-route repair when this record was
+written; its figures are not yet read.
