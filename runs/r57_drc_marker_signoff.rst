@@ -48,7 +48,7 @@ significant digit; the rerouted net is 0.075 um shorter.
 
 Own checks after sign-off, read from the log: scan (4 chains, 1,351 to
 1,352 flops, 288 bits shifted through each), four-state, em-check (worst
-Metal1 26.8 %), floorplan and flow checks, BIST load at each corner (VDD
+Metal1 32.5 %, VSS), floorplan and flow checks, BIST load at each corner (VDD
 17.05 / 19.12 / 22.62 mV, VSS 14.46 / 16.26 / 19.19 mV, estimates on the
 kit's SRAM models), the clock report, the clock pin bad input (failed as it
 must) and the views: each printed its PASS line.
@@ -56,5 +56,30 @@ must) and the views: each printed its PASS line.
 r57
 ---
 
-The fresh build had reached the post-route repair when this record was
-written; its figures are not yet read.
+The fresh build repeated r56 up to the hold stage: two repair rounds
+(``route-rounds: clean after round 2``), no hold delay cell. The marker
+stage found ``net6863`` and routed it again. Its routed database
+(``5_2_route.odb``), ``6_final.odb`` and ``6_final.v`` are byte for byte
+equal to e2's (SHA-1), and so is ``4_1_cts.odb``; ``5_1_grt.odb`` and the
+streamed GDS differ in their bytes and were not compared further.
+
+``make signoff``: **SIGNOFF OPEN**, 29 groups passed; open: mutants and
+routing; not applicable: frozen, rebuilt, levels. **PASS drc, 3 of 3
+items, 2922 s**, 0 markers. Of the 129 figures in sign-off's report, 128
+are equal to e2's; the other is the RTL simulation's run time.
+
+Own checks after sign-off, read from ``make signoff``'s log: scan, four-state,
+em-check (worst Metal1 32.5 %, VSS), the BIST load at each corner (VDD
+17.05 / 19.12 / 22.62 mV, VSS 14.46 / 16.26 / 19.19 mV; worst Metal1 56.5 %
+at the fast corner; estimates on the kit's SRAM models), floorplan and flow
+checks, the clock report, the clock pin bad input (failed as it must) and
+the three view checks each printed its PASS line, and the log holds no
+make error; ``make signoff`` ended at about 21:07 UTC, 5 h 38 min after it
+started. The exit status was not captured.
+
+Outcome
+-------
+
+Main's ``make signoff`` on a fresh clone no longer fails DRC; its verdict is
+SIGNOFF OPEN on the two pending rows, mutants and routing, as on release
+1.0.1's layout of record.

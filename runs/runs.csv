@@ -76,3 +76,4 @@ r55_repeat,2026-12-27,"fbabc22 (fresh clone; empty build; make signoff at 8 thre
 r56_drc_marker,2026-12-28,"d2b2dca (fresh clone; empty build; make signoff at 7 threads, CPUs 0 to 6, BIST load on 8 to 13)","6_final + sealed GDS + signoff (SIGNOFF FAIL: 28 passed; failed drc, the same M2.b marker as r53 at 1177.44 1323.67; open mutants and routing); repair rounds, port skew and hold stages as r53; make signoff exit 2",-,-,-,0,1,-,-
 e1_drc_marker_stage,2026-12-28,"10a827d flow/eco_drc.tcl on a copy of r56's routed database (7 threads, CPUs 7 to 13)","5_2_route: net6863 at the r53 marker routed again, 0 router markers, 0 antenna violations; Metal2 jogs at the marker gone; not filled, streamed or signed off; bad marker (2600 2600) stops the stage with status 2",-,-,-,-,-,-,-
 e2_drc_marker_signoff,2026-12-28,"4ad34f8 on a copy of r56's build (make final sealed-gds at 7 threads, CPUs 7 to 13; make signoff at 4 threads, CPUs 7 to 10, BIST load on 11 to 14)","5_2_route: eco-drc routed net6863 again (0 router markers, 0 antenna violations); 6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed; drc 0 markers; open mutants and routing); own checks, bist-load, clock report and views passed",0.164,0,0.022,0,0,788945,49706
+r57_drc_marker_signoff,2026-12-28,"4ad34f8 (fresh clone; empty build; make signoff at 7 threads, CPUs 0 to 6, BIST load on 8 to 13)","6_final + sealed GDS + signoff (SIGNOFF OPEN: 29 passed; drc 0 markers; open mutants and routing); two repair rounds, no hold delay cell; eco-drc routed net6863 again; 5_2_route.odb and 6_final.odb equal to e2's; own checks, bist-load, clock report and views passed",0.164,0,0.022,0,0,788945,49706

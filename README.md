@@ -44,11 +44,12 @@ port skew (1.001 ns) and the record, and failed DRC on one Metal2 notch
 (runs/r53_repeat.rst); r56 repeated r53 and its marker
 (runs/r56_drc_marker.rst). Main's `make signoff` now runs a stage after the
 hold stage, `make eco-drc` (flow/eco_drc.tcl), that routes again the nets
-at the markers listed in flow/drc_markers.csv. e2, r56's build carried
-through that stage, fill, the seal and `make signoff` of `4ad34f8`, ended
-SIGNOFF OPEN with 29 groups passed, DRC 0 markers, open only on the two
-pending rows (mutants, routing), and every own check passed
-(runs/r57_drc_marker_signoff.rst). Main's other commits after the release
+at the markers listed in flow/drc_markers.csv. r57, `make signoff
+NUM_CORES=7` of `4ad34f8` on a fresh clone, ended SIGNOFF OPEN with 29
+groups passed and DRC at 0 markers, open only on the two pending rows
+(mutants, routing), with setup +0.164 ns and hold +0.022 ns as r53; every
+own check passed (runs/r57_drc_marker_signoff.rst). e2, r56's build carried
+through the stage, gave the same routed database and the same verdict. Main's other commits after the release
 change documents, records, comments and a pending row's text.
 
 Release 1.0 still
@@ -245,8 +246,8 @@ Open, each with its reason (`tb/pending` has the rows that sign-off reads):
 - Main's DRC marker stage: r53 and r56 (fresh builds of `fbabc22` and
   `d2b2dca`) failed DRC on one M2.b marker (a 0.2099 um corner spacing
   inside `net6863` at 1,177.44, 1,323.67 um) that the router did not
-  report. The stage `make eco-drc` routes that net again; e2 (r56's build
-  through the stage) passed sign-off's DRC with 0 markers
+  report. The stage `make eco-drc` routes that net again; r57, a fresh
+  build of `4ad34f8`, passed sign-off's DRC with 0 markers
   (runs/r57_drc_marker_signoff.rst). The list of markers is written by
   hand from sign-off's report: a new marker on another build needs a new
   row in flow/drc_markers.csv and another build.
